@@ -13,5 +13,7 @@ help:
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/backend.mk
+include signoff/checks.mk
 
 .PHONY: help

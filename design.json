@@ -71,7 +71,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=permutation",
+      "+test=latency",
+      "+test=mcast_order",
+      "+test=drops",
+      "+test=ingress_errors",
+      "+test=core_reset",
+      "+test=apb_tap_reset",
+      "+test=apb",
+      "+test=tap_mbist",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/plan.rst",

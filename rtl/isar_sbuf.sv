@@ -1,6 +1,6 @@
 // Shared-buffer cell switch slice: eight ingress and eight egress ports around a 256-cell buffer.
 module isar_sbuf #(
-  parameter int MCQ_DEPTH = 64
+  parameter int MCQ_DEPTH = 32
 ) (
   // CORE CLOCK AND RESET
   input  logic         clk,

@@ -1,6 +1,6 @@
 // Shared multicast queue: cell address and output bitmap per entry, in flops, oldest entry first.
 module multicast_queue #(
-  parameter int MCQ_DEPTH = 64
+  parameter int MCQ_DEPTH = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,

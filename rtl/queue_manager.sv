@@ -1,6 +1,6 @@
 // Queue manager: buffer allocation, unicast lists, multicast queue, frame scheduling and the bank command stream.
 module queue_manager #(
-  parameter int MCQ_DEPTH = 64
+  parameter int MCQ_DEPTH = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
