@@ -1,0 +1,198 @@
+=======================
+Isar-SBUF design review
+=======================
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Each row gives a case worked step by step, its
+severity, the change that followed or the reason for none, and the bench run or
+flow check that covers it. Rows 1 to 13 come from the review of the plan, rows
+14 to 17 from later work on resets and allocation, and the rest from the
+protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 31 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With half of the cells multicast to two outputs each, the four-cell
+       window releases 1.65 cells (3.3 outputs) a slot and unicast brings 4,
+       so egress cannot pass about 91%, below the 99% goal.
+     - serious
+     - The workload's bitmaps are fixed at two to eight outputs, uniform. The
+       91% bound is stated as a property of the window. Unicast permutation
+       at line rate must reach 100% with no drop.
+     - ``workload``, ``permutation``
+   * - 2
+     - Output 7 idle, multicast {0,1} then {1,2} queued, then {7} from input
+       2. The window stops at the conflict and {7} takes 46 cycles, over the
+       44-cycle cap, and longer conflict chains give more.
+     - serious
+     - The cap holds at zero load (idle outputs, nothing earlier in the list
+       or the multicast queue). Waiting behind a conflicting head is
+       queueing.
+     - ``latency``, ``mcast_order``
+   * - 3
+     - A bubble, an MBIST start or a core reset cuts a cell after six beats.
+       The source keeps the untaken beats, and every later cell on that port
+       carries the previous tail and a wrong header, with no way to realign.
+     - serious
+     - ``in_first`` marks beat 0. A beat at the phase without it is discarded
+       and counted. A bubble is written as zeros and flagged with
+       ``out_err``. MBIST closes ingress only at cell boundaries.
+     - ``ingress_errors``, ``core_reset``
+   * - 4
+     - With ``in_ready`` high at the phase whenever a cell could start, a
+       phase with ``in_valid`` low lets later beats be taken as first beats.
+     - serious
+     - An idle port is ready only at its phase, and for the 15 cycles after a
+       first beat is taken, from a register.
+     - ``ingress_errors``
+   * - 5
+     - With a toggle handshake, a core reset just after an APB write has
+       toggled the request leaves the toggle in the core's synchronizer, and
+       the core performs the write that APB ended with an error. An APB
+       reset with request and acknowledge high drops the request, which the
+       core reads as a new one.
+     - serious
+     - Four-phase handshake. Each reset returns its half to idle, the
+       responder waits for the request to be low since its own reset, and the
+       requester ends a transfer with an error when it sees the responder's
+       reset.
+     - ``core_reset``, ``apb_tap_reset``
+   * - 6
+     - Group table BIST on odd cycles only needs 10 x 256 x 2 = 5,120 cycles,
+       over 5,000. An APB write in a BIST cycle either fails a good macro or
+       is lost.
+     - serious
+     - BIST owns every cycle of every macro during a run. APB group accesses
+       in that time end with ``apb_pslverr``.
+     - ``tap_mbist``
+   * - 7
+     - In shift, ``clk`` and ``apb_pclk`` asynchronous leave the lockup
+       latches untimed. A segment from an ``apb_pclk`` flop to a ``clk`` flop
+       without a working latch fails hold at FF by about 130 ps unseen.
+     - serious
+     - ``clk`` and ``apb_pclk`` are one synchronous pair in shift.
+     - shift mode in sign-off
+   * - 8
+     - Scanned flops reset synchronously, so ``in_ready`` stays high for one
+       edge after ``rst_n`` asserts. A beat moves on that edge while the port
+       resets and is lost uncounted.
+     - serious
+     - ``in_ready`` and every egress output are gated by the asynchronously
+       asserted reset.
+     - ``core_reset``
+   * - 9
+     - The synthesis estimate at ``MCQ_DEPTH`` 64 is 41,700 cells, and 32 to
+       96 entries only reach 39,600 to 43,800, short of the planned 50,000.
+     - serious
+     - The planned size counts the routed block's cells as handed over (hold
+       buffers, repeaters and clock tree included). If the parameter cannot
+       reach it, the planned size is corrected, never padded.
+     - first synthesis and placement counts in runs/, size check in sign-off
+   * - 10
+     - The outline was sized from pre-scan cell area. Scan replacement adds
+       about 700 um2, and the floorplan reads 55.1%, not 53%.
+     - moderate
+     - 53% counts scan-inserted cells and macros, giving about 227 x 151 um.
+     - ``scripts/check_floorplan.tcl``
+   * - 11
+     - The earliest rewrite of a returned address comes three cycles after
+       output 7's last read, and outputs 6 and 7 read their descriptors after
+       input 7 may have rewritten them. The error flag can change before
+       output 7's last beat.
+     - serious
+     - Each output reads its descriptor before the free point and samples
+       the error flag at it. The writer updates the flag only with its last
+       beat. Returned addresses wait for the next frame (row 17), which
+       makes the reuse margin five cycles at every bank.
+     - ``model_cases``, ``drops``
+   * - 12
+     - Under overload, returned addresses go to inputs in phase order after
+       the point, so the last inputs lose every cell when fewer than eight
+       are free.
+     - moderate
+     - Free cells are shared fairly (row 17), and the bench reports drop
+       shares per input.
+     - ``drops``
+   * - 13
+     - Banks at R0 and MY put write and control pins at the north end of
+       each channel and read pins at the south, against the data flow.
+     - moderate
+     - Pairs are R180 and MX, so writes enter from the south and reads leave
+       north. The group, link and descriptor macros sit at the west end of
+       the north strip.
+     - ``scripts/check_floorplan.tcl``, congestion map at global route
+   * - 14
+     - A core reset shorter than the crossing's round trip is never seen by
+       the APB or TAP side, which then waits forever for an acknowledge. APB
+       hangs, and later TAP starts of MBIST are lost.
+     - serious
+     - Each requester has a core-reset flag in the core domain that resets to
+       1 and clears only after that requester acknowledges it. The requester
+       ends its transfer with an error.
+     - ``core_reset``
+   * - 15
+     - An asynchronous reset edge reaching synchronous-reset flops in the
+       middle of a group table write can change the macro's enable or address
+       within the cycle and corrupt a word that was not addressed.
+     - serious
+     - Scanned flops take the synchronously asserted ``rst_sync_n`` of
+       ``reset_sync``. Only ``in_ready`` and the egress outputs are gated by
+       ``rst_async_n``.
+     - ``core_reset``
+   * - 16
+     - The plan promised that an APB reset in mid-transfer never produces a
+       write. That cannot be met, because the core may already have written
+       when the APB side resets.
+     - moderate
+     - A write interrupted by a reset takes effect completely or not at all.
+       After ``apb_pslverr`` the outcome is unknown and software rewrites.
+     - ``apb_tap_reset``, ``core_reset``
+   * - 17
+     - The rotating-priority sharing rule drops a cell while a free address
+       exists, which the drop rule forbids.
+     - moderate
+     - The exact rule keeps returned addresses pending until input r's
+       allocation in the next frame, with r rotating each frame. A cell is
+       dropped only when nothing is allocatable at its own allocation.
+     - ``drops``
+   * - 18
+     - In the protocol model, input 5 sends a zero-bitmap multicast cell,
+       which is dropped at 14 and returned at 15. In the next frame the
+       address goes to input 5 again at cycle 11, before the dropped cell's
+       bank 7 write at 12.
+     - none
+     - No fix needed. The sequence is legal, because a new owner's bank b
+       write always follows the old writer's (six cycles at least). The
+       dropped cell does not write its error flag.
+     - ``model_cases``
+   * - 19
+     - In the protocol model, a multicast cell read by output 7 returns at
+       the point and is handed to input 5 while output 7 still has banks 6
+       and 7 to read.
+     - none
+     - No fix needed. A reader at output j and a new writer at input r are
+       19 + 2r - 2j cycles apart on every bank, at least 5.
+     - ``model_cases``, ``drops``
+   * - 20
+     - Pipeline model with the advance owed whatever the length: input 5
+       sends a unicast cell to output 0, appended at 12 and taken at 15, which
+       empties the list. At cycle 0 of the next frame output 0's head advance
+       reads the link entry of the removed head, and a head appended since is
+       lost.
+     - serious
+     - The advance is decided at the point from the length after the removal.
+     - ``model_cases``
+   * - 21
+     - A multicast cell overtakes an earlier unicast cell from the same input
+       to the same output, which an order check across kinds would report as
+       a fault.
+     - minor
+     - Order is specified within each kind only, and the bench checks it so.
+     - ``mcast_order``

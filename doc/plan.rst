@@ -1,0 +1,728 @@
+=========
+Isar-SBUF
+=========
+
+Isar-SBUF is one slice of the switch, with eight 64-bit ingress ports and eight
+64-bit egress ports around a shared buffer of 256 cells. A cell is 128 bytes,
+sent as 16 beats, so every port carries one cell per 16-cycle slot at 1.06 GHz
+(0.943 ns). A cell is written once, striped over eight single-port
+``fakeram_256x128`` banks at one address (bank b holds beats 2b and 2b+1). The
+queue manager keeps a free-cell bitmap, a linked list per output for unicast
+cells and one shared queue for multicast cells. The multicast queue, its
+windowed release and the bitmap conflict check follow "Design and
+Implementation of a Multicast-Buffer ATM Switch", sections 3.2 and 5.3, with our
+cell size and rates.
+
+The block is flat (``isar_sbuf``) and contains eleven macros:
+
+* eight cell banks (``fakeram_256x128``)
+* the link and descriptor macros (``fakeregfile_128x64``, 1R1W, two 32-bit
+  entries per word)
+* the group table (``fakeram7_256x32``), 1,024 eight-bit port bitmaps
+
+APB (``apb_pclk``) writes the group table and reads counters. An IEEE 1149.1
+TAP (``tap_tck``) and APB both start the memory BIST. The ports, registers and
+the outcome of every collision seen from outside are specified in the interface
+notes (``interface.rst``). This document gives the schedule and the rules
+behind them.
+
+Slot schedule
+=============
+
+A free-running counter ``slot`` (0 to 15) paces the core. Cycle t is the cycle
+in which ``slot`` equals t mod 16, and a frame is the 16 cycles from slot 0 to
+slot 15. Cycle numbers below count from slot 0 of the frame in which the cell's
+first beat arrives, so values of 16 and above lie in the next frame. Input i
+has its phase at cycle 2i, and output j reads in the frame after its cell is
+scheduled.
+
+Each bank is written on even cycles and read on odd cycles. Input i writes bank
+b at cycle 2i+2b+4 and output j reads bank b at cycle 2j+2b+1, so in every
+cycle the eight banks serve eight different ports, and the write and read
+crossbars are fixed rotations of ``slot`` with no arbitration. The command
+(chip enable, write enable, address) enters bank 0 from the queue manager and
+moves east through two registers per bank, so bank b+1 executes every command
+two cycles after bank b.
+
+.. table:: Cell timeline (input i, output j)
+
+   ====================================================  ================================
+   Step                                                  Cycle
+   ====================================================  ================================
+   first beat accepted (ingress phase)                   2i
+   header registered, address allocated                  2i+1
+   unicast append, multicast group table read            2i+2
+   unicast cell visible to the scheduler                 2i+3
+   descriptor macro written                              2i+3
+   multicast bitmap returned and pushed                  2i+4
+   multicast cell visible to the scheduler               2i+5
+   bank b written                                        2i+2b+4
+   last beat accepted                                    2i+15
+   error flag written                                    2i+16
+   scheduling decision (state visible by then)           14 of every frame
+   scheduling point: pops and returns                    15 of every frame
+   descriptor macro read for output j                    2j of the read frame
+   bank 0 read command for output j                      2j of the read frame
+   output start and descriptor to the egress port        2j+3 of the read frame
+   bank b read for output j                              2j+2b+1 of the read frame
+   egress beats 2b and 2b+1                              2j+2b+4, 2j+2b+5 of the read frame
+   error flag sampled, then passed to the egress port    15 of the read frame, then 0
+   ====================================================  ================================
+
+.. table:: Bank cycles, write of input p / read for output p (read cycles count from the read frame)
+
+   ====  =======  =======  =======  =======  =======  =======  =======  =======
+   p     bank 0   bank 1   bank 2   bank 3   bank 4   bank 5   bank 6   bank 7
+   ====  =======  =======  =======  =======  =======  =======  =======  =======
+   0     4 / 1    6 / 3    8 / 5    10 / 7   12 / 9   14 / 11  16 / 13  18 / 15
+   1     6 / 3    8 / 5    10 / 7   12 / 9   14 / 11  16 / 13  18 / 15  20 / 17
+   2     8 / 5    10 / 7   12 / 9   14 / 11  16 / 13  18 / 15  20 / 17  22 / 19
+   3     10 / 7   12 / 9   14 / 11  16 / 13  18 / 15  20 / 17  22 / 19  24 / 21
+   4     12 / 9   14 / 11  16 / 13  18 / 15  20 / 17  22 / 19  24 / 21  26 / 23
+   5     14 / 11  16 / 13  18 / 15  20 / 17  22 / 19  24 / 21  26 / 23  28 / 25
+   6     16 / 13  18 / 15  20 / 17  22 / 19  24 / 21  26 / 23  28 / 25  30 / 27
+   7     18 / 15  20 / 17  22 / 19  24 / 21  26 / 23  28 / 25  30 / 27  32 / 29
+   ====  =======  =======  =======  =======  =======  =======  =======  =======
+
+The ingress port pairs beats 2b and 2b+1 into one 128-bit word, which bank b's
+write data register takes at the end of cycle 2i+2b+3. Bank b's read capture
+register holds output j's pair in cycles 2j+2b+3 and 2j+2b+4, and the egress
+port sends the low half and then the high half.
+
+Queue manager
+=============
+
+The queue manager holds these structures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Where
+     - Size
+   * - free-cell and pending-return bitmaps
+     - flops
+     - 256 + 256 bits
+   * - error flags
+     - flops
+     - 256 bits
+   * - head, tail and length per output
+     - flops
+     - 8 x 25 bits
+   * - next pointers
+     - link macro, entry e in word e[7:1], half e[0]
+     - 256 x 8 bits
+   * - descriptors {mcast, dest, len, class, src}
+     - descriptor macro, same packing
+     - 256 x 25 bits
+   * - multicast queue {address, bitmap}
+     - flops, ``MCQ_DEPTH`` entries (default 32, 32 to 96)
+     - 16 bits an entry
+   * - group table
+     - group macro, word group[9:2], byte group[1:0]
+     - 1,024 x 8 bits
+
+Allocation
+----------
+
+Input i's header allocates in cycle 2i+1, one allocation every two cycles. The
+input takes the lowest allocatable address. When nothing is allocatable the
+cell is dropped for no buffer. It is still accepted at the port and counted,
+and its bank writes are not issued.
+
+Addresses returned at a scheduling point are not allocatable at once. They
+are pending until the next frame, and join the allocatable set in cycle 2r+1,
+just before input r picks, whether or not input r has a cell. The index r is
+three bits. It is cleared by a core reset and while MBIST holds the queue
+manager, and increments at every scheduling point, so the batch returned at the
+k-th point after either joins at input k mod 8. Under overload the batch
+returned at one point is therefore offered to inputs r, r+1, ..., 7 and then,
+in the frame after, to 0, ..., r-1. Every input is first in line once in eight
+frames, so the drops share out evenly. This is the exact rule, and the drop
+rule above holds under it as stated. A cell is dropped only when the
+allocatable set is empty at its own allocation cycle, even if a pending batch
+is waiting.
+
+Unicast and multicast
+---------------------
+
+A unicast cell is appended to the list of output ``dest[2:0]`` in cycle 2i+2
+(``next[tail] = address``, or the head of an empty list) and is visible to the
+scheduler at 2i+3. A multicast cell's lookup goes to the group table straight
+from the header, the macro reads in the even cycle 2i+2, and the bitmap is
+pushed into the multicast queue in 2i+4, visible at 2i+5. The bitmap is the one
+read at lookup, so a later group table write does not change a queued cell. A
+multicast cell is dropped after allocation when its bitmap is zero or the queue
+is full at the push, and its address returns at the next scheduling point. A
+zero bitmap is counted as such even when the queue is also full.
+
+Queue entries are not shared out like buffer addresses. Entries released at a
+point go to the pushes that follow in phase order, and the first of them is
+input 6's (2*6+4 = 16, slot 0 of the next frame). Under sustained multicast
+overload input 6 therefore never drops for a full queue, and the other inputs
+share those drops.
+
+Appends and pushes happen in even cycles and removals only at the point (slot
+15), so a list's length counter and the queue's count never see both in one
+cycle.
+
+Scheduling
+----------
+
+The scheduler decides in slot 14 from the state that is visible then, and the
+decision takes effect at the point in slot 15 (pops, returns, the bank command
+for output 0). The window takes the multicast head S1, then S2, S3 and S4 in
+order while each is present and its bitmap is disjoint from those before it,
+and stops at the first conflict, so multicast cells leave in push order. Every
+output in a released bitmap reads that cell in the next frame. Every other
+output with a non-empty list reads its unicast head. While ``stop`` is high
+(MBIST) the decision is empty.
+
+Heads advance through the link macro after the point. Whether output j owes
+an advance is decided at the point from its length after the removal, never
+later, because an append to a list emptied at the point sets the head directly
+and must not be followed by a link read of the removed head. Output j reads
+``next[head]`` in slot j and takes the new head in slot j+3, so every head is
+settled by slot 10, before the next decision. The successor's link is always
+written before that read, because the list already held the successor at the
+point. The set returned at a point holds every address whose descriptor an
+output took in the frame, so a multicast cell read by several outputs returns
+once.
+
+Free rule and reuse margin
+--------------------------
+
+Every address read in frame F returns to the pending set at the point that ends
+frame F, whatever its fan-out, so no per-cell counter is kept. Cycles here
+count from slot 0 of frame F. The last reader of every bank is output 7, which
+reads bank b at 2*7+2b+1 = 15+2b, the last of them in the next frame. The
+earliest new owner of a returned address is input 0 with r = 0, which
+allocates at 16+1 and writes bank b at 16+4+2b = 20+2b. Both move along the
+bank row at two cycles a bank, so the margin is the same at every bank. In
+general a reader at output j and a new writer at input r are 19 + 2r - 2j cycles
+apart, at least 5 (r = 0, j = 7). The other stores of a cell keep at least as
+much:
+
+=============  ==========================  ============================  ======
+Store          last use by the old cell    first use by a new owner      margin
+=============  ==========================  ============================  ======
+bank 0         read at 15                  write at 20                   5
+bank 1         read at 17                  write at 22                   5
+bank 2         read at 19                  write at 24                   5
+bank 3         read at 21                  write at 26                   5
+bank 4         read at 23                  write at 28                   5
+bank 5         read at 25                  write at 30                   5
+bank 6         read at 27                  write at 32                   5
+bank 7         read at 29                  write at 34                   5
+descriptor     macro read at 14            macro write at 16+3 = 19      5
+error flag     sampled at 15               written at 16+16 = 32         17
+link entry     macro read at 8 or before   macro write at 16+5 = 21      13
+=============  ==========================  ============================  ======
+
+Output j's descriptor is read from the macro in cycle 2j and reaches the egress
+port with its start at 2j+3. The link entry of a popped head is read when the
+head advances, in macro cycles 1 to 8, and a new owner's entry is written only
+when a later cell is appended behind it, at 16+2(r+1)+3 at the earliest.
+
+A multicast cell dropped after allocation is known at its push (2i+4), and its
+address returns at the next point. Its own bank writes still run, because the
+bank 0 command leaves at 2i+3, before the bitmap is known, so they can land
+after the address has been handed out again. They are harmless, because a new
+owner's bank b write always follows the old one. For input 5, the last input
+whose drop returns at the point of its own frame, the old writer reaches bank
+b at 14+2b and the earliest new one at 20+2b, six cycles later. Drops from
+inputs 6 and 7 return a frame later. A dropped cell does not write its error
+flag.
+
+Cut-through gives the opposite margin. A cell can be read in the frame after
+the point that it makes, and the closest case is a unicast cell from input 5 to
+output 0, whose bank b is written at 14+2b and read at 16+2b+1, three cycles
+later. Every other combination leaves more.
+
+Error flag
+----------
+
+The error flag is written once per cell, at 2i+16 with the cell's last beat, set
+if a beat was missing and cleared otherwise. It is sampled at the point that
+frees the cell (slot 15 of the read frame) and passed to the egress port in
+slot 0 of the next frame, which sends it with ``out_last`` at 2j+19. At that
+point the old writer has written the flag (slot 2i of the frame after its
+arrival, slot 10 of the read frame at the latest), and no new writer can have
+reached its last beat.
+
+Packed macros
+-------------
+
+Link entry e and descriptor entry e live in word e[7:1], half e[0], and a
+write uses the write mask for its own 32-bit half. Descriptor reads fall in
+even macro cycles and writes in odd ones, so they never meet. A link write
+(odd macro cycles 2i+3) can meet a head read (macro cycles 1 to 8) on one word,
+never on one entry, since a head being advanced is never a list's tail. The
+read then returns the word as it was before the write, and the reader uses only
+its own half, so the result does not depend on the order.
+
+Cut-through latency
+===================
+
+Latency is counted from a cell's first beat in (cycle 2i) to its first beat out.
+The cap of 44 cycles applies at zero load, which means that every output of the
+cell is idle, no earlier cell waits in its unicast list or in the multicast
+queue, and a free address exists at its allocation. A multicast cell that waits
+behind a conflicting head is queueing, not cut-through, as the window control of
+the reference requires.
+
+A cell visible by cycle 14 makes the point of its own frame, and otherwise the
+next one. Unicast cells are visible at 2i+3, so inputs 0 to 5 make it.
+Multicast cells are visible at 2i+5, so inputs 0 to 4 make it. Output j sends
+the first beat at 2j+4 of the frame after the point, that is at cycle 16+2j+4
+when the cell makes the point of its own frame and 32+2j+4 when it makes the
+next one:
+
+* makes the point: latency = 20 + 2j - 2i
+* misses it: latency = 36 + 2j - 2i
+
+========  ===========  ======================  =====================
+Input i   point made   worst unicast (j = 7)   worst multicast (j = 7)
+========  ===========  ======================  =====================
+0         own frame    34                      34
+1         own frame    32                      32
+2         own frame    30                      30
+3         own frame    28                      28
+4         own frame    26                      26
+5         uc own,      24                      40
+          mc next
+6         next         38                      38
+7         next         36                      36
+========  ===========  ======================  =====================
+
+The worst case is a multicast cell from input 5 read by output 7. Its push
+lands at 15 and misses the point, and its first beat leaves at 32+14+4 = 50,
+40 cycles after it arrived. This leaves 4 cycles to the cap. The shortest is
+unicast from input 5 to output 0, at 10 cycles. The latency run measures every
+input and output, unicast and multicast, at zero load.
+
+Throughput
+==========
+
+With every input at line rate, a slot brings eight cells. Unicast fills any
+output that has a non-empty list and is not in a released bitmap, so egress
+falls short only when multicast cannot cover what unicast does not.
+
+The window bounds multicast service. With half of the cells multicast to two
+outputs each, the queue is saturated and its head cells have independent
+two-output bitmaps. S2 is disjoint from S1 with probability C(6,2)/C(8,2) =
+15/28, S3 from the first four outputs with 6/28, and S4 from six with 1/28. The
+window releases 1 + 15/28 + (15/28)(6/28) + (15/28)(6/28)(1/28) = 1.65 cells a
+slot, 3.31 outputs. Unicast brings 4 cells a slot, so egress is at most
+(3.31 + 4)/8 = 91% of line rate. This is a property of the window (four cells,
+stop at the first conflict), not a target.
+
+The workload that measures throughput and power draws bitmaps of two to eight
+outputs uniformly (mean 5). For that mix the window releases about 1.05 cells
+and 5.1 outputs a slot, so unicast has to fill about 2.9 outputs a slot while 4
+unicast cells arrive. The unicast lists therefore grow until the buffer is
+full. The multicast queue holds at most ``MCQ_DEPTH`` (32) cells, so about 220
+cells remain for the unicast lists, about 28 an output, and we expect an output
+to find its list empty only rarely. The window releases the same cells whatever
+the depth, so the depth changes only how many multicast cells wait and how many
+are dropped. The goal is 99% of egress beats, measured
+by the workload run. A unicast permutation at line rate must give 100% with no
+drop, since each output then needs exactly one cell a slot and the buffer holds
+only a few cells per input.
+
+Clocks
+======
+
+==========  ==========================  ==========================================
+Clock       Period                      Domain
+==========  ==========================  ==========================================
+clk         0.943 ns (10 ns in shift)   datapath, queue manager, counters, MBIST
+apb_pclk    10 ns                       APB slave
+tap_tck     20 ns                       TAP
+==========  ==========================  ==========================================
+
+The three clocks are mutually asynchronous in function. Crossings use a
+four-phase request and acknowledge with held data (APB to core, TAP to core),
+two-flop synchronizers (``sync_2ff``) for single-bit status, and held MBIST
+status qualified by a synchronized done. Setup is signed off at SS (0.63 V,
+100 C), hold at SS and FF, with 28 ps setup and 8 ps hold uncertainty.
+
+Resets
+======
+
+Each domain has a ``reset_sync`` with two outputs:
+
+* ``rst_async_n`` is asserted asynchronously with the pin and released on the
+  second clock edge after the pin is released (two ``DFFASRHQNx1``). It gates
+  ``in_ready``, every egress output and the APB outputs, and resets the TAP
+  flops, which are not scanned.
+* ``rst_sync_n`` is ``rst_async_n`` passed through two more flops. It asserts
+  and releases synchronously, two edges after ``rst_async_n``, and lasts at
+  least two cycles however short the pin pulse. Every scanned flop takes it as
+  a synchronous reset, because the ASAP7 scan flop has no asynchronous reset
+  and because an asynchronous edge into a synchronous reset could land within
+  a macro write.
+
+In ``test_mode`` both outputs follow the pin directly.
+
+A reset of one domain alone does the following:
+
+* Core (``rst_n``): ``in_ready`` and the egress outputs fall as the pin
+  asserts. Every queue is emptied, all 256 cells are freed, the counters are
+  cleared, and a running MBIST stops with ``done`` low. ``slot`` is 0 in the
+  cycle that starts at the fourth ``clk`` edge after the pin is released. The
+  group table keeps its contents.
+* APB (``apb_presetn``): the APB slave and its half of the crossing return to
+  idle, and ``apb_pready`` falls as the pin asserts.
+* TAP (``tap_trst_n``): the TAP goes to Test-Logic-Reset with IDCODE selected
+  and the MBIST mask at all ones. A run already started continues.
+
+A short core reset must not be lost by the other domains. Each requester (APB
+and TAP) has a core-reset flag in the core domain. It is set by every core
+reset and cleared only after that requester has acknowledged it, four-phase,
+so the requester sees the reset however short it was. From seeing the flag
+until it has seen it clear again, the APB side ends every core access with
+``apb_pslverr`` and the TAP side drops MBIST starts. The responder takes a new
+request only after it has seen the request low since its own reset, and the
+held request word is never reset, so a request is taken whole or not at all.
+A write interrupted by either reset therefore takes effect completely or not
+at all, and ``apb_pslverr`` leaves the outcome unknown. Software rewrites the
+register.
+
+Modes
+=====
+
+=========  ==================================  ============================================
+Mode       Clocks                              Case analysis
+=========  ==================================  ============================================
+func       0.943 / 10 / 20 ns, asynchronous    ``test_mode`` = 0, ``scan_en`` = 0
+mbist      as func                             as func, and BIST owns the macros
+                                               (``bist_active`` = 1)
+shift      ``clk`` and ``apb_pclk`` 10 ns as   ``test_mode`` = 1, ``scan_en`` free so that
+           one synchronous pair, ``tap_tck``   it is timed
+           20 ns
+capture    0.943 / 10 / 20 ns (at speed)       ``test_mode`` = 1, ``scan_en`` = 0, reset
+                                               pins inactive
+=========  ==================================  ============================================
+
+In shift the tester drives ``clk`` and ``apb_pclk`` from one source, so the
+lockup latches between the two domains and hold at FF across chain segments
+are timed. In mbist the BIST mux selects the controller's registers, and the
+paths from them through each wrapper's command register to the macro pins are
+timed at speed. In capture the reset bypass of ``test_mode`` would make the
+reset pins into data paths, so they are held inactive.
+
+Test
+====
+
+Scan
+----
+
+There are 16 chains, ordered by placement, with the longest within 2% of the
+shortest. The current floorplan has 9,749 flops to scan, about 609 a chain, so
+the chains may differ by at most 12. A lockup latch sits wherever a
+chain passes between ``clk`` and ``apb_pclk`` flops. The TAP flops (reset
+asynchronously by ``tap_trst_n``), the reset synchronizers and the two-flop
+synchronizers are not scanned. Every other flop becomes an ``SDFHx1``, which
+has no reset pin, so scanned flops reset synchronously. Clock gates
+(``clock_gate``, ``ICGx1``) take ``scan_en`` on their SE pin, so gated flops
+shift.
+
+MBIST
+-----
+
+The controller runs March C- on all eleven macros in parallel:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). That is 10N
+operations, 2,560 macro cycles for 256 words. The 128-word link and descriptor
+macros act only while ``bist_addr[7]`` is 0. A read is compared inside each
+wrapper with the solid background, and a mismatch sets that wrapper's sticky
+fail flag.
+
+A start pulse (from APB or the TAP) in core cycle s runs this sequence:
+
+=================  =========================================================
+Cycle              Event
+=================  =========================================================
+s+1                ``busy``, ``close`` and ``stop`` rise and ``done`` falls.
+                   A port takes no cell whose phase is after s+1, and a cell
+                   in progress completes. The scheduler's decisions are
+                   empty.
+s+1 to s+64        drain, 64 cycles
+s+65               ``active`` rises. The wrappers' fail flags are cleared, the
+                   queue manager reports the cells still queued as discards
+                   and holds its reset state, and BIST owns every cycle of
+                   every macro.
+s+67 to s+2626     the 2,560 March C- operations on the BIST bus, one a cycle,
+                   each executed by the macros in the next cycle
+s+2627 to s+2633   tail for the wrappers' read capture and compare
+s+2634             ``done`` rises with the fail bits, and ``busy``,
+                   ``close``, ``stop`` and ``active`` fall
+=================  =========================================================
+
+A start pulse in slots 0 to 13 empties the decision of its own frame, and one
+in slot 14 or 15 that of the next frame. The drain must cover the last decision
+made before ``stop``. The worst start falls in slot 14, whose decision is still
+made. Its frame starts at s+2, so
+output 7 reads bank 7 at s+31 and sends its last beat at s+35. A port whose
+phase is s+1 still starts a cell, because ready is decided in the cycle before
+the phase, and that cell writes bank 7 at s+19. BIST takes the macros at s+65,
+so the drain leaves 30 cycles spare. The whole run takes 2,634 core cycles
+from the start pulse, 2,366 inside the limit of 5,000, plus the crossing from
+APB or the TAP. A start while ``busy`` is high is ignored. A run with the
+group table in its mask leaves every word of it zero (the last write pass is
+w0), so every group has a zero bitmap until software rewrites the table.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a 3:2 rectangle sized so that the scan-inserted standard cells and
+the macros fill 53% of it. The flow measures the cell area after scan
+replacement at the floorplan and derives the outline from it, and the outline
+is fixed at RTL freeze.
+
+* macros: 8 x 16.72 x 84.0 + 2 x 8.36 x 33.6 + 8.36 x 42.0 = 12,149 um2
+* core area: (cells + 12,149) / 0.53
+* width: sqrt(1.5 x core area), height: width / 1.5, rounded by the flow to the
+  0.054 um site and to pairs of 0.27 um rows
+* die: the core plus a 1.08 um margin on every side
+
+Scan replacement adds 0.073 um2 a flop (``SDFHx1`` 0.365 um2 against
+``DFFHQNx1`` 0.292 um2). The plan took about 6,000 um2 of cells (5,300 um2
+before scan and about 700 um2 for it), which gives a core of 34,240 um2 and
+226.6 x 151.2 um. The floorplans of the full RTL measured more:
+
+===========================  ==================  =================  =================
+Figure                       plan (estimate)     ``MCQ_DEPTH`` 64   ``MCQ_DEPTH`` 32
+===========================  ==================  =================  =================
+scan-inserted cell area      6,000 um2           8,799 um2          8,240 um2
+scanned flops                about 9,700         10,261             9,749
+core area                    34,240 um2          39,576 um2         38,461 um2
+core                         226.6 x 151.2 um    243.5 x 162.5 um   239.8 x 160.4 um
+die                          228.8 x 153.4 um    245.6 x 164.7 um   242.0 x 162.5 um
+utilization                  53%                 52.9%              53.0%
+===========================  ==================  =================  =================
+
+The figures below are given at the current outline (``MCQ_DEPTH`` 32).
+
+Keep-out
+--------
+
+The process and temperature monitor takes the north-west corner, a fifth of the
+core width by a quarter of its height, 48.0 x 40.2 um (45.3 x 37.8 um in the
+plan). The keep-out runs out to the die edge, so no pin or row is left beside
+it. It is a placement blockage and a routing blockage on M1 to M7, and the M8
+and M9 grid passes over it.
+
+Regions
+-------
+
+Coordinates are from the core's lower-left corner, with W = 239.8 and
+H = 160.4 um. The margins are fixed, so a larger outline widens the bank
+channels and the north strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west margin, x 0 to 22, below the keep-out
+     - ingress registers, beat pairing, write rotation
+   * - bank row, x 22 to W - 22, y 20 to 104
+     - four bank pairs facing channels that hold each bank's registers, BIST
+       mux and comparator
+   * - south strip, y 0 to 20
+     - write bus and command pipeline under the banks, APB, TAP, MBIST
+       controller, clock and reset entry
+   * - north strip, y 104 to H, east of the keep-out
+     - link, descriptor and group macros at its west end, then the queue
+       manager, scheduler and multicast queue, with the read bus running east
+       above the banks
+   * - east margin, x W - 22 to W
+     - read rotation, egress registers
+
+Banks are placed 0 to 7 from west to east, so the command pipeline runs
+eastward, and neighbouring pairs stand back to back. The bank row is
+W - 44 = 195.8 um wide and the banks take 8 x 16.72 = 133.8 um, which leaves
+four channels of about (195.8 - 133.8) / 4 = 15.5 um (12.2 um in the plan). A
+channel carries 2 x 267 = 534 macro signal pins.
+
+Macro orientation
+-----------------
+
+The kit's macros have every pin on one vertical M4 edge, the west edge at R0,
+with read data in the lower part (the lower 37 um of a bank) and write data,
+address, enables and clock above it. Macros are placed only with that edge
+vertical, and their pins on the M4 tracks. In a bank pair, the west bank is
+R180 (pins east) and the east bank is MX (pins west). Both turns put read data
+at the north end, so each channel gets write data and commands at its south
+end, from the write bus, and gives read data at its north end, towards the read
+bus. The link, descriptor and group macros stand at the top of the core beside
+the keep-out, one channel width apart. They are MY, pins east, facing the queue
+manager. Macro clock pins are taken off the macro tree and hung on the register
+tree, so that bank and register clocks arrive together.
+
+Pins
+----
+
+Ingress and egress pins are grouped by port, port 0 at the south end, each port
+in the order of the buses in the port list. South pins keep the port list order
+on either side of ``clk``, which enters at the middle of the edge.
+
+======  ========================================  =====  ============================
+Edge    Pins                                      Count  Length (M4/M5 pitch 48 nm)
+======  ========================================  =====  ============================
+west    ingress, 89 a port                        712    119 um below the keep-out,
+                                                         one track in 3.5
+east    egress, 93 a port                         744    160.4 um, one track in 4.5
+south   clocks, resets, APB, TAP, scan            124    239.8 um, one track in 40
+======  ========================================  =====  ============================
+
+West and east pins are on M4, south pins on M5. At the planned outline the west
+edge would have had 112 um, one track in 3.3.
+
+Power grid and IR drop
+======================
+
+The grid has M1 and M2 rails on the 0.54 um row pairs, M5 and M6 straps at a
+5.4 um pitch, M7 straps at 10.8 um and an M8/M9 mesh at 8 um with 1.6 um
+straps, whose M9 carries the block's supply pins. Over the macros, M5 straps
+at 2.7 um pick up the macros' M4 supply bars and join the M6 straps. The chip
+feeds the mesh from bumps on a 50 um pitch per rail. VDD bumps sit at 25 + 50k
+um in x and y and VSS bumps half a pitch off in both, which puts 15 VDD and 12
+VSS sites over the die. Sign-off feeds each rail at those sites, each moved to
+the nearest M9 strap of its net.
+
+The limit is 3% per rail at 1.25 times full-load power. Full load is the
+workload (all ports at line rate, half of the cells multicast), and static
+drop scales with current, so the limit is 3% / 1.25 = 2.4% at the workload's
+power.
+
+* macros: 8 x 4.0 + 2 x 2.0 + 1.0 = 37 mW
+* logic: 30 to 50 mW (estimate), so full load is 67 to 87 mW
+* current at 0.63 V (SS): 106 to 138 mA, and 133 to 173 mA at 1.25 times
+* budget at 0.63 V: 3% = 18.9 mV at 1.25 times, 2.4% = 15.1 mV at full load
+* grid resistance seen from the bumps: at most about 18.9 mV / 173 mA = 0.11 ohm
+  per rail, with about 14 mA a VSS bump at 1.25 times full load
+
+Sign-off analyses the drop at the kit's typical corner, whose supply is the
+library's nominal 0.70 V. There 2.4% is 16.8 mV and the same power draws 10%
+less current, so the 0.63 V derivation is the tighter one. Full load is about
+1.7 to 2.3 W/mm2 over the current core. The macro powers are the
+specification's, and the macros have typical-only views, so every macro share of
+power or timing is an estimate.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Full RTL at ``MCQ_DEPTH`` 32 (64 in parentheses)
+   * - standard cells
+     - about 50,000 in the routed block as handed over (no fill, tap or
+       decap), hold buffers, repeaters and clock tree included
+     - 61,151 at synthesis with the fanout buffers that placement removes
+       (65,936), placement to be measured (64,406)
+   * - flops
+     - about 9,700 (estimate)
+     - 9,862 at synthesis (10,374)
+   * - cell area
+     - about 6,000 um2 scan-inserted (estimate)
+     - 8,240 um2 at the floorplan (8,799)
+   * - utilization
+     - 53% at the floorplan
+     - 53.0% (52.9%)
+   * - SLVT
+     - at most 35% of standard cells
+     - to be measured (13 cells at placement)
+   * - scan
+     - 16 chains, longest within 2% of shortest
+     - about 609 flops a chain, so at most 12 apart
+   * - MBIST
+     - under 5,000 core cycles
+     - 2,634 derived from the start pulse, 2,762 measured by ``tap_mbist``
+       from the APB start write
+   * - cut-through latency
+     - at most 44 cycles
+     - 40 derived, 40 measured by ``latency``
+   * - throughput
+     - 99% of egress beats in the workload, 100% with no drop under unicast
+       permutation
+     - 99.71% in ``workload``, 100% with no drop in
+       ``permutation``
+
+The plan put the cost of a multicast queue entry at about 65 cells. The two
+syntheses measure about 150 (65,936 cells at a depth of 64 against 61,151 at
+32), so the range of 32 to 96 entries moves the count by about 4,800 either way.
+The default depth is 32, the end of the range nearest the plan, and the bench
+passes there. Even so the synthesized block is 22%
+above the planned 50,000 cells. The sign-off limits carry a ceiling of 100,000
+cells, twice the plan, and the size check allows 1.5 times that at synthesis. The routed count is still to be measured, and the planned
+size is to be set again at RTL freeze from the measured count.
+
+Macro-to-register paths carry the kit's 218 ps access and 50 ps setup and hold,
+from typical-only views, so the margins at those paths are estimates at SS and
+FF.
+
+Protocol models
+===============
+
+The ownership rules and the queue manager pipeline that applies them were
+checked in two Murphi models (``model/``, ``make model``), compiled by rumur
+with ``-O2 -mcx16``. The build fails when a model reports an error or runs past
+five minutes.
+
+``buffer_protocol.m`` models the rules as agents that exchange messages (two
+inputs, the allocator, two lists, the multicast queue, the scheduler, two
+outputs), at two inputs, two outputs, four cells, a two-entry queue and a
+window of two. A message that a state does not expect is an error. Ghost state
+follows each cell (free, pending, allocated, queued, scheduled, returning) with
+its readers, and the model checks ownership, data, order and that the empty
+state is reached after six idle frames. It leaves out the cycle timing, the
+error flags, the packed macros, MBIST and group table writes, and treats an
+output's read as atomic with its frame.
+
+``qm_pipeline.m`` steps the queue manager one cycle at a time with the
+full-size cycle numbers of this document. Its two inputs stand for ports 0 and
+5 and its two outputs for ports 0 and 7, the edge cases of cut-through (three
+cycles from input 5 to output 0) and of reuse (five cycles from output 7 to
+input 0). It checks every bank write and read against the cell that owns the
+bank, descriptor and error flag ordering, ownership, order and the return to
+the empty state after seven idle frames.
+
+=====================  ==================================  ==========  ======  ========
+Model                  Size                                States      Time    Result
+=====================  ==================================  ==========  ======  ========
+``buffer_protocol.m``  2 inputs, 2 outputs, 4 cells,       8,750,116   78 s    no error
+                       queue of 2, window of 2
+``qm_pipeline.m``      inputs 0 and 5, outputs 0 and 7,    430,224     39 s    no error
+                       3 cells, queue of 2, window of 2,
+                       r = 0
+=====================  ==================================  ==========  ======  ========
+
+The pipeline model did not finish within five minutes at four cells, so it was
+cut down. It leaves out:
+
+* a fourth cell
+* join places other than r = 0 (the smallest reuse margin)
+* multicast cells from input 0, one of the two single-output bitmaps, and
+  missing beats on multicast cells
+* inputs 6 and 7 (an append in the point cycle, an allocation in the point
+  cycle)
+* the sharing of one packed word by two entries (it models only the old word
+  returned when a read meets a write on one entry)
+* MBIST stop and discard, group table writes, misaligned beats and the full
+  queue depth
+
+No rule of this specification was violated. Two legal sequences run the free
+rule at its edge and are bench cases (``model_cases``): the late bank writes
+of a dropped cell after its address is handed out again, and a new writer
+taking a cell that output 6 or 7 is still reading. The decisions that the
+models forced are stated above (when a head advance is owed, the single return
+of a multicast cell) and in the interface notes (cell order holds within each
+kind only).
