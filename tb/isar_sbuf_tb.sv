@@ -765,6 +765,10 @@ module isar_sbuf_tb;
       tap_state = TLR;
     end
     else tap_state = tap_next(tap_state, tap_tms);
+
+    // tap_tdo moves on the falling edge only
+    #2;
+    if (tap_reset_seen && tap_trst_n && tap_tdo !== tap_sampled) fail("tap_tdo changed after a rising tck edge");
   end
 
   // WATCHDOG
@@ -1363,6 +1367,12 @@ module isar_sbuf_tb;
     end
     $display("MBIST closed ingress at cycle +%0d and reopened it at +%0d", mbist_close_cyc - mbist_req_cyc,
              mbist_reopen_cyc - mbist_req_cyc);
+
+    // ingress stays closed over the 64-cycle drain and the 2,560 March cycles, seen at phases
+    // up to one frame late at either end
+    if (mbist_reopen_cyc - mbist_close_cyc < 64 + 2560 - 16)
+      fail($sformatf("MBIST held ingress closed for %0d cycles, less than the drain and the March run",
+                     mbist_reopen_cyc - mbist_close_cyc));
     mbist_state = 0;
   endtask
 
@@ -1641,6 +1651,8 @@ module isar_sbuf_tb;
 
   task automatic test_core_reset();
     bit [31:0] data;
+    bit [31:0] dout;
+    bit [3:0]  captured;
     bit        err;
     int        lo;
     int        hi;
@@ -1654,18 +1666,24 @@ module isar_sbuf_tb;
     wait_frames(30);
 
     // reset in mid traffic, with APB accesses during it and in the first cycle after it
+    tap_ir(4'h8, captured);
     @(posedge apb_pclk);
     #2.2;
     core_reset_pin(0);
     apb_expect(A_ID, ID_VALUE, '1, "ID during core reset");
     apb_expect_error(0, A_COUNTERS + 12'(4 * C_OUT), "counter read during core reset");
     apb_expect_error(0, A_GROUP + 12'(4 * 33), "group read during core reset");
-    apb_expect_error(1, A_MBIST_CTRL, "MBIST_CTRL write during core reset");
+    apb_do(OP_EXPECT_ERR, 1, A_MBIST_CTRL, 32'h07FF_0001, '0, 0, "MBIST start over APB during core reset");
+
+    // an MBIST start from the TAP while the core is in reset is dropped
+    tap_dr(12, {20'h0, 11'h3FF, 1'b1}, dout);
     @(posedge apb_pclk);
     #3.3;
     core_reset_pin(1);
     apb_first_after_core_reset("core reset in mid traffic");
     group_check(32, 36, "group word kept over a core reset");
+    wait_cycles(600);
+    apb_expect(A_MBIST_STAT, 32'h0, 32'h07FF_0003, "no MBIST run from starts during a core reset");
     wait_frames(20);
 
     // reset in mid APB read and in mid group write
@@ -1741,8 +1759,6 @@ module isar_sbuf_tb;
 
     // the TAP requester goes through the core-reset flag before its next start is taken
     begin
-      bit [3:0]  captured;
-      bit [31:0] dout;
       int        polls;
       tap_ir(4'h8, captured);
       mbist_request(0);
@@ -1948,6 +1964,12 @@ module isar_sbuf_tb;
     tap_dr(12, 32'h0, dout);
     if (dout[11:0] !== 12'h000) fail($sformatf("TAP MBIST_STATUS %03h before any run", dout[11:0]));
 
+    // Update-DR without the start bit starts nothing
+    tap_ir(4'h8, captured);
+    tap_dr(12, {20'h0, 11'h7FF, 1'b0}, dout);
+    wait_cycles(300);
+    apb_expect(A_MBIST_STAT, 32'h0, 32'h07FF_0003, "MBIST_STATUS after an MBIST_CTRL scan without start");
+
     traffic = TR_MIX;
     gen_all(1, 100);
     wait_frames(20);
@@ -1966,6 +1988,7 @@ module isar_sbuf_tb;
     #2.9;
     apb_presetn = 1;
     tap_ir(4'h9, captured);
+    apb_expect(A_MBIST_STAT, 32'h2, 32'h07FF_0003, "MBIST_STATUS busy during the TAP run");
     polls = 0;
     do begin
       tap_dr(12, 32'h0, dout);
