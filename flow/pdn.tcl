@@ -1,0 +1,61 @@
+source flow/config.tcl
+read_db $build_dir/2_3_pins.odb
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 follow the rows; M5, M6 and M7 straps tie them to the M8 and M9
+# mesh, which carries the supply over the whole block and its pins.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_boundary
+
+# V6 and V8 arrays at the default pitch break the spacing rules of the ASAP7
+# deck (V6 wants 45 nm between cuts), so their cut pitch is set by hand.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+# The macros bring their supply on M4 bars across the whole body; M5 straps
+# over them pick it up and join the M6 straps of the core grid.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+  -orient {R0 R180 MX MY} -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# LAYER RESISTANCE
+# The platform gives M8 and M9 no resistance, which stops any drop analysis of
+# this grid (PSM-0021). They take the values of the extraction rules, stored in
+# the database with the platform's values for M1 to M7. One Liberty file sets
+# the units.
+read_liberty [lindex $libs_ss 0]
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# CHECKS
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $build_dir/2_4_pdn.odb

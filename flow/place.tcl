@@ -1,0 +1,132 @@
+source flow/config.tcl
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set sdc flow/sdc/func.sdc
+if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+  set sdc $::env(FLOW_SDC)
+}
+
+read_db $build_dir/2_4_pdn.odb
+set block [ord::get_db_block]
+set_thread_count $threads
+
+# CORNERS
+# SS times setup here; FF is loaded now so that hold repair after the clock
+# tree sees both.
+define_corners ss ff
+foreach lib $libs_ss {
+  read_liberty -corner ss $lib
+}
+foreach lib $libs_ff {
+  read_liberty -corner ff $lib
+}
+source $platform_dir/setRC.tcl
+
+# CONSTRAINTS
+# A constraint that matches nothing is an error here, not a warning.
+utl::teeStringBegin
+read_sdc $sdc
+set sdc_log [utl::teeStringEnd]
+if {[regexp {WARNING STA-[0-9]+\][^\n]*not found} $sdc_log line]} {
+  utl::error FLW 20 "Constraint matches nothing: $line"
+}
+
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+set setup_log [utl::teeStringEnd]
+if {[regexp -line {^Warning: .*} $setup_log line]} {
+  utl::error FLW 21 "check_setup: $line"
+}
+
+set_dont_use $dont_use
+
+# MACROS
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set core [$block getCoreArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    utl::error FLW 22 "Macro [$inst getName] lies outside the core."
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      utl::error FLW 23 "Macros [$inst getName] and [$other getName] overlap."
+    }
+  }
+}
+
+# GLOBAL PLACEMENT
+buffer_ports
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# CHECKS
+global_connect
+utl::teeStringBegin
+check_placement -verbose -report_file_name $report_dir/place_check.rpt
+set check_log [utl::teeStringEnd]
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $build_dir/3_place.odb
+
+# REPORTS
+report_design_area
+report_worst_slack -max -digits 1 > $report_dir/place_timing.rpt
+report_tns -max -digits 1 >> $report_dir/place_timing.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end >> $report_dir/place_timing.rpt
+report_checks -path_delay max -path_group clk -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+  > $report_dir/place_paths.rpt
+
+set counts [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  switch -glob $master {
+    fake* {set kind macro}
+    TAPCELL* {set kind tap}
+    *_ASAP7_75t_SL {set kind SLVT}
+    *_ASAP7_75t_L {set kind LVT}
+    *_ASAP7_75t_R {set kind RVT}
+    default {set kind other}
+  }
+  dict incr counts $kind
+}
+set channel [open $report_dir/place_cells.txt w]
+dict for {kind count} $counts {
+  puts $channel [format "%-6s %7d" $kind $count]
+}
+close $channel
+report_cell_usage -file $report_dir/place_usage.rpt
+
+# CONGESTION ESTIMATE
+# A global route of the placement, read only for its overflow. The clock, scan
+# enable and scan tie nets are left out, since the tree and the chains replace them.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+global_route -allow_congestion -congestion_iterations 5 -skip_large_fanout_nets 500 \
+  -congestion_report_file $report_dir/place_congestion.rpt
+write_db $build_dir/3_place_groute.odb
