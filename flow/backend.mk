@@ -1,0 +1,98 @@
+# BACK END
+# Scan, clock tree, routing and the final views, from the placed database.
+# Every stage hashes its input database and scripts into a stamp, so a stage is
+# redone when the content of an input changes, not when only its date does.
+BACKEND_SDC ?= $(FLOW_SDC)
+ROUTE_SETUP_LIMIT_PS ?= -30
+ROUTE_HOLD_LIMIT_PS ?= -5
+BACKEND_SDC_FILES := $(wildcard flow/sdc/*.sdc flow/sdc/*.tcl)
+OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui -threads $(THREADS)
+export BACKEND_SDC ROUTE_SETUP_LIMIT_PS ROUTE_HOLD_LIMIT_PS
+
+# STAMPS
+$(FLOW_DIR)/scan.stamp: STAMP_INPUTS = $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/synth/isar_sbuf.unscanned \
+  flow/config.tcl flow/scan.tcl
+$(FLOW_DIR)/cts.stamp: STAMP_INPUTS = $(FLOW_DIR)/4_scan.odb $(BACKEND_SDC_FILES) \
+  flow/config.tcl flow/cts.tcl scripts/clock_report.tcl
+$(FLOW_DIR)/grt.stamp: STAMP_INPUTS = $(FLOW_DIR)/5_cts.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/route.tcl
+$(FLOW_DIR)/route.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_grt.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/route.tcl
+$(FLOW_DIR)/final.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_route.odb $(BACKEND_SDC_FILES) \
+  flow/config.tcl flow/final.tcl scripts/clock_report.tcl
+
+$(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_scan.odb
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/5_cts.odb
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/6_grt.odb
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_route.odb
+
+# STAGES
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan.stamp
+	$(FLOW_RUN) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_LOGS)/4_scan.log
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(FLOW_RUN) CTS_STEP=tree $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_tree.log
+	$(FLOW_RUN) CTS_STEP=shift $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_shift.log
+	$(FLOW_RUN) CTS_STEP=repair $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_repair.log
+
+$(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/grt.stamp
+	$(FLOW_RUN) ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/6_1_grt.log
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.stamp
+	$(FLOW_RUN) ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/6_2_route.log
+
+# The final step runs in an offscreen GUI session, which draws the picture.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.stamp
+	$(FLOW_RUN) $(OPENROAD_GUI) flow/final.tcl < /dev/null 2>&1 | tee $(FLOW_LOGS)/6_final.log
+
+scan: $(FLOW_DIR)/4_scan.odb
+cts: $(FLOW_DIR)/5_cts.odb
+grt: $(FLOW_DIR)/6_grt.odb
+route: $(FLOW_DIR)/6_route.odb
+final: $(FLOW_DIR)/6_final.gds
+
+clock-report:
+	ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_report.tcl
+
+.PHONY: scan cts grt route final clock-report
+
+# OWN CHECKS
+# Netlist simulations of the final views, each with a failing case that must fail.
+SIM_DIR := $(BUILD)/sim
+SIM_NETLIST ?= $(FLOW_DIR)/6_final.v
+SCAN_CUT_CHAIN := 3
+
+scan-sim:
+	SIM_DIR=$(SIM_DIR)/scan scripts/scan_shift_sim.sh $(SIM_NETLIST) $(FLOW_DIR)/scan_chains.txt
+
+# A copy with one chain cut must fail on that chain and on no other.
+scan-sim-broken:
+	mkdir -p $(SIM_DIR)/scan_cut
+	python3 tests/cases/cut_scan_chain.py $(SIM_NETLIST) $(FLOW_DIR)/scan_chains.txt $(SCAN_CUT_CHAIN) \
+	  $(SIM_DIR)/scan_cut/cut.v
+	if SIM_DIR=$(SIM_DIR)/scan_cut scripts/scan_shift_sim.sh $(SIM_DIR)/scan_cut/cut.v $(FLOW_DIR)/scan_chains.txt; then \
+	  echo "scan shift passed a cut chain"; exit 1; \
+	fi
+	test "$$(grep -c 'FAIL$$' $(SIM_DIR)/scan_cut/scan_shift.log)" = 1
+	grep -q "^chain *$(SCAN_CUT_CHAIN) .*FAIL$$" $(SIM_DIR)/scan_cut/scan_shift.log
+
+mbist-sim:
+	SIM_DIR=$(SIM_DIR)/mbist scripts/mbist_netlist_sim.sh $(SIM_NETLIST) 000
+
+# The group table (macro 10) with a stuck bit must be the only failing macro.
+mbist-sim-fault:
+	SIM_DIR=$(SIM_DIR)/mbist_fault scripts/mbist_netlist_sim.sh $(SIM_NETLIST) 400 \
+	  tests/cases/fakeram7_256x32_stuck.v
+
+reset-x-sim:
+	SIM_DIR=$(SIM_DIR)/reset_x scripts/reset_x_sim.sh
+
+# An egress valid register left without reset must show as unknown.
+reset-x-sim-bad:
+	if SIM_DIR=$(SIM_DIR)/reset_x_bad scripts/reset_x_sim.sh tests/cases/reset_x_unreset_valid.patch; then \
+	  echo "reset check passed an unreset register"; exit 1; \
+	fi
+	grep -q "^RESET X FAIL" $(SIM_DIR)/reset_x_bad/reset_x.log
+
+backend-checks: scan-sim scan-sim-broken mbist-sim mbist-sim-fault reset-x-sim reset-x-sim-bad
+
+.PHONY: scan-sim scan-sim-broken mbist-sim mbist-sim-fault reset-x-sim reset-x-sim-bad backend-checks

@@ -1,0 +1,355 @@
+source flow/config.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : $build_dir}]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set backend_sdc [expr {[info exists ::env(BACKEND_SDC)] && $::env(BACKEND_SDC) ne "" ? $::env(BACKEND_SDC) : "flow/sdc/func.sdc"}]
+set shift_sdc flow/sdc/shift.sdc
+
+# The stage runs in three sessions, because OpenSTA reads a mode's SDC only
+# once after the tree: the tree, hold repair in shift, and repair in the
+# functional mode.
+set cts_step [expr {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) ne "" ? $::env(CTS_STEP) : "tree"}]
+set step_input [dict get {tree 4_scan.odb shift 5_1_tree.odb repair 5_2_shift.odb} $cts_step]
+read_db $flow_dir/$step_input
+set block [ord::get_db_block]
+set_thread_count $threads
+
+# CORNERS
+define_corners ss ff
+foreach lib $libs_ss {
+  read_liberty -corner ss $lib
+}
+foreach lib $libs_ff {
+  read_liberty -corner ff $lib
+}
+source $platform_dir/setRC.tcl
+
+# The platform's clock wire is 51 ohm/um. The tree is routed on M4 and above,
+# where M5 gives a fair average.
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+
+set hold_margin_ps 15
+set setup_margin_ps 10
+
+proc timing_summary {file} {
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# TREE
+if {$cts_step eq "tree"} {
+  read_sdc $backend_sdc
+
+  # Port buffers and chain hops from the scan stage get their slew repaired.
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+
+  # The tree builder would give the macros a tree of their own, balanced apart
+  # from the registers. Their clock pins are taken off here and hung on the
+  # register tree once it stands.
+  set macro_clocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+        lappend macro_clocks $iterm
+        $iterm disconnect
+      }
+    }
+  }
+
+  # clk, apb_pclk and tap_tck each get a tree of their own from their pin.
+  set clock_buffer BUFx12_ASAP7_75t_R
+  clock_tree_synthesis -root_buf $clock_buffer -buf_list [list BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R $clock_buffer] \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
+    -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+
+  # LEAVES OF THE CLK TREE
+  # A leaf is a net driven by a tree buffer that clocks registers and traces
+  # back to the clk pin through buffers only. The clock gate's branch is left
+  # out, because it has a tree of its own.
+  proc clock_root {net} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          return ""
+        }
+        return [clock_root [[$inst findITerm A] getNet]]
+      }
+    }
+    return ""
+  }
+
+  proc clock_leaves {} {
+    set leaves [dict create]
+    set seen [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [dict exists $seen [$clock getNet]]} {
+        continue
+      }
+      set net [$clock getNet]
+      dict set seen $net 1
+      if {[clock_root $net] ne "clk"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          dict set leaves $net [$iterm getInst]
+        }
+      }
+    }
+    return $leaves
+  }
+
+  proc center_of {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+
+  # Each macro clock pin joins the nearest leaf of the clk tree, so that the
+  # bank is clocked with the registers around it and adds no long wire.
+  set leaves [clock_leaves]
+  foreach iterm $macro_clocks {
+    lassign [center_of $iterm] x y
+    set best ""
+    set best_distance 0
+    dict for {net driver} $leaves {
+      lassign [center_of $driver] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 50 "No clk leaf found for [[$iterm getInst] getName]."
+    }
+    $iterm connect $best
+    utl::info FLW 51 [format "%s/%s on %s, %.1f um from its buffer." [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  }
+
+  set_propagated_clock [all_clocks]
+
+  # LEAF BALANCING
+  # The trunk detours round the macros, which leaves the leaves' mean sink
+  # arrivals up to 200 ps apart. Early leaves get a chain of buffers in front
+  # of them, one for every 30 ps short of the first round's 90th percentile,
+  # until no leaf is more than half a buffer short. The latest tenth is left
+  # as it is.
+  set balance_buffer BUFx4_ASAP7_75t_R
+  set balance_step_ps 30
+  set target ""
+  set added 0
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    dict for {net driver} [clock_leaves] {
+      set sum 0.0
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+          incr sinks
+        }
+      }
+      lappend arrivals [list [expr {$sum / $sinks}] $driver]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    if {$target eq ""} {
+      set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}] 0]
+    }
+    set count 0
+    set dbu [$block getDbUnitsPerMicron]
+    foreach entry $arrivals {
+      lassign $entry arrival driver
+      set buffers [expr {round(($target - $arrival) / $balance_step_ps)}]
+      lassign [center_of $driver] x y
+      for {set index 0} {$index < $buffers} {incr index} {
+        set input [$driver findITerm A]
+        insert_buffer -buffer_cell $balance_buffer -net [get_nets [[$input getNet] getName]] \
+          -load_pins [get_pins [$driver getName]/A] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clock_balance_$added -net_name clock_balance_net_$added
+        incr added
+        incr count
+      }
+    }
+    utl::info FLW 52 [format "Leaf balancing round %d: sinks %.1f to %.1f ps, target %.1f, %d buffers." \
+      $round [lindex $arrivals 0 0] [lindex $arrivals end 0] $target $count]
+    if {$count == 0} {
+      break
+    }
+  }
+
+  # CLOCK GATE BRANCHES
+  # The tree builder delays each clock gate's branch to match the tree as it
+  # built it, which was before the leaves were balanced. A late gate moves its
+  # CLK pin one buffer up the tree, and an early one gets a buffer in front,
+  # until its registers' mean arrival is within half a buffer of the mean of
+  # the balanced leaves.
+  proc gated_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend sinks {*}[gated_sinks [[$inst findITerm Y] getNet]]
+      } else {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    return $sinks
+  }
+
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  dict for {net driver} [clock_leaves] {
+    foreach pin [gated_sinks $net] {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set target [expr {$sum / $count}]
+
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [clock_root [[$gate findITerm CLK] getNet]] ne "clk"} {
+      continue
+    }
+    for {set step 0} {$step < 8} {incr step} {
+      estimate_parasitics -placement
+      set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+      set sum 0.0
+      foreach pin $sinks {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      }
+      set arrival [expr {$sum / [llength $sinks]}]
+      set clock_pin [$gate findITerm CLK]
+      set net [$clock_pin getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      utl::info FLW 53 [format "%s: %d registers at %.1f ps, target %.1f." [$gate getName] [llength $sinks] $arrival $target]
+      if {$arrival > $target + $balance_step_ps / 2.0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        $clock_pin disconnect
+        $clock_pin connect [[$driver findITerm A] getNet]
+        if {[llength [$net getITerms]] == 1} {
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $net
+        }
+      } elseif {$arrival < $target - $balance_step_ps / 2.0} {
+        lassign [center_of $gate] x y
+        insert_buffer -buffer_cell $balance_buffer -net [get_nets [$net getName]] \
+          -load_pins [get_pins [$gate getName]/CLK] -buffer_name clock_balance_$added -net_name clock_balance_net_$added \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr added
+      } else {
+        break
+      }
+    }
+  }
+
+  # APB TREE DELAY
+  # In shift, clk and apb_pclk come from one tester clock and the crossings
+  # between them are timed for hold. A chain of buffers at the apb_pclk pin
+  # brings the APB registers to the clk registers' mean arrival, which
+  # matters nowhere else, because the crossings are bounded without clock
+  # latency and the APB ports count from their own registers' mean.
+  set apb_net [[$block findBTerm apb_pclk] getNet]
+  set pin_box [[lindex [[$block findBTerm apb_pclk] getBPins] 0] getBBox]
+  set pin_location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
+    [expr {double([$pin_box yMax]) / $dbu + 1.0}]]
+  for {set step 0} {$step < 3} {incr step} {
+    estimate_parasitics -placement
+    set sum 0.0
+    set count 0
+    foreach pin [sta::all_registers -clock_pins] {
+      if {[get_name [get_property $pin clocks]] eq "apb_pclk"} {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+      }
+    }
+    set arrival [expr {$sum / $count}]
+    set buffers [expr {round(($target - $arrival) / $balance_step_ps)}]
+    utl::info FLW 54 [format "apb_pclk registers at %.1f ps, target %.1f, %d buffers." $arrival $target $buffers]
+    if {$buffers <= 0} {
+      break
+    }
+    for {set index 0} {$index < $buffers} {incr index} {
+      insert_buffer -buffer_cell $balance_buffer -net [get_nets [$apb_net getName]] -location $pin_location \
+        -buffer_name clock_balance_$added -net_name clock_balance_net_$added
+      incr added
+    }
+  }
+  detailed_placement
+  global_connect
+
+  set ::clock_tree_built 1
+  read_sdc $backend_sdc
+  estimate_parasitics -placement
+  report_clock_skew > $report_dir/cts_skew.rpt
+  report_clock_skew -hold >> $report_dir/cts_skew.rpt
+  timing_summary $report_dir/cts_tree_timing.rpt
+  source scripts/clock_report.tcl
+  clock_report $report_dir/cts_clocks.rpt
+  write_db $flow_dir/5_1_tree.odb
+}
+
+# SHIFT HOLD
+# Shift runs clk and apb_pclk as one synchronous pair with scan_en free, so
+# the chain hops, the lockup latches and the paths between the two domains get
+# their hold checks only in this mode.
+if {$cts_step eq "shift"} {
+  set ::clock_tree_built 1
+  read_sdc $shift_sdc
+  estimate_parasitics -placement
+  report_worst_slack -min -digits 1
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 80 -max_buffer_percent 40
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  timing_summary $report_dir/cts_shift_timing.rpt
+  write_db $flow_dir/5_2_shift.odb
+}
+
+# FUNCTIONAL REPAIR
+if {$cts_step eq "repair"} {
+  set ::clock_tree_built 1
+  read_sdc $backend_sdc
+  estimate_parasitics -placement
+  timing_summary $report_dir/cts_before_repair.rpt
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 80
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 80 -max_buffer_percent 40
+  detailed_placement
+  global_connect
+
+  estimate_parasitics -placement
+  check_placement -verbose -report_file_name $report_dir/cts_check.rpt
+  timing_summary $report_dir/cts_timing.rpt
+  report_design_area
+  source scripts/clock_report.tcl
+  clock_report $report_dir/cts_clocks.rpt
+  write_db $flow_dir/5_cts.odb
+}

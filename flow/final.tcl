@@ -1,0 +1,88 @@
+source flow/config.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : $build_dir}]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set backend_sdc [expr {[info exists ::env(BACKEND_SDC)] && $::env(BACKEND_SDC) ne "" ? $::env(BACKEND_SDC) : "flow/sdc/func.sdc"}]
+
+read_db $flow_dir/6_route.odb
+set block [ord::get_db_block]
+set_thread_count $threads
+
+# DATABASE, DEF AND NETLIST
+# Taps and fill have no signal pins and no model, so the netlist leaves them out.
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match {FILLER*} [$master getName]] || [string match {TAPCELL*} [$master getName]]
+        || [string match {DECAP*} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+
+define_corners ss ff
+foreach lib $libs_ss {
+  read_liberty -corner ss $lib
+}
+foreach lib $libs_ff {
+  read_liberty -corner ff $lib
+}
+write_verilog -remove_cells $physical_only $flow_dir/6_final.v
+
+# GDS
+# KLayout reads the DEF with the platform's layer map and takes the cells from
+# the kit's GDS. The technology file is a run-time copy whose LEF paths count
+# from the DEF's folder, because KLayout resolves them from there. The fake
+# macros have no layout and stay empty cells.
+set lyt $flow_dir/klayout.lyt
+set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/KLayout/asap7.lyt --output $lyt \
+  --lef-files {*}$lefs --reference-dir $flow_dir
+set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds]
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz -rd design_name=$design -rd in_def=$flow_dir/6_final.def \
+  -rd in_files=[join $cell_gds " "] -rd seal_file= -rd out_file=$flow_dir/6_final.gds \
+  -rd tech_file=$lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py > $flow_dir/logs/6_gds.log 2>@1
+utl::info FLW 70 "Wrote $flow_dir/6_final.gds ([file size $flow_dir/6_final.gds] bytes)."
+
+# FINAL TIMING
+# Parasitics from the routed wires, with the platform's extraction rules.
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $backend_sdc
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max -digits 1 > $report_dir/final_timing.rpt
+report_tns -max -digits 1 >> $report_dir/final_timing.rpt
+report_worst_slack -min -digits 1 >> $report_dir/final_timing.rpt
+report_tns -min -digits 1 >> $report_dir/final_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/final_timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report_dir/final_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/final_timing.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+source scripts/clock_report.tcl
+clock_report $report_dir/final_clocks.rpt
+
+# PICTURE
+# Only in a GUI session (make final starts one offscreen). The supply grid
+# and the M1 rails would cover everything, so the picture shows the macros,
+# the keep-out and the signal wires.
+if {[gui::enabled]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  gui::fit
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Layers/M1" visible false
+  gui::set_display_controls "Layers/M8" visible false
+  gui::set_display_controls "Layers/M9" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  save_image -area $area -width 900 $flow_dir/6_final.png
+}
