@@ -1,0 +1,58 @@
+====
+Runs
+====
+
+One row for each run of the flow that decided something. Times are UTC on the
+day of the run. WNS and TNS are setup at the SS corner in ``func``, hold is the
+worst hold slack at SS and FF where it was measured, overflow is the global
+router's total, and area is the standard-cell and macro area. A dash means the
+stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Decided
+   * - `run01 <run01_first_pass.rst>`_
+     - placement, trial global route
+     - +2.9
+     - 0
+     - -
+     - 1
+     - -
+     - 21,843
+     - ``MCQ_DEPTH`` 64 gives 64,915 placed cells, so the queue goes to 32
+   * - `run02 <run01_first_pass.rst>`_
+     - placement
+     - +1.1
+     - 0
+     - -
+     - -
+     - -
+     - not recorded
+     - queue manager in, no path misses for an RTL reason
+   * - `run03a <run03a_channel_regions.rst>`_
+     - global placement (failed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - no placement regions over the bank channels
+   * - `run03 <run03_mcq32.rst>`_
+     - placement, congestion route
+     - +4.4
+     - 0
+     - -
+     - 113
+     - -
+     - 21,157
+     - depth 32 placement is the base of the back end
