@@ -1,0 +1,77 @@
+# Isar-SBUF
+
+Isar-SBUF is one slice of a shared-buffer cell switch: eight 64-bit ingress ports and eight
+64-bit egress ports of 128-byte cells around a 256-cell buffer, striped over eight 256x128 SRAM
+banks. Unicast cells wait in one linked list per output and multicast cells in one shared queue,
+released by a window of up to four cells whose port bitmaps do not overlap. APB writes the
+multicast group table and reads the counters, and an IEEE 1149.1 TAP or APB starts the memory
+BIST. The block is hardened flat as `isar_sbuf` in ASAP7 at 1.06 GHz (0.943 ns) with our own Yosys
+and OpenROAD scripts, driven by make.
+
+![Placed block (run03)](runs/run03_place.png)
+
+**The block is not signed off.** The table gives each target of the specification against the
+best measured figure, with the run that measured it. Items not yet met are listed in
+`signoff/pending`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock, setup at SS | 0.943 ns, 28 ps uncertainty, 5% OCV | WNS +4.4 ps after placement (ideal clocks) | run03 |
+| egress throughput, workload | at least 99% | 99.71% | bench `workload` |
+| throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
+| zero-load cut-through latency | at most 44 cycles | 40 cycles | bench `latency` |
+| MBIST, all eleven macros | under 5,000 core cycles | 2,752 cycles | bench `tap_mbist` |
+| utilization at the floorplan | 53% | 53.0% | run03 |
+| outline | 3:2 | 239.814 x 160.380 um core | run03 |
+| SLVT share | at most 35% of cells | 2 of 60,076 cells after placement | run03 |
+| scan chains | 16, longest within 2% of shortest | 16 of 609 to 610 flops (0.16%) | back-end run 1 |
+| static IR drop | 2.4% at the workload's power | to be measured | - |
+| standard cells | about 50,000 planned | 60,076 after placement | run03 |
+
+The bench figures come from the RTL. Figures at the macros rest on the kit's typical-only SRAM
+views and are estimates.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `design.json` lists the files |
+| `tb/` | the self-checking testbench and its reference model |
+| `sim/models/` | our own simulation models of the kit macros and cells |
+| `model/` | Murphi models of buffer ownership and the queue manager pipeline |
+| `flow/` | synthesis, floorplan, placement, scan, clock tree, routing, finishing and view scripts; `flow/sdc/` holds the constraints by mode |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `scripts/` | own checks: floorplan and scan rules, SLVT share, clock report, scan shift, MBIST and reset simulations |
+| `doc/` | the specification (`plan.rst`), `interface.rst`, `design_review.rst`, `integration.rst`, `handoff.rst` |
+| `runs/` | the runs table and the record of each run that decided something |
+| `tests/cases/` | inputs that the own checks must reject |
+
+## Tools
+
+The project needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, rumur for `make model`,
+and the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the block
+off.
+
+## Use
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and
+scan stitching (which fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the
+floorplan and scan rules with their failing case. It ends with a line `ci: N passed, N failed`.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench` | builds the testbench with Verilator and runs the eleven cases |
+| `make model` | runs both Murphi models (outside CI) |
+| `make place`, `scan`, `cts`, `route`, `final` | the flow stage by stage into `build/flow/` |
+| `make views` | hand-off views into `build/views/` (LEF, Liberty per corner, SPEF, netlist, flat SDC per mode) |
+| `make signoff` | rebuilds everything, runs `signoff run signoff/isar_sbuf.toml` and the project's own checks |
+
+`build/` is created on first use. Each stage is redone when the content of its inputs changes.
