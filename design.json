@@ -64,6 +64,7 @@
   "bench": {
     "top": "isar_sbuf_tb",
     "files": [
+      "tb/isar_sbuf_fault_pkg.sv",
       "tb/isar_sbuf_ref.sv",
       "tb/isar_sbuf_tb.sv"
     ],
@@ -81,7 +82,8 @@
       "+test=apb_tap_reset",
       "+test=apb",
       "+test=tap_mbist",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=mbist_faults"
     ]
   },
   "spec": "doc/plan.rst",

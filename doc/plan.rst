@@ -645,7 +645,7 @@ Budgets
      - about 609 flops a chain, so at most 12 apart
    * - MBIST
      - under 5,000 core cycles
-     - 2,634 derived from the start pulse, 2,762 measured by ``tap_mbist``
+     - 2,634 derived from the start pulse, 2,752 measured by ``tap_mbist``
        from the APB start write
    * - cut-through latency
      - at most 44 cycles

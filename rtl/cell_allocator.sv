@@ -15,7 +15,12 @@ module cell_allocator (
   input  logic [127:0] return_addr
 );
 
-  localparam logic [15:0] GROUP_BIT [4] = '{16'hAAAA, 16'hCCCC, 16'hF0F0, 16'hFF00};
+  // Positions 0 to 15 whose index has bit k set
+  function automatic logic [15:0] index_mask(input int k);
+    for (int n = 0; n < 16; n++) begin
+      index_mask[n] = n[k];
+    end
+  endfunction
 
   logic [255:0] free_q;
   logic [255:0] pending_q;
@@ -53,7 +58,7 @@ module cell_allocator (
     end
     assign group_any[g] = |search[16*g +: 16];
     for (genvar k = 0; k < 4; k++) begin : g_low
-      assign group_low[4*g + k] = |(first_bit[16*g +: 16] & GROUP_BIT[k]);
+      assign group_low[4*g + k] = |(first_bit[16*g +: 16] & index_mask(k));
     end
   end
 
@@ -93,7 +98,7 @@ module cell_allocator (
     for (genvar g = 0; g < 16; g++) begin : g_bit
       assign low_bit[k][g] = group_low_q[4*g + k];
     end
-    assign group_index[k] = |(group_first & GROUP_BIT[k]);
+    assign group_index[k] = |(group_first & index_mask(k));
     assign low_index[k]   = |(group_first & low_bit[k]);
   end
 

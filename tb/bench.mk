@@ -4,15 +4,17 @@ BENCH_RTL    := $(shell python3 -c "import json;print(' '.join(json.load(open('d
 BENCH_TB     := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_PERIOD := $(shell python3 -c "import json;print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 BENCH_MODELS := $(wildcard sim/models/*.v)
-BENCH_TESTS  ?= workload permutation latency mcast_order drops ingress_errors core_reset apb_tap_reset apb tap_mbist model_cases
+BENCH_TESTS  ?= workload permutation latency mcast_order drops ingress_errors core_reset apb_tap_reset apb tap_mbist model_cases \
+                mbist_faults
 BENCH_ARGS   ?=
 
+# The bench files go first, because the macro models test a define of the fault package.
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 	@mkdir -p $(BENCH_DIR)
 	@echo "verilator: building the bench into $(BENCH_DIR)"
 	@verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module isar_sbuf_tb --Mdir $(BENCH_DIR)/obj -o ../Visar_sbuf_tb \
-	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 || (tail -n 40 $(BENCH_DIR)/build.log; exit 1)
+	  $(BENCH_TB) $(BENCH_MODELS) $(BENCH_RTL) > $(BENCH_DIR)/build.log 2>&1 || (tail -n 40 $(BENCH_DIR)/build.log; exit 1)
 	@touch $@
 
 bench-build: $(BENCH_BIN)

@@ -1661,6 +1661,10 @@ module isar_sbuf_tb;
     write_group_words(0, 15);
     write_group_words(32, 36);
     write_group_words(248, 255);
+
+    // the words that resets cut below hold a known value first, since the macro powers up unknown
+    write_group_words(40, 42);
+
     traffic = TR_MIX;
     gen_all(1, 100);
     wait_frames(30);
@@ -1791,6 +1795,10 @@ module isar_sbuf_tb;
     write_group_words(0, 15);
     write_group_words(32, 36);
     write_group_words(248, 255);
+
+    // the words that resets cut below hold a known value first, since the macro powers up unknown
+    write_group_words(40, 42);
+
     traffic = TR_MIX;
     gen_all(1, 70);
     wait_frames(10);
@@ -1892,6 +1900,15 @@ module isar_sbuf_tb;
     apb_write(A_MBIST_CTRL, 32'h02A5_0000, err);
     if (err) fail("MBIST_CTRL mask write ended with pslverr");
     apb_expect(A_MBIST_CTRL, 32'h02A5_0000, 32'h07FF_0001, "MBIST_CTRL mask");
+
+    // the mask is kept over accesses of every other kind
+    counter_check(2, C_IN);
+    apb_expect(A_MBIST_CTRL, 32'h02A5_0000, 32'h07FF_0001, "MBIST_CTRL mask after a counter read");
+    group_check(1, 1, "group word read");
+    apb_expect(A_MBIST_CTRL, 32'h02A5_0000, 32'h07FF_0001, "MBIST_CTRL mask after a group read");
+    apb_expect(A_DISCARDS, 32'h0, '1, "MBIST_DISCARDS before any run");
+    apb_write(A_CTRL, 32'h0, err);
+    apb_expect(A_MBIST_CTRL, 32'h02A5_0000, 32'h07FF_0001, "MBIST_CTRL mask after other registers");
     apb_write(A_MBIST_CTRL, 32'h07FF_0000, err);
     apb_expect(A_MBIST_STAT, 32'h0, 32'h07FF_0003, "MBIST_STATUS before any run");
 
@@ -1919,6 +1936,16 @@ module isar_sbuf_tb;
     drain(100);
     counters_check(8'hFF, 7'b1111111);
     group_check(0, 3, "group word read back");
+
+    // each group word address bit set alone and cleared alone
+    for (int k = 0; k < 8; k++) begin
+      write_group_words(1 << k, 1 << k);
+      write_group_words(255 ^ (1 << k), 255 ^ (1 << k));
+    end
+    for (int k = 0; k < 8; k++) begin
+      group_check(1 << k, 1 << k, "group word address walk");
+      group_check(255 ^ (1 << k), 255 ^ (1 << k), "group word address walk");
+    end
 
     // CTRL with bit 0 low clears nothing
     apb_write(A_CTRL, 32'hFFFF_FFFE, err);
@@ -1948,6 +1975,7 @@ module isar_sbuf_tb;
     int        start;
     int        polls;
     int        id;
+    bit [63:0] tdo;
     write_group_words(0, 15);
     write_group_words(32, 36);
     write_group_words(248, 255);
@@ -1969,6 +1997,18 @@ module isar_sbuf_tb;
     tap_dr(12, {20'h0, 11'h7FF, 1'b0}, dout);
     wait_cycles(300);
     apb_expect(A_MBIST_STAT, 32'h0, 32'h07FF_0003, "MBIST_STATUS after an MBIST_CTRL scan without start");
+
+    // Capture-DR and Capture-IR straight to Exit1 and Update. MBIST_CTRL takes back its own
+    // captured word with start low, and IR takes the captured 0001, which is IDCODE.
+    tap_ir(4'h8, captured);
+    tap_bits(5, 64'b01101, '0, tdo);
+    wait_cycles(300);
+    apb_expect(A_MBIST_STAT, 32'h0, 32'h07FF_0003, "MBIST_STATUS after an MBIST_CTRL scan without Shift-DR");
+    tap_dr(12, {20'h0, 11'h7FF, 1'b0}, dout);
+    if (dout[11:0] !== 12'hFFE) fail($sformatf("TAP MBIST_CTRL captured %03h after a scan without Shift-DR", dout[11:0]));
+    tap_ir(4'hF, captured);
+    tap_bits(6, 64'b01_1011, '0, tdo);
+    tap_check_idcode("IDCODE from an IR scan without Shift-IR");
 
     traffic = TR_MIX;
     gen_all(1, 100);
@@ -2051,6 +2091,140 @@ module isar_sbuf_tb;
     gen_all(1, 60);
     wait_frames(20);
     drain(200);
+    counters_check(8'hFF, 7'b1111111);
+  endtask
+
+  // MBIST FAULTS
+  // Each macro in turn reads one stuck bit. A run over every macro must flag it alone, and a
+  // run that leaves it out must flag nothing. Starts alternate between APB and the TAP.
+  bit [10:0] tap_mask;
+
+  function automatic string macro_path(int m);
+    if (m < 8) return $sformatf("g_bank[%0d]", m);
+    if (m == 8) return "u_link";
+    if (m == 9) return "u_descriptor";
+    return "u_group";
+  endfunction
+
+  function automatic int macro_width(int m);
+    if (m < 8) return 128;
+    if (m < 10) return 64;
+    return 32;
+  endfunction
+
+  task automatic mbist_apb_start(input bit [10:0] mask);
+    bit [31:0] data;
+    bit        err;
+    int        lo;
+    int        hi;
+    bit        done;
+    mbist_request(mask[10]);
+    apb_raw(1, A_MBIST_CTRL, {5'h0, mask, 16'h0001}, data, err, lo, hi, done);
+    if (!done || err) fail("MBIST start write ended with pslverr");
+  endtask
+
+  // Capture-DR of MBIST_CTRL gives the mask of the last update with bit 0 low
+  task automatic mbist_tap_start(input bit [10:0] mask);
+    bit [31:0] dout;
+    bit [3:0]  captured;
+    tap_ir(4'h8, captured);
+    mbist_request(mask[10]);
+    tap_dr(12, {20'h0, mask, 1'b1}, dout);
+    if (dout[11:0] !== {tap_mask, 1'b0})
+      fail($sformatf("TAP MBIST_CTRL captured %03h, expected %03h", dout[11:0], {tap_mask, 1'b0}));
+    tap_mask = mask;
+  endtask
+
+  task automatic mbist_wait_done(input bit by_tap, input string what);
+    bit [31:0] data;
+    bit [31:0] dout;
+    bit [3:0]  captured;
+    bit        err;
+    int        polls;
+    polls = 0;
+    if (by_tap) begin
+      tap_ir(4'h9, captured);
+      do begin
+        tap_dr(12, 32'h0, dout);
+        polls++;
+      end while (!dout[0] && polls < 40);
+      if (!dout[0]) fail({what, ": MBIST never reported done on the TAP"});
+    end
+    else begin
+      do begin
+        apb_read(A_MBIST_STAT, data, err);
+        polls++;
+      end while (!(!err && data[0]) && polls < 200);
+      if (!data[0]) fail({what, ": MBIST never reported done on APB"});
+    end
+    mbist_wait_reopen();
+  endtask
+
+  task automatic mbist_status_check(input bit done, input bit busy, input bit [10:0] failing, input string what);
+    bit [31:0] dout;
+    bit [3:0]  captured;
+    apb_expect(A_MBIST_STAT, {5'h0, failing, 14'h0, busy, done}, 32'h07FF_0003, {what, ", APB MBIST_STATUS"});
+    tap_ir(4'h9, captured);
+    tap_dr(12, 32'h0, dout);
+    if (dout[11:0] !== {failing, done})
+      fail($sformatf("%s: TAP MBIST_STATUS %03h, expected %03h", what, dout[11:0], {failing, done}));
+  endtask
+
+  task automatic test_mbist_faults();
+    bit [10:0] all;
+    bit [10:0] others;
+    string     where;
+    bit        value;
+    int        index;
+    bit        err;
+    all = 11'h7FF;
+    tap_mask = all;
+    write_group_words(32, 36);
+    traffic = TR_SMALL;
+    gen_all(1, 60);
+    wait_frames(10);
+    drain(100);
+
+    for (int m = 0; m < 11; m++) begin
+      bit by_tap;
+      by_tap = m % 2;
+      others = all & ~(11'(1) << m);
+      where = $sformatf("stuck bit in macro %0d", m);
+      index = (37 * m + 5) % macro_width(m);
+      value = (m % 3 == 1);
+      isar_sbuf_fault_pkg::set_fault(macro_path(m), index, value);
+
+      // every macro, so exactly the faulty one fails
+      if (by_tap) mbist_tap_start(all);
+      else begin
+        mbist_apb_start(all);
+
+        // a start while busy is ignored, and its mask is kept for the next run
+        wait_cycles(200);
+        apb_write(A_MBIST_CTRL, {5'h0, others, 16'h0001}, err);
+        if (err) fail("MBIST start write during a run ended with pslverr");
+        apb_expect(A_MBIST_CTRL, {5'h0, others, 16'h0}, 32'h07FF_0001, {where, ", mask written during the run"});
+      end
+      mbist_wait_done(by_tap, where);
+      mbist_status_check(1, 0, 11'(1) << m, where);
+
+      // the faulty macro left out, and the last fail bits hidden while the run is busy
+      if (by_tap) mbist_apb_start(others);
+      else mbist_tap_start(others);
+      wait_cycles(300);
+      mbist_status_check(0, 1, 11'h0, {where, ", during a run without it"});
+      mbist_wait_done(!by_tap, where);
+      mbist_status_check(1, 0, 11'h0, {where, ", after a run without it"});
+
+      // fault gone, and the group table written again after the March
+      isar_sbuf_fault_pkg::clear_fault();
+      write_group_words(32, 36);
+      group_check(32, 36, {where, ", group word after the fault is cleared"});
+      traffic = TR_SMALL;
+      gen_all(1, 80);
+      wait_frames(6);
+      drain(100);
+    end
     counters_check(8'hFF, 7'b1111111);
   endtask
 
@@ -2193,6 +2367,7 @@ module isar_sbuf_tb;
       "apb":           test_apb();
       "tap_mbist":     test_tap_mbist();
       "model_cases":   test_model_cases();
+      "mbist_faults":  test_mbist_faults();
       default:         fail({"unknown test ", test_name});
     endcase
 

@@ -22,7 +22,31 @@ module fakeregfile_128x64 (
 
   always @(posedge rclk) begin
     if (ren_in)
-      rdata_out <= mem[raddr_in];
+      rdata_out <= read_word(mem[raddr_in]);
   end
+
+  // FAULT HOOK
+  // Built only with the bench's fault package, which can make one instance read a stuck bit.
+`ifdef ISAR_SBUF_FAULT_PKG
+  integer fault_seen = -1;
+  reg     fault_here = 1'b0;
+`endif
+
+  function [63:0] read_word;
+    input [63:0] word;
+    begin
+      read_word = word;
+`ifdef ISAR_SBUF_FAULT_PKG
+      if (isar_sbuf_fault_pkg::fault_on) begin
+        if (fault_seen != isar_sbuf_fault_pkg::fault_serial) begin
+          fault_seen = isar_sbuf_fault_pkg::fault_serial;
+          fault_here = isar_sbuf_fault_pkg::path_matches($sformatf("%m"));
+        end
+        if (fault_here)
+          read_word[isar_sbuf_fault_pkg::fault_bit] = isar_sbuf_fault_pkg::fault_value;
+      end
+`endif
+    end
+  endfunction
 
 endmodule
