@@ -4,6 +4,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set build_dir build/flow
+if {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne ""} {
+  set build_dir $::env(FLOW_DIR)
+}
 set threads [expr {[info exists ::env(THREADS)] && $::env(THREADS) ne "" ? $::env(THREADS) : 8}]
 
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -50,14 +53,16 @@ proc plain_lib {path} {
 set libs_ss [concat [kit_libs SS {R L SL}] $macro_libs]
 set libs_ff [concat [kit_libs FF {R L SL}] $macro_libs]
 
-# Tiny drive strengths are barred as on the platform, and every flop other than
-# DFFHQNx1 and DFFLQNx1, because only those have scan or placement twins here.
+# Tiny drive strengths are barred as on the platform. Flops map to DFFHQNx1
+# alone (DFFLQNx1 on a falling edge), so that SDFHx1 can replace every one that
+# is scanned; DFFHQx4 in particular has no scan twin.
 set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
   DFFHQx4_* DFFLQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQNx2_* DFFLQNx3_*
 }
 
 # SYNTHESIS
+# Logic maps to LVT and flops to RVT; SLVT comes in only where repair needs it.
 set clock_period_ps 943
 set synth_logic_libs [kit_libs SS L]
 set synth_flop_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -83,7 +88,6 @@ set scan_tie TIELOx1_ASAP7_75t_R
 set west_margin 22.0                        ;# ingress registers and write rotation
 set east_margin 22.0                        ;# read rotation and egress registers
 set bank_row_y 20.0                         ;# south strip below the bank row
-set north_gap 2.0                           ;# between the bank row and the north macros
 set macro_halo 1.0
 
 # PINS

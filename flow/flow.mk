@@ -3,7 +3,7 @@ FLOW_DIR := $(BUILD)/flow
 FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_SDC ?= flow/sdc/func.sdc
 THREADS ?= 8
-export THREADS FLOW_SDC
+export THREADS FLOW_SDC FLOW_DIR
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 FLOW_RUN = set -o pipefail; mkdir -p $(FLOW_LOGS);
@@ -24,7 +24,8 @@ $(FLOW_DIR)/floorplan.stamp: STAMP_INPUTS = $(FLOW_DIR)/synth/isar_sbuf.v \
 $(FLOW_DIR)/macros.stamp: STAMP_INPUTS = $(FLOW_DIR)/floorplan.stamp flow/config.tcl flow/macros.tcl
 $(FLOW_DIR)/pins.stamp: STAMP_INPUTS = $(FLOW_DIR)/macros.stamp flow/config.tcl flow/pins.tcl
 $(FLOW_DIR)/pdn.stamp: STAMP_INPUTS = $(FLOW_DIR)/pins.stamp flow/config.tcl flow/pdn.tcl
-$(FLOW_DIR)/place.stamp: STAMP_INPUTS = $(FLOW_DIR)/pdn.stamp $(FLOW_SDC) flow/config.tcl flow/place.tcl
+$(FLOW_DIR)/place.stamp: STAMP_INPUTS = $(FLOW_DIR)/pdn.stamp $(FLOW_SDC) $(wildcard flow/sdc/*.tcl) \
+  flow/config.tcl flow/place.tcl
 
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth/isar_sbuf.v
 $(FLOW_DIR)/macros.stamp: $(FLOW_DIR)/floorplan.stamp

@@ -2,7 +2,6 @@ source flow/config.tcl
 read_db $build_dir/2_2_macros.odb
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -49,43 +48,62 @@ foreach port $ports {
     default {lappend south [list 0 [dict get $order $bus] $bit $name]}
   }
 }
-set west [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -integer $west]]]
-set east [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -integer $east]]]
-set south [lsort -index 1 -integer [lsort -index 2 -integer $south]]
+# Stable sorts, least significant key first: bit, then bus, then lane.
+foreach side {west east south} {
+  set $side [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -integer [set $side]]]]
+}
 
-# Nearest free track at or above the wanted coordinate.
-proc track_near {tracks wanted floor} {
+# Track nearest to the wanted coordinate among those past the last one used.
+proc track_near {tracks wanted last} {
   set best ""
   foreach track $tracks {
-    if {$track > $floor && ($best eq "" || abs($track - $wanted) < abs($best - $wanted))} {
+    if {$track > $last && ($best eq "" || abs($track - $wanted) < abs($best - $wanted))} {
       set best $track
     }
   }
   return $best
 }
 
+# Spreads pins evenly between low and high (microns) along one die edge, in the
+# order given, each on a track of its layer.
 proc spread {keys layer side low high} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
-  set tracks [expr {$side eq "south" ? [$grid getGridX] : [$grid getGridY]}]
   set die [$block getDieArea]
-  set width [expr {double([[[[ord::get_db] getTech] findLayer $layer] getWidth]) / $dbu}]
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  set width [expr {double([$tech_layer getWidth]) / $dbu}]
   set depth $::pin_depth
-  set count [llength $keys]
-  set step [expr {double($high - $low) / $count}]
+  switch $side {
+    west {
+      set tracks [$grid getGridY]
+      set edge [expr {double([$die xMin]) / $dbu + $depth / 2}]
+      set size [list $depth $width]
+    }
+    east {
+      set tracks [$grid getGridY]
+      set edge [expr {double([$die xMax]) / $dbu - $depth / 2}]
+      set size [list $depth $width]
+    }
+    south {
+      set tracks [$grid getGridX]
+      set edge [expr {double([$die yMin]) / $dbu + $depth / 2}]
+      set size [list $width $depth]
+    }
+  }
+  set step [expr {double($high - $low) / [llength $keys]}]
   set last [expr {round($low * $dbu) - 1}]
   set index 0
   foreach key $keys {
-    set wanted [expr {round(($low + ($index + 0.5) * $step) * $dbu)}]
-    set last [track_near $tracks $wanted $last]
+    set last [track_near $tracks [expr {round(($low + ($index + 0.5) * $step) * $dbu)}] $last]
     set along [expr {double($last) / $dbu}]
-    switch $side {
-      west {set location [list [expr {double([$die xMin]) / $dbu + $depth / 2}] $along]; set size [list $depth $width]}
-      east {set location [list [expr {double([$die xMax]) / $dbu - $depth / 2}] $along]; set size [list $depth $width]}
-      south {set location [list $along [expr {double([$die yMin]) / $dbu + $depth / 2}]]; set size [list $width $depth]}
+    if {$side eq "south"} {
+      set location [list $along $edge]
+    } else {
+      set location [list $edge $along]
     }
-    place_pin -pin_name [lindex $key end] -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    place_pin -pin_name [lindex $key end] -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary
     incr index
   }
 }

@@ -1,10 +1,6 @@
 source flow/config.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set sdc flow/sdc/func.sdc
-if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
-  set sdc $::env(FLOW_SDC)
-}
 
 read_db $build_dir/2_4_pdn.odb
 set block [ord::get_db_block]
@@ -24,6 +20,10 @@ source $platform_dir/setRC.tcl
 
 # CONSTRAINTS
 # A constraint that matches nothing is an error here, not a warning.
+set sdc flow/sdc/func.sdc
+if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+  set sdc $::env(FLOW_SDC)
+}
 utl::teeStringBegin
 read_sdc $sdc
 set sdc_log [utl::teeStringEnd]
@@ -66,8 +66,39 @@ foreach inst $macros {
   }
 }
 
-# GLOBAL PLACEMENT
+# PORT BUFFERS
+# buffer_ports passes over clock inputs and inputs held by case analysis
+# (test_mode, and scan_en in this mode). The held ones get a buffer by hand at
+# their pin, since they still switch in the test modes; the clocks are left to
+# the tree.
 buffer_ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match {BUF*} [$first getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name input_[$bterm getName] \
+    -location [list [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}] \
+      [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]]
+}
+
+# GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
 estimate_parasitics -placement
@@ -83,9 +114,7 @@ estimate_parasitics -placement
 
 # CHECKS
 global_connect
-utl::teeStringBegin
 check_placement -verbose -report_file_name $report_dir/place_check.rpt
-set check_log [utl::teeStringEnd]
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
@@ -98,9 +127,10 @@ report_worst_slack -max -digits 1 > $report_dir/place_timing.rpt
 report_tns -max -digits 1 >> $report_dir/place_timing.rpt
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end >> $report_dir/place_timing.rpt
-report_checks -path_delay max -path_group clk -group_path_count 5 -fields {fanout cap slew} -digits 1 \
-  > $report_dir/place_paths.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end \
+  >> $report_dir/place_timing.rpt
+report_checks -path_delay max -path_group clk -group_path_count 5 -fields {fanout cap slew} \
+  -digits 1 > $report_dir/place_paths.rpt
 
 set counts [dict create]
 foreach inst [$block getInsts] {
@@ -115,18 +145,26 @@ foreach inst [$block getInsts] {
   }
   dict incr counts $kind
 }
+set cells 0
+foreach kind {LVT RVT SLVT} {
+  incr cells [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+}
 set channel [open $report_dir/place_cells.txt w]
 dict for {kind count} $counts {
   puts $channel [format "%-6s %7d" $kind $count]
 }
+puts $channel [format "cells  %7d (no taps or macros), SLVT %.1f%%" $cells \
+  [expr {100.0 * ([dict exists $counts SLVT] ? [dict get $counts SLVT] : 0) / $cells}]]
 close $channel
 report_cell_usage -file $report_dir/place_usage.rpt
 
 # CONGESTION ESTIMATE
-# A global route of the placement, read only for its overflow. The clock, scan
-# enable and scan tie nets are left out, since the tree and the chains replace them.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+# A global route of the placement, read only for its overflow and not saved. The
+# clock, scan enable and scan tie nets are left out, since the tree and the
+# chains replace them.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
-global_route -allow_congestion -congestion_iterations 5 -skip_large_fanout_nets 500 \
+file delete -force $report_dir/place_congestion.rpt
+global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 500 -verbose \
   -congestion_report_file $report_dir/place_congestion.rpt
-write_db $build_dir/3_place_groute.odb

@@ -10,7 +10,8 @@ foreach lib [concat [kit_libs SS {R L}] $macro_libs] {
 }
 
 # RTL
-set rtl_files [exec python3 -c "import json; print(' '.join(json.load(open('design.json'))\['files'\]))"]
+set rtl_files [exec python3 -c \
+  "import json; print(' '.join(json.load(open('design.json'))\['files'\]))"]
 read_slang --top $design {*}$rtl_files
 hierarchy -check -top $design
 
@@ -80,7 +81,7 @@ tee -q -o $out_dir/stat.txt stat {*}$stat_args
 set channel [open $out_dir/cells.txt w]
 foreach {label pattern} {
   RVT *_ASAP7_75t_R LVT *_ASAP7_75t_L SLVT *_ASAP7_75t_SL
-  flops DFF* scan SDF* macros fake*
+  flops DFF* buffers BUF* macros fake*
 } {
   set count [tee -q -s result.string select -count t:$pattern]
   puts $channel [format "%-8s %s" $label [lindex $count 0]]
