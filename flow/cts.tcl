@@ -150,9 +150,10 @@ if {$cts_step eq "tree"} {
   # LEAF BALANCING
   # The trunk detours round the macros, which leaves the leaves' mean sink
   # arrivals up to 200 ps apart. Early leaves get a chain of buffers in front
-  # of them, one for every 30 ps short of the first round's 90th percentile,
-  # until no leaf is more than half a buffer short. The latest tenth is left
-  # as it is.
+  # of them, one for every 30 ps short of the first round's 98th percentile,
+  # until no leaf is more than half a buffer short. The latest fiftieth is
+  # left as it is. A lower aim leaves whole late subtrees (384 registers at
+  # the ingress side) outside the port registers' window.
   set balance_buffer BUFx4_ASAP7_75t_R
   set balance_step_ps 30
   set target ""
@@ -173,7 +174,7 @@ if {$cts_step eq "tree"} {
     }
     set arrivals [lsort -real -index 0 $arrivals]
     if {$target eq ""} {
-      set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}] 0]
+      set target [lindex $arrivals [expr {int(0.98 * [llength $arrivals])}] 0]
     }
     set count 0
     set dbu [$block getDbUnitsPerMicron]
@@ -202,8 +203,8 @@ if {$cts_step eq "tree"} {
   # built it, which was before the leaves were balanced. A late gate moves its
   # CLK pin one buffer up the tree, and an early one gets a buffer in front,
   # until its registers' mean arrival is within half a buffer of the mean of
-  # the balanced leaves.
-  proc gated_sinks {net} {
+  # the balanced leaves. Clock pins below a net are found through buffers.
+  proc clock_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -211,7 +212,7 @@ if {$cts_step eq "tree"} {
       }
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend sinks {*}[gated_sinks [[$inst findITerm Y] getNet]]
+        lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
       } else {
         lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
@@ -223,7 +224,7 @@ if {$cts_step eq "tree"} {
   set sum 0.0
   set count 0
   dict for {net driver} [clock_leaves] {
-    foreach pin [gated_sinks $net] {
+    foreach pin [clock_sinks $net] {
       set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
       incr count
     }
@@ -236,7 +237,7 @@ if {$cts_step eq "tree"} {
     }
     for {set step 0} {$step < 8} {incr step} {
       estimate_parasitics -placement
-      set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+      set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
       set sum 0.0
       foreach pin $sinks {
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]

@@ -23,24 +23,21 @@ read_sdc $backend_sdc
 set_dont_use $dont_use
 
 # ROUTING LAYERS
-# Signals use M2 to M7 and the tree M4 to M7. M2 carries the cells' pin access
-# and the rails' vias, so it gets the largest reduction.
+# Signals use M2 to M7 and the tree M4 to M7. An extra reduction on M2 (0.4)
+# kept overflow in the bank channels through 12 rounds of rerouting, where the
+# uniform 0.25 of the placement estimate cleared it in 10.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
-set_global_routing_layer_adjustment M2 0.4
 set congestion_report $report_dir/grt_congestion.rpt
 
-# Stops the run if global routing left any overflow. The congestion report
-# lists one item per overflowing edge.
-proc require_no_overflow {report} {
-  set overflow 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    set overflow [regexp -all {<item>} [read $channel]]
-    close $channel
-  }
-  if {$overflow > 0} {
-    utl::error FLW 60 "Global routing left $overflow congested edges, see $report."
+# Global routing runs with congestion allowed, so that its report is written,
+# and the run stops here if it reported any overflow.
+proc route_without_overflow {args} {
+  utl::teeStringBegin
+  global_route {*}$args -allow_congestion
+  set log [utl::teeStringEnd]
+  if {[regexp {GRT-0115} $log]} {
+    utl::error FLW 60 "Global routing left overflow, see [lindex $args [lsearch $args -congestion_report_file]+1]."
   }
 }
 
@@ -60,8 +57,7 @@ proc timing_summary {file} {
 if {$route_step eq "global"} {
   # GLOBAL ROUTE
   pin_access
-  global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion -verbose
-  require_no_overflow $congestion_report
+  route_without_overflow -congestion_iterations 30 -congestion_report_file $congestion_report -verbose
 
   # REPAIR ON ROUTED PARASITICS
   # Each repair legalizes and reroutes only the nets it touched.
@@ -70,15 +66,14 @@ if {$route_step eq "global"} {
   repair_design
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
+  route_without_overflow -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80
   repair_timing -hold -hold_margin 10 -max_utilization 80 -max_buffer_percent 40
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
-  require_no_overflow $report_dir/grt_congestion_timing.rpt
+  route_without_overflow -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
 
   # REPORTS
   estimate_parasitics -global_routing

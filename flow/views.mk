@@ -12,7 +12,8 @@ VIEWS_THREADS ?= 4
 VIEWS_CORNERS := SS FF
 VIEWS_MODES := func mbist shift capture
 VIEWS_SCRIPTS := flow/config.tcl flow/views.tcl rtl/isar_sbuf.sv
-VIEWS_SDC_FILES := flow/views_sdc.tcl $(wildcard flow/sdc/*.sdc flow/sdc/*.tcl)
+VIEWS_MODEL_SDC := flow/views_sdc.tcl flow/sdc/func.sdc $(wildcard flow/sdc/*.tcl)
+VIEWS_SDC_FILES := $(wildcard flow/sdc/*.sdc flow/sdc/*.tcl)
 
 VIEWS_RUN = set -o pipefail; mkdir -p $(VIEWS_LOGS); \
   VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS)
@@ -23,14 +24,15 @@ VIEWS := $(addprefix $(VIEWS_DIR)/isar_sbuf,.lef .v _physical.v .def .gds) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/isar_sbuf_$(mode).sdc)
 
 # STAMPS
-# Every stamp waits for the final stage, whose target is its GDS.
+# Stamps of views taken from the database wait for the final stage, whose make
+# target is its GDS.
 $(VIEWS_STAMPS)/%.stamp: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(STAMP_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS_STAMPS)/layout.stamp: STAMP_INPUTS = $(VIEWS_DB) $(VIEWS_SCRIPTS)
-$(VIEWS_STAMPS)/corner_%.stamp: STAMP_INPUTS = $(VIEWS_DB) $(VIEWS_SCRIPTS) $(VIEWS_SDC_FILES)
+$(VIEWS_STAMPS)/corner_%.stamp: STAMP_INPUTS = $(VIEWS_DB) $(VIEWS_SCRIPTS) $(VIEWS_MODEL_SDC)
 $(VIEWS_STAMPS)/sdc.stamp: STAMP_INPUTS = $(VIEWS_STAMPS)/corner_SS.stamp $(VIEWS_SCRIPTS) $(VIEWS_SDC_FILES)
 $(VIEWS_STAMPS)/def.stamp: STAMP_INPUTS = $(VIEWS_DEF)
 $(VIEWS_STAMPS)/gds.stamp: STAMP_INPUTS = $(VIEWS_GDS)

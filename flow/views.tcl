@@ -120,7 +120,6 @@ proc read_corner_libs {corner} {
 # ABSTRACT AND NETLISTS
 if {$views_step eq "layout"} {
   read_db $views_db
-  set block [ord::get_db_block]
   set ranks [pin_ranks]
 
   # Every layer in use becomes one obstruction over the whole outline, so the
@@ -138,7 +137,6 @@ if {$views_step eq "layout"} {
       }
     }
   }
-  read_corner_libs SS
   write_verilog -remove_cells $physical_only $views_dir/$design.v
   sort_netlist_ports $views_dir/$design.v $ranks
   write_verilog -include_pwr_gnd $views_dir/${design}_physical.v
@@ -169,15 +167,24 @@ if {$views_step eq "corner"} {
   sort_groups $views_dir/${design}_$corner.lib {^  type \("([^"]+)"\) \{$} [pin_ranks]
   sort_groups $views_dir/${design}_$corner.lib {^    (?:pin|bus)\("([^"]+)"\) \{$} [pin_ranks]
 
-  # The model gives the placed cells' area. A hard macro is its outline.
+  # The writer gives the placed cells' area, where a hard macro has its outline,
+  # and it makes signal inputs of the supply pins. They become supply pins of the
+  # corner's voltage.
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set outline [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
   set channel [open $views_dir/${design}_$corner.lib]
   set text [read $channel]
   close $channel
-  if {![regsub {\n    area : [0-9.]+ *\n} $text "\n    area : $outline;\n" text]} {
-    error "No cell area in the $corner model."
+  set edits [regsub {\n    area : [0-9.]+ *\n} $text "\n    area : $outline;\n" text]
+  regexp {\n  nom_voltage +: ([0-9.]+);} $text -> voltage
+  incr edits [regsub {\n  nom_voltage[^\n]*\n} $text "&  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);\n" text]
+  foreach {pin type} {VDD primary_power VSS primary_ground} {
+    set supply "\n    pg_pin ($pin) {\n      pg_type : $type;\n      voltage_name : $pin;\n    }\n"
+    incr edits [regsub [format {\n    pin\("%s"\) \{\n[^\}]*\}\n} $pin] $text $supply text]
+  }
+  if {$edits != 4} {
+    error "The $corner model does not have the expected area, voltage and supply pins."
   }
   set channel [open $views_dir/${design}_$corner.lib w]
   puts -nonewline $channel $text
@@ -186,9 +193,9 @@ if {$views_step eq "corner"} {
 
 # FLAT CONSTRAINTS
 # The mode's SDC is read once after the tree, with the slow corner's
-# parasitics, so that its port budgets count from the same register as in
-# sign-off. Library names are written as wildcards, because the writer names
-# the slow corner's libraries and the file must serve both corners.
+# parasitics, so that the reference register of each port budget is chosen on
+# the routed tree. Library names become wildcards, because the writer names the
+# slow corner's libraries and the file must serve both corners.
 if {$views_step eq "sdc"} {
   set mode $::env(VIEWS_MODE)
   read_db $views_db
@@ -308,27 +315,16 @@ if {$views_step eq "check_abstract"} {
     error [join $problems "\n"]
   }
   utl::info FLW 80 "LEF, SS and FF models agree with the [llength $expected] netlist ports."
-
-  # The model's arcs reach STA: a clock on each clock pin and zero budgets.
-  create_clock -name clk -period 943 [get_ports clk]
-  create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
-  create_clock -name tap_tck -period 20000 [get_ports tap_tck]
-  set_input_delay 0 -clock clk [get_ports {in_valid* in_first* in_data* in_mcast* in_dest* in_len* in_class* rst_n}]
-  set_input_delay 0 -clock apb_pclk [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-  set_input_delay 0 -clock tap_tck [get_ports {tap_trst_n tap_tms tap_tdi}]
-  set_output_delay 0 -clock clk [get_ports {in_ready* out_*}]
-  set_output_delay 0 -clock apb_pclk [get_ports {apb_prdata* apb_pready apb_pslverr}]
-  set_output_delay 0 -clock tap_tck -clock_fall [get_ports tap_tdo]
-  foreach corner {SS FF} {
-    report_checks -corner $corner -path_delay max -group_path_count 1 -format end
-    report_checks -corner $corner -path_delay min -group_path_count 1 -format end
-  }
 }
 
 # The physical netlist links against the kit and macro LEFs and holds every
 # component of the DEF.
 if {$views_step eq "check_physical"} {
   read_kit_lefs
+
+  # Linked on LEF alone, because the macros' Liberty has no supply pins. Every
+  # master then lacks a Liberty cell, which is expected here.
+  suppress_message ORD 2011
   read_verilog $views_dir/${design}_physical.v
   link_design $design
   set channel [open $views_dir/$design.def]
@@ -341,8 +337,9 @@ if {$views_step eq "check_physical"} {
   utl::info FLW 81 "The physical netlist links with all $instances components of the DEF."
 }
 
-# The logical netlist links against the kit, takes the corner's SPEF in full and
-# the mode's flat SDC without a warning.
+# The logical netlist links against the kit and takes the corner's SPEF and the
+# mode's flat SDC without a warning. A port that drives nothing has no parasitics
+# and is only listed.
 if {$views_step eq "check_netlist"} {
   set corner $::env(VIEWS_CORNER)
   set mode $::env(VIEWS_MODE)

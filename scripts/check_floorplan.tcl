@@ -1,4 +1,4 @@
-set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/3_place.odb"}]
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/4_scan.odb"}]
 set floorplan [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "build/flow/2_floorplan.odb"}]
 set config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.tcl"}]
 set limits signoff/isar_sbuf.limits.toml

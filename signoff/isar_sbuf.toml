@@ -111,6 +111,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from apb_pclk flops to clk flops or back, open while the launching clock is low"
 
+# APB
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave takes a transfer on psel whenever it is idle, in the setup or the access phase, so penable is not needed"
+
 # POWER
 # Each rail is fed at its bumps, 50 um apart, with VSS half a pitch off VDD in both
 # directions. A bump lands on the nearest M9 strap of its net (VSS at 3.08 + 8k um,
