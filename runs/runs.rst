@@ -56,3 +56,21 @@ stage was not reached.
      - -
      - 21,157
      - depth 32 placement is the base of the back end
+   * - `run04 <run04_final_scripts.rst>`_
+     - placement, congestion route
+     - +0.6
+     - 0
+     - -
+     - 0
+     - -
+     - 21,179
+     - pin order and checks as they stand; reset gating to the egress pins is the thinnest path
+   * - `run05 <run04_final_scripts.rst>`_
+     - placement, congestion route
+     - +1.6
+     - 0
+     - -
+     - 0
+     - -
+     - 21,179
+     - port buffers at test_mode and scan_en
