@@ -23,11 +23,11 @@ read_sdc $backend_sdc
 set_dont_use $dont_use
 
 # ROUTING LAYERS
-# Signals use M2 to M7 and the tree M4 to M7. An extra reduction on M2 (0.4)
-# kept overflow in the bank channels through 12 rounds of rerouting, where the
-# uniform 0.25 of the placement estimate cleared it in 10.
+# Signals use M2 to M7 and the tree M4 to M7. After the clock tree and some
+# 8,600 hold buffers, a reduction of 0.25 left overflow through 26 rounds of
+# rerouting; 0.15 cleared it in 3.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.15
 set congestion_report $report_dir/grt_congestion.rpt
 
 # Global routing runs with congestion allowed, so that its report is written,
