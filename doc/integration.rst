@@ -11,7 +11,9 @@ specified in ``interface.rst``, and the design in ``plan.rst``.
 Status
 ======
 
-The layout is not signed off yet, and the block has not been routed. Figures
+The layout is not signed off yet, and no run has reached detailed routing: the
+back-end runs so far end at global routing, where the gate on timing stopped
+them (runs/run06_backend.rst). Figures
 that the flow has not yet measured are marked "to be measured" and will be
 taken from its reports. Figures that
 depend on the SRAM macros rest on the kit's typical-only views and are
@@ -20,8 +22,9 @@ estimates even when measured.
 Hand-off views
 ==============
 
-No routed run exists yet, so none of these views has been produced from the
-block as it will be handed over.
+``make views`` writes every view below from the final database (see
+``handoff.rst``). No routed run exists yet, so none of them has been produced
+from the block as it will be handed over.
 
 .. list-table::
    :header-rows: 1
@@ -39,17 +42,18 @@ block as it will be handed over.
    * - LEF abstract
      - outline, pins with layer and position, obstructions on M1 to M7, the
        VDD and VSS pins on the M9 straps
-     - no flow step yet
+     - ``make views`` (``isar_sbuf.lef``)
    * - Liberty timing model
      - port timing of the routed block at SS (setup) and SS and FF (hold), in
        every mode
-     - no flow step yet
+     - ``make views`` (``isar_sbuf_SS.lib``, ``isar_sbuf_FF.lib``)
    * - SPEF
      - extracted parasitics of the routed block
-     - no flow step yet
+     - ``make views`` (``isar_sbuf_SS.spef``, ``isar_sbuf_FF.spef``)
    * - SDC
      - one file per mode: ``func``, ``mbist``, ``shift``, ``capture``
-     - ``flow/sdc/``, still to be written out as flat files
+     - ``make views`` (``isar_sbuf_MODE.sdc``, flat files written from
+       ``flow/sdc/``)
    * - scan description
      - 16 chains: scan-in and scan-out pins, order, length, lockup latches
      - ``flow/scan.tcl`` (``scan_chains.txt``)
@@ -165,9 +169,12 @@ Not yet delivered
 =================
 
 * A routed and signed-off layout, and every view built from it.
-* The LEF abstract, the Liberty timing model, SPEF and flat SDC files, which
-  have no flow step yet.
+* The LEF abstract, the Liberty timing models, SPEF and flat SDC files, which
+  ``make views`` writes once a final database exists.
 * The outline at RTL freeze, the routed cell count, the workload power and the
   IR drop, all to be measured.
-* The scan chain lengths and order on the routed block, to be measured.
-* The MBIST run through the TAP on the final netlist, to be measured.
+* The scan chain lengths and order on the routed block. On the stitched
+  placement they are 16 chains of 609 to 610 flops, with two lockup latches.
+* The MBIST run through the TAP on the final netlist. On the stitched netlist
+  every macro passed, and a stuck bit in the group table model failed macro 10
+  alone.

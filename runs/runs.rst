@@ -74,3 +74,12 @@ stage was not reached.
      - -
      - 21,179
      - port buffers at test_mode and scan_en
+   * - `run06 <run06_backend.rst>`_
+     - global route (stopped by the timing gate)
+     - -76.6
+     - -890.7
+     - +8.5
+     - 0
+     - -
+     - 22,342
+     - late ingress subtree over-repaired for hold: balance the tree to the 98th percentile
