@@ -627,7 +627,8 @@ Budgets
      - about 50,000 in the routed block as handed over (no fill, tap or
        decap), hold buffers, repeaters and clock tree included
      - 61,151 at synthesis with the fanout buffers that placement removes
-       (65,936), placement to be measured (64,406)
+       (65,936), 60,076 after placement (64,406), 70,572 after the clock
+       tree and hold repair (run06)
    * - flops
      - about 9,700 (estimate)
      - 9,862 at synthesis (10,374)
@@ -639,10 +640,11 @@ Budgets
      - 53.0% (52.9%)
    * - SLVT
      - at most 35% of standard cells
-     - to be measured (13 cells at placement)
+     - 2 of 60,076 cells after placement (run03); routed share to be
+       measured
    * - scan
      - 16 chains, longest within 2% of shortest
-     - about 609 flops a chain, so at most 12 apart
+     - 16 chains of 609 to 610 flops (0.16%), two lockup latches (run06)
    * - MBIST
      - under 5,000 core cycles
      - 2,634 derived from the start pulse, 2,752 measured by ``tap_mbist``
@@ -662,8 +664,14 @@ syntheses measure about 150 (65,936 cells at a depth of 64 against 61,151 at
 The default depth is 32, the end of the range nearest the plan, and the bench
 passes there. Even so the synthesized block is 22%
 above the planned 50,000 cells. The sign-off limits carry a ceiling of 100,000
-cells, twice the plan, and the size check allows 1.5 times that at synthesis. The routed count is still to be measured, and the planned
-size is to be set again at RTL freeze from the measured count.
+cells, twice the plan, and the size check allows 1.5 times that at synthesis.
+
+After the clock tree the block holds 70,572 standard cells (run06): 60,076 from
+placement, about 1,000 clock buffers and 8,600 hold buffers, most of them at
+the macro inputs, which need 50 ps of hold on every pin. No setting within the
+architecture brings this near 50,000, so the planned size is corrected to about
+71,000 standard cells in the routed block, to be confirmed by the first routed
+run. Nothing was removed or added to move the count.
 
 Macro-to-register paths carry the kit's 218 ps access and 50 ps setup and hold,
 from typical-only views, so the margins at those paths are estimates at SS and
