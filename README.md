@@ -8,28 +8,37 @@ multicast group table and reads the counters, and an IEEE 1149.1 TAP or APB star
 BIST. The block is hardened flat as `isar_sbuf` in ASAP7 at 1.06 GHz (0.943 ns) with our own Yosys
 and OpenROAD scripts, driven by make.
 
-![Placed block (run03)](runs/run03_place.png)
+![Placed block, run03: keep-out north-west, bank row in R180/MX pairs, north-strip macros](runs/run03_place.png)
 
-**The block is not signed off.** The table gives each target of the specification against the
-best measured figure, with the run that measured it. Items not yet met are listed in
+**The block is not signed off.** No run has reached detailed routing yet: the first back-end run
+(run06) passed the clock tree and stopped at the global-route timing gate. The table gives each
+target of the specification against the best measured figure and the run that measured it, from
+the sources as committed at the end of this session. Items not yet met are listed in
 `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 0.943 ns, 28 ps uncertainty, 5% OCV | WNS +4.4 ps after placement (ideal clocks) | run03 |
+| core clock, setup at SS, placed | 0.943 ns, 28 ps uncertainty, 5% OCV | WNS +4.4 ps, TNS 0 (ideal clocks) | run03 |
+| core clock, setup and hold after the tree | as above, hold at SS and FF | +10.3 ps setup, +15.0 ps hold (estimated wires) | run06 |
+| core clock, at global route | as above | -76.6 ps setup, +8.5 ps hold: not met | run06 |
+| global-route overflow | none | 0, 30.9% usage | run06 |
 | egress throughput, workload | at least 99% | 99.71% | bench `workload` |
 | throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
 | zero-load cut-through latency | at most 44 cycles | 40 cycles | bench `latency` |
 | MBIST, all eleven macros | under 5,000 core cycles | 2,752 cycles | bench `tap_mbist` |
+| coverage | 90% of lines and branches | 99.6% of lines, 97.6% of branches | `make ci` |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `make ci` |
 | utilization at the floorplan | 53% | 53.0% | run03 |
 | outline | 3:2 | 239.814 x 160.380 um core | run03 |
 | SLVT share | at most 35% of cells | 2 of 60,076 cells after placement | run03 |
-| scan chains | 16, longest within 2% of shortest | 16 of 609 to 610 flops (0.16%) | back-end run 1 |
-| static IR drop | 2.4% at the workload's power | to be measured | - |
-| standard cells | about 50,000 planned | 60,076 after placement | run03 |
+| scan chains | 16, longest within 2% of shortest | 16 of 609 to 610 flops (0.16%), 2 lockup latches | run06 |
+| clock spread at port registers | 5% of the period | 84.6 ps: not met (40.8 ps with the present tree, not yet routed) | run06 |
+| static IR drop | 2.4% at the workload's power | not measured (no routed block) | - |
+| DRC, LVS, antenna | clean | not measured (no routed block) | - |
+| standard cells | about 50,000 planned | 70,572 after the clock tree; the plan is corrected to about 71,000 | run06 |
 
 The bench figures come from the RTL. Figures at the macros rest on the kit's typical-only SRAM
-views and are estimates.
+views and are estimates. The runs and their records are in `runs/`.
 
 ## Layout of the repository
 
@@ -63,6 +72,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow throug
 scan stitching (which fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the
 floorplan and scan rules with their failing case. It ends with a line `ci: N passed, N failed`.
+A run on this machine with 4 threads took 45 minutes, against the 20 that CI aims at; the
+placement stage is most of it.
 
 Other targets:
 
