@@ -44,8 +44,9 @@ from the block as it will be handed over.
        VDD and VSS pins on the M9 straps
      - ``make views`` (``isar_sbuf.lef``)
    * - Liberty timing model
-     - port timing of the routed block at SS (setup) and SS and FF (hold), in
-       every mode
+     - port timing of the routed block at SS and FF, in the functional mode
+       (the scan ports have no arcs), without the SDC's uncertainty and
+       derates, which the chip applies
      - ``make views`` (``isar_sbuf_SS.lib``, ``isar_sbuf_FF.lib``)
    * - SPEF
      - extracted parasitics of the routed block
