@@ -22,6 +22,11 @@ for vt in R L SL; do
 done
 TMPDIR=/tmp yosys -q -p "$liberty write_verilog -noattr $work/kit_cells.v"
 
+# Repair may swap a flop or clock gate to LVT or SLVT, which behaves as RVT.
+for vt in L SL; do
+  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" sim/models/asap7_cells.v sim/models/asap7_scan_cells.v
+done > "$work/kit_flavours.v"
+
 # MODELS
 models=()
 for model in sim/models/*.v; do
@@ -36,6 +41,6 @@ echo "models: ${models[*]}"
 
 # SIMULATION
 iverilog -g2012 -o "$work/mbist.vvp" -s mbist_netlist_sim \
-  scripts/mbist_netlist_sim.sv "$netlist" "$work/kit_cells.v" "${models[@]}"
+  scripts/mbist_netlist_sim.sv "$netlist" "$work/kit_cells.v" "$work/kit_flavours.v" "${models[@]}"
 vvp -n "$work/mbist.vvp" +expect_fail="$expected_fail" | tee "$work/mbist.log"
 grep -q "^MBIST NETLIST PASS" "$work/mbist.log"

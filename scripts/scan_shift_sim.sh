@@ -18,6 +18,11 @@ for vt in R L SL; do
 done
 TMPDIR=/tmp yosys -q -p "$liberty write_verilog -noattr $work/kit_cells.v"
 
+# Repair may swap a flop or clock gate to LVT or SLVT, which behaves as RVT.
+for vt in L SL; do
+  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" sim/models/asap7_cells.v sim/models/asap7_scan_cells.v
+done > "$work/kit_flavours.v"
+
 # CHAIN LENGTHS
 awk '
   /^chain / { chain = $2; length_of[chain] = $6; count++ }
@@ -36,6 +41,6 @@ awk '
 
 # SIMULATION
 iverilog -g2012 -o "$work/scan_shift.vvp" -I "$work" -s scan_shift_sim \
-  scripts/scan_shift_sim.sv "$netlist" "$work/kit_cells.v" sim/models/*.v
+  scripts/scan_shift_sim.sv "$netlist" "$work/kit_cells.v" "$work/kit_flavours.v" sim/models/*.v
 vvp -n "$work/scan_shift.vvp" | tee "$work/scan_shift.log"
 grep -q "^SCAN SHIFT PASS" "$work/scan_shift.log"
