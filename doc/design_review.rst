@@ -196,3 +196,30 @@ protocol models.
      - minor
      - Order is specified within each kind only, and the bench checks it so.
      - ``mcast_order``
+
+Surviving mutants
+=================
+
+Three of the 30 mutants drawn by the sign-off run over all modules survive
+every bench run. Each was read against the specification, and none changes
+what the ports show, so no test can catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - Change
+     - Why the ports cannot show it
+   * - ``multicast_queue.sv``, the push into an entry stuck off
+     - a push into entry n loses to the shift that a release makes
+     - pushes land on even edges and releases only at the edge ending slot
+       15, so the two never meet
+   * - ``unicast_lists.sv``, the output match of an append stuck at 1
+     - an append writes the head of every empty list
+     - an empty list's head is never read, and its first append writes it
+   * - ``queue_manager.sv``, the zero-bitmap drop stuck off in the error-flag
+       enable
+     - a cell dropped for a zero bitmap still writes its error flag
+     - the address is free, and its next owner writes the flag before any
+       output samples it

@@ -37,7 +37,8 @@ the sources as committed at the end of this session. Items not yet met are liste
 | DRC, LVS, antenna | clean | not measured (no routed block) | - |
 | standard cells | about 50,000 planned | 70,572 after the clock tree; the plan is corrected to about 71,000 | run06 |
 
-The bench figures come from the RTL. Figures at the macros rest on the kit's typical-only SRAM
+The RTL is frozen at commit `71ebbfd`; `doc/plan.rst` (RTL freeze) gives the scan-inserted cell
+area, 8,240.3 um2, that fixes the outline at 53%. The bench figures come from the RTL. Figures at the macros rest on the kit's typical-only SRAM
 views and are estimates. The runs and their records are in `runs/`.
 
 ## Layout of the repository
