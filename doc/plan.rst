@@ -744,8 +744,9 @@ the lines and 97.6% of the branches, and they catch 27 of 30 drawn mutants and
 20 of 20 in control logic. The three survivors change nothing at the ports
 (``design_review.rst`` keeps the reasoning for each).
 
-The scan-inserted standard cells at the floorplan take 8,240.3 um2 and the
-macros 12,148.8 um2, so a 53% utilization fixes the core at 38,461 um2, 239.814
-by 160.380 um (3:2), and the die at 241.974 by 162.540 um. From now on an RTL
+The scan-inserted standard cells at the floorplan of the frozen RTL take
+8,244.0 um2 (run07) and the macros 12,148.8 um2, so a 53% utilization fixes the
+core at 38,470 um2, 239.868 by 160.380 um (3:2), and the die at 242.028 by
+162.540 um. From now on an RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit, and the outline follows it only if the scan-inserted area moves.

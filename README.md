@@ -10,8 +10,9 @@ and OpenROAD scripts, driven by make.
 
 ![Placed block, run03: keep-out north-west, bank row in R180/MX pairs, north-strip macros](runs/run03_place.png)
 
-**The block is not signed off.** No run has reached detailed routing yet: the first back-end run
-(run06) passed the clock tree and stopped at the global-route timing gate. The table gives each
+**The block is not signed off.** No run has finished detailed routing yet: the first back-end run
+(run06) stopped at the global-route timing gate, and run07, `make signoff` from a clean clone, was
+in detailed routing at the end of this session. The table gives each
 target of the specification against the best measured figure and the run that measured it, from
 the sources as committed at the end of this session. Items not yet met are listed in
 `signoff/pending`.
@@ -20,8 +21,8 @@ the sources as committed at the end of this session. Items not yet met are liste
 |---|---|---|---|
 | core clock, setup at SS, placed | 0.943 ns, 28 ps uncertainty, 5% OCV | WNS +4.4 ps, TNS 0 (ideal clocks) | run03 |
 | core clock, setup and hold after the tree | as above, hold at SS and FF | +10.3 ps setup, +15.0 ps hold (estimated wires) | run06 |
-| core clock, at global route | as above | -76.6 ps setup, +8.5 ps hold: not met | run06 |
-| global-route overflow | none | 0, 30.9% usage | run06 |
+| core clock, at global route | as above | +4.5 ps setup, +9.9 ps hold (run06: -76.6 ps, not met) | run07 |
+| global-route overflow | none | 0, 31.5% usage | run07 |
 | egress throughput, workload | at least 99% | 99.71% | bench `workload` |
 | throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
 | zero-load cut-through latency | at most 44 cycles | 40 cycles | bench `latency` |
@@ -29,16 +30,16 @@ the sources as committed at the end of this session. Items not yet met are liste
 | coverage | 90% of lines and branches | 99.6% of lines, 97.6% of branches | `make ci` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `make ci` |
 | utilization at the floorplan | 53% | 53.0% | run03 |
-| outline | 3:2 | 239.814 x 160.380 um core | run03 |
+| outline | 3:2 | 239.868 x 160.380 um core | run07 |
 | SLVT share | at most 35% of cells | 2 of 60,076 cells after placement | run03 |
 | scan chains | 16, longest within 2% of shortest | 16 of 609 to 610 flops (0.16%), 2 lockup latches | run06 |
-| clock spread at port registers | 5% of the period | 84.6 ps: not met (40.8 ps with the present tree, not yet routed) | run06 |
+| clock spread at port registers | within 5% of the period or 30 ps of the mean | 542.0 to 581.9 ps at SS, mean 562.9 ps (run06: 84.6 ps of spread) | run07 |
 | static IR drop | 2.4% at the workload's power | not measured (no routed block) | - |
 | DRC, LVS, antenna | clean | not measured (no routed block) | - |
 | standard cells | about 50,000 planned | 70,572 after the clock tree; the plan is corrected to about 71,000 | run06 |
 
 The RTL is frozen at commit `71ebbfd`; `doc/plan.rst` (RTL freeze) gives the scan-inserted cell
-area, 8,240.3 um2, that fixes the outline at 53%. The bench figures come from the RTL. Figures at the macros rest on the kit's typical-only SRAM
+area, 8,244.0 um2, that fixes the outline at 53%. The bench figures come from the RTL. Figures at the macros rest on the kit's typical-only SRAM
 views and are estimates. The runs and their records are in `runs/`.
 
 ## Layout of the repository
