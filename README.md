@@ -81,7 +81,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs the eleven cases |
+| `make bench` | builds the testbench with Verilator and runs the twelve cases |
 | `make model` | runs both Murphi models (outside CI) |
 | `make place`, `scan`, `cts`, `route`, `final` | the flow stage by stage into `build/flow/` |
 | `make views` | hand-off views into `build/views/` (LEF, Liberty per corner, SPEF, netlist, flat SDC per mode) |
