@@ -84,11 +84,11 @@ stage was not reached.
      - 22,342
      - late ingress subtree over-repaired for hold: balance the tree to the 98th percentile
    * - `run07 <run07_clean_signoff.rst>`_
-     - detailed route (in progress)
+     - detailed route, first repair pass (not finished)
      - +4.5
      - 0
      - +9.9
      - 0
-     - -
+     - 46,140 after the first pass
      - 22,052
      - the tree balanced to the 98th percentile passes the global-route gate
