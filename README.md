@@ -11,8 +11,9 @@ and OpenROAD scripts, driven by make.
 ![Placed block, run03: keep-out north-west, bank row in R180/MX pairs, north-strip macros](runs/run03_place.png)
 
 **The block is not signed off.** No run has finished detailed routing yet: the first back-end run
-(run06) stopped at the global-route timing gate, and run07, `make signoff` from a clean clone, was
-in detailed routing at the end of this session. The table gives each
+(run06) stopped at the global-route timing gate, and run07, `make signoff` from a clean clone, passed
+that gate but was still in detailed routing, with 46,140 markers after the first pass, when this
+session ended. The table gives each
 target of the specification against the best measured figure and the run that measured it, from
 the sources as committed at the end of this session. Items not yet met are listed in
 `signoff/pending`.
@@ -35,7 +36,7 @@ the sources as committed at the end of this session. Items not yet met are liste
 | scan chains | 16, longest within 2% of shortest | 16 of 609 to 610 flops (0.16%), 2 lockup latches | run06 |
 | clock spread at port registers | within 5% of the period or 30 ps of the mean | 542.0 to 581.9 ps at SS, mean 562.9 ps (run06: 84.6 ps of spread) | run07 |
 | static IR drop | 2.4% at the workload's power | not measured (no routed block) | - |
-| DRC, LVS, antenna | clean | not measured (no routed block) | - |
+| DRC, LVS, antenna | clean | not measured (no routed block; 46,140 router markers after the first pass of run07) | run07 |
 | standard cells | about 50,000 planned | 70,572 after the clock tree; the plan is corrected to about 71,000 | run06 |
 
 The RTL is frozen at commit `71ebbfd`; `doc/plan.rst` (RTL freeze) gives the scan-inserted cell
