@@ -97,9 +97,11 @@ if {$route_step eq "global"} {
   write_db $flow_dir/6_grt.odb
 } else {
   # DETAILED ROUTE
-  # The thread count is fixed by the make variable, so results repeat.
+  # The thread count is fixed by the make variable, so results repeat. Each
+  # pass writes its markers (route_drc.rpt-N.rpt), so their types and places
+  # can be read while the router works.
   detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $flow_dir/route_maze.log \
-    -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+    -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
   # ASAP7's technology LEF has no antenna rules, so this finds nothing today.
   if {[check_antennas -report_file $report_dir/route_antennas.rpt] > 0} {
