@@ -119,20 +119,39 @@ reason = "the APB slave takes a transfer on psel whenever it is idle, in the set
 
 # POWER
 # Each rail is fed at its bumps, 50 um apart, with VSS half a pitch off VDD in both
-# directions. A bump lands on the nearest M9 strap of its net (VSS at 3.08 + 8k um,
-# VDD at 7.08 + 8k um), so some sites move by up to 4 um in x.
+# directions. A bump is taken as a 16 um landing pad that feeds the M9 straps of its net
+# under it (VSS straps at 3.08 + 8k um, VDD at 7.08 + 8k um). The sources below are
+# written by scripts/bump_sources.py.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 23.08, 25.0], ["M9", 23.08, 75.0], ["M9", 23.08, 125.0],
-  ["M9", 71.08, 25.0], ["M9", 71.08, 75.0], ["M9", 71.08, 125.0],
-  ["M9", 127.08, 25.0], ["M9", 127.08, 75.0], ["M9", 127.08, 125.0],
-  ["M9", 175.08, 25.0], ["M9", 175.08, 75.0], ["M9", 175.08, 125.0],
-  ["M9", 223.08, 25.0], ["M9", 223.08, 75.0], ["M9", 223.08, 125.0],
+  ["M9", 23.08, 19.0], ["M9", 23.08, 25.0], ["M9", 23.08, 31.0], ["M9", 31.08, 19.0], ["M9", 31.08, 25.0], ["M9", 31.08, 31.0],
+  ["M9", 71.08, 19.0], ["M9", 71.08, 25.0], ["M9", 71.08, 31.0], ["M9", 79.08, 19.0], ["M9", 79.08, 25.0], ["M9", 79.08, 31.0],
+  ["M9", 119.08, 19.0], ["M9", 119.08, 25.0], ["M9", 119.08, 31.0], ["M9", 127.08, 19.0], ["M9", 127.08, 25.0], ["M9", 127.08, 31.0],
+  ["M9", 167.08, 19.0], ["M9", 167.08, 25.0], ["M9", 167.08, 31.0], ["M9", 175.08, 19.0], ["M9", 175.08, 25.0], ["M9", 175.08, 31.0],
+  ["M9", 223.08, 19.0], ["M9", 223.08, 25.0], ["M9", 223.08, 31.0], ["M9", 231.08, 19.0], ["M9", 231.08, 25.0], ["M9", 231.08, 31.0],
+  ["M9", 23.08, 69.0], ["M9", 23.08, 75.0], ["M9", 23.08, 81.0], ["M9", 31.08, 69.0], ["M9", 31.08, 75.0], ["M9", 31.08, 81.0],
+  ["M9", 71.08, 69.0], ["M9", 71.08, 75.0], ["M9", 71.08, 81.0], ["M9", 79.08, 69.0], ["M9", 79.08, 75.0], ["M9", 79.08, 81.0],
+  ["M9", 119.08, 69.0], ["M9", 119.08, 75.0], ["M9", 119.08, 81.0], ["M9", 127.08, 69.0], ["M9", 127.08, 75.0], ["M9", 127.08, 81.0],
+  ["M9", 167.08, 69.0], ["M9", 167.08, 75.0], ["M9", 167.08, 81.0], ["M9", 175.08, 69.0], ["M9", 175.08, 75.0], ["M9", 175.08, 81.0],
+  ["M9", 223.08, 69.0], ["M9", 223.08, 75.0], ["M9", 223.08, 81.0], ["M9", 231.08, 69.0], ["M9", 231.08, 75.0], ["M9", 231.08, 81.0],
+  ["M9", 23.08, 119.0], ["M9", 23.08, 125.0], ["M9", 23.08, 131.0], ["M9", 31.08, 119.0], ["M9", 31.08, 125.0], ["M9", 31.08, 131.0],
+  ["M9", 71.08, 119.0], ["M9", 71.08, 125.0], ["M9", 71.08, 131.0], ["M9", 79.08, 119.0], ["M9", 79.08, 125.0], ["M9", 79.08, 131.0],
+  ["M9", 119.08, 119.0], ["M9", 119.08, 125.0], ["M9", 119.08, 131.0], ["M9", 127.08, 119.0], ["M9", 127.08, 125.0], ["M9", 127.08, 131.0],
+  ["M9", 167.08, 119.0], ["M9", 167.08, 125.0], ["M9", 167.08, 131.0], ["M9", 175.08, 119.0], ["M9", 175.08, 125.0], ["M9", 175.08, 131.0],
+  ["M9", 223.08, 119.0], ["M9", 223.08, 125.0], ["M9", 223.08, 131.0], ["M9", 231.08, 119.0], ["M9", 231.08, 125.0], ["M9", 231.08, 131.0],
 ]
 sources.VSS = [
-  ["M9", 51.08, 50.0], ["M9", 51.08, 100.0], ["M9", 51.08, 150.0],
-  ["M9", 99.08, 50.0], ["M9", 99.08, 100.0], ["M9", 99.08, 150.0],
-  ["M9", 147.08, 50.0], ["M9", 147.08, 100.0], ["M9", 147.08, 150.0],
-  ["M9", 203.08, 50.0], ["M9", 203.08, 100.0], ["M9", 203.08, 150.0],
+  ["M9", 43.08, 44.0], ["M9", 43.08, 50.0], ["M9", 43.08, 56.0], ["M9", 51.08, 44.0], ["M9", 51.08, 50.0], ["M9", 51.08, 56.0],
+  ["M9", 99.08, 44.0], ["M9", 99.08, 50.0], ["M9", 99.08, 56.0], ["M9", 107.08, 44.0], ["M9", 107.08, 50.0], ["M9", 107.08, 56.0],
+  ["M9", 147.08, 44.0], ["M9", 147.08, 50.0], ["M9", 147.08, 56.0], ["M9", 155.08, 44.0], ["M9", 155.08, 50.0], ["M9", 155.08, 56.0],
+  ["M9", 195.08, 44.0], ["M9", 195.08, 50.0], ["M9", 195.08, 56.0], ["M9", 203.08, 44.0], ["M9", 203.08, 50.0], ["M9", 203.08, 56.0],
+  ["M9", 43.08, 94.0], ["M9", 43.08, 100.0], ["M9", 43.08, 106.0], ["M9", 51.08, 94.0], ["M9", 51.08, 100.0], ["M9", 51.08, 106.0],
+  ["M9", 99.08, 94.0], ["M9", 99.08, 100.0], ["M9", 99.08, 106.0], ["M9", 107.08, 94.0], ["M9", 107.08, 100.0], ["M9", 107.08, 106.0],
+  ["M9", 147.08, 94.0], ["M9", 147.08, 100.0], ["M9", 147.08, 106.0], ["M9", 155.08, 94.0], ["M9", 155.08, 100.0], ["M9", 155.08, 106.0],
+  ["M9", 195.08, 94.0], ["M9", 195.08, 100.0], ["M9", 195.08, 106.0], ["M9", 203.08, 94.0], ["M9", 203.08, 100.0], ["M9", 203.08, 106.0],
+  ["M9", 43.08, 144.0], ["M9", 43.08, 150.0], ["M9", 43.08, 156.0], ["M9", 51.08, 144.0], ["M9", 51.08, 150.0], ["M9", 51.08, 156.0],
+  ["M9", 99.08, 144.0], ["M9", 99.08, 150.0], ["M9", 99.08, 156.0], ["M9", 107.08, 144.0], ["M9", 107.08, 150.0], ["M9", 107.08, 156.0],
+  ["M9", 147.08, 144.0], ["M9", 147.08, 150.0], ["M9", 147.08, 156.0], ["M9", 155.08, 144.0], ["M9", 155.08, 150.0], ["M9", 155.08, 156.0],
+  ["M9", 195.08, 144.0], ["M9", 195.08, 150.0], ["M9", 195.08, 156.0], ["M9", 203.08, 144.0], ["M9", 203.08, 150.0], ["M9", 203.08, 156.0],
 ]
