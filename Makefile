@@ -43,13 +43,14 @@ ci:
 
 # SIGN-OFF
 # Rebuilds every result from the sources, runs the sign-off command with every check,
-# then the project's own checks of what the command does not measure.
+# then the project's own checks of what the command does not measure. The run writes its
+# figures to runs/signoff.csv, which is committed, so that the next run is compared with it.
 OWN_CHECKS := check-floorplan check-floorplan-bad slvt-share clock-report \
   scan-sim scan-sim-broken mbist-sim mbist-sim-fault reset-x-sim reset-x-sim-bad
 
 signoff-run: final
 	mkdir -p $(BUILD)/signoff
-	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/isar_sbuf 2>&1 | tee $(BUILD)/signoff/isar_sbuf.log
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/isar_sbuf 2>&1 | tee $(BUILD)/signoff/isar_sbuf.log
 
 own-checks:
 	$(call run_steps,$(OWN_CHECKS),own checks)

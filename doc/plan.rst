@@ -592,8 +592,11 @@ straps, whose M9 carries the block's supply pins. Over the macros, M5 straps
 at 2.7 um pick up the macros' M4 supply bars and join the M6 straps. The chip
 feeds the mesh from bumps on a 50 um pitch per rail. VDD bumps sit at 25 + 50k
 um in x and y and VSS bumps half a pitch off in both, which puts 15 VDD and 12
-VSS sites over the die. Sign-off feeds each rail at those sites, each moved to
-the nearest M9 strap of its net.
+VSS sites over the die. Sign-off takes each bump as a 16 um landing pad and
+feeds its rail at three points along each M9 strap of that net under the pad
+(``scripts/bump_sources.py``). A single feed point a bump puts the current of
+a whole bump into one strap and overstates the drop next to it (run08: VDD
+4.45% with one point, 2.91% with the pad).
 
 The limit is 3% per rail at 1.25 times full-load power. Full load is the
 workload (all ports at line rate, half of the cells multicast), and static
@@ -613,6 +616,11 @@ less current, so the 0.63 V derivation is the tighter one. Full load is about
 1.7 to 2.3 W/mm2 over the current core. The macro powers are the
 specification's, and the macros have typical-only views, so every macro share of
 power or timing is an estimate.
+
+Sign-off measured 107.67 mW for the workload on the routed block of run08, 37 mW
+of it the macros' stated power, so the logic draws about 71 mW, above the 30 to
+50 mW estimated here. That is 2.8 W/mm2 over the core, and the grid's budget is
+correspondingly tighter (about 0.09 ohm per rail).
 
 Budgets
 =======

@@ -16,14 +16,16 @@ $(FLOW_DIR)/cts.stamp: STAMP_INPUTS = $(FLOW_DIR)/4_scan.odb $(BACKEND_SDC_FILES
   flow/config.tcl flow/cts.tcl scripts/clock_report.tcl
 $(FLOW_DIR)/grt.stamp: STAMP_INPUTS = $(FLOW_DIR)/5_cts.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/route.tcl
 $(FLOW_DIR)/route.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_grt.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/route.tcl
-$(FLOW_DIR)/final.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_route.odb $(BACKEND_SDC_FILES) \
+$(FLOW_DIR)/eco.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_route.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/eco.tcl
+$(FLOW_DIR)/final.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_eco.odb $(BACKEND_SDC_FILES) \
   flow/config.tcl flow/final.tcl scripts/clock_report.tcl
 
 $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_scan.odb
 $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/6_grt.odb
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_eco.odb
 
 # STAGES
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan.stamp
@@ -40,6 +42,13 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/grt.stamp
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.stamp
 	$(FLOW_RUN) ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/6_2_route.log
 
+# The routed block is repaired on extracted parasitics, one session per mode.
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.stamp
+	$(FLOW_RUN) ECO_STEP=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/6_3_eco_func.log
+	$(FLOW_RUN) ECO_STEP=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/6_4_eco_shift.log
+	$(FLOW_RUN) ECO_STEP=capture $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/6_5_eco_capture.log
+	$(FLOW_RUN) ECO_STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/6_6_eco_route.log
+
 # The final step runs in an offscreen GUI session, which draws the picture.
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.stamp
 	$(FLOW_RUN) $(OPENROAD_GUI) flow/final.tcl < /dev/null 2>&1 | tee $(FLOW_LOGS)/6_final.log
@@ -48,12 +57,13 @@ scan: $(FLOW_DIR)/4_scan.odb
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
 route: $(FLOW_DIR)/6_route.odb
+eco: $(FLOW_DIR)/6_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 
 clock-report:
 	ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_report.tcl
 
-.PHONY: scan cts grt route final clock-report
+.PHONY: scan cts grt route eco final clock-report
 
 # OWN CHECKS
 # Netlist simulations of the final views, each with a failing case that must fail.

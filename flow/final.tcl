@@ -4,7 +4,7 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 set backend_sdc [expr {[info exists ::env(BACKEND_SDC)] && $::env(BACKEND_SDC) ne "" ? $::env(BACKEND_SDC) : "flow/sdc/func.sdc"}]
 
-read_db $flow_dir/6_route.odb
+read_db $flow_dir/6_eco.odb
 set block [ord::get_db_block]
 set_thread_count $threads
 
@@ -50,11 +50,17 @@ exec klayout -zz -rd design_name=$design -rd in_def=$flow_dir/6_final.def \
 utl::info FLW 70 "Wrote $flow_dir/6_final.gds ([file size $flow_dir/6_final.gds] bytes)."
 
 # FINAL TIMING
-# Parasitics from the routed wires, with the platform's extraction rules.
+# Parasitics from the routed wires, with the platform's extraction rules. The
+# kit has one rule set, and the SPEF is read for each corner, because
+# extraction alone annotates only the first.
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $backend_sdc
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/6_final.spef
+read_spef -corner ss $flow_dir/6_final.spef
+read_spef -corner ff $flow_dir/6_final.spef
 report_worst_slack -max -digits 1 > $report_dir/final_timing.rpt
 report_tns -max -digits 1 >> $report_dir/final_timing.rpt
 report_worst_slack -min -digits 1 >> $report_dir/final_timing.rpt

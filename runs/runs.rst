@@ -92,3 +92,21 @@ stage was not reached.
      - 46,140 after the first pass
      - 22,052
      - the tree balanced to the 98th percentile passes the global-route gate
+   * - `run08 <run08_routed.rst>`_
+     - detailed route, sign-off
+     - -57.4
+     - -721
+     - -38.6
+     - 0
+     - 0
+     - 22,085
+     - routes clean from an empty build; routed misses need repair on extracted parasitics
+   * - `run09 <run09_hold_cells.rst>`_
+     - detailed route, third pass (stopped)
+     - -0.6
+     - -0.6
+     - +9.4
+     - 0
+     - 12,484 after the second pass
+     - 21,849
+     - delay cells cut hold buffers from 8,251 to 3,278 at equal timing; kept for the next pass

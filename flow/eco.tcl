@@ -1,0 +1,146 @@
+source flow/config.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : $build_dir}]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# The routed block is repaired in one session per mode, because OpenSTA reads a
+# mode's SDC only once after the tree, and then routed again in a last session.
+set eco_step [expr {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) ne "" ? $::env(ECO_STEP) : "func"}]
+set step_input [dict get {func 6_route.odb shift 6_eco_func.odb capture 6_eco_shift.odb route 6_eco_capture.odb} $eco_step]
+read_db $flow_dir/$step_input
+set block [ord::get_db_block]
+set_thread_count $threads
+
+# CORNERS
+define_corners ss ff
+foreach lib $libs_ss {
+  read_liberty -corner ss $lib
+}
+foreach lib $libs_ff {
+  read_liberty -corner ff $lib
+}
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc flow/sdc/[expr {$eco_step eq "route" ? "func" : $eco_step}].sdc
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.15
+
+proc timing_summary {file} {
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -violators >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+# Location and master of every instance, to find what a repair touched.
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return $states
+}
+
+# REPAIR ON EXTRACTED PARASITICS
+# Sign-off extracts the routed wires with the platform's rules, so the repairs
+# see the same loads. The kit has one rule set, and its SPEF is read for each
+# corner, since extraction alone annotates only the first. Wires of every net on a new, resized or moved instance
+# are removed, and the incremental global route gives those nets new guides.
+if {$eco_step ne "route"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/eco_$eco_step.spef
+  read_spef -corner ss $flow_dir/eco_$eco_step.spef
+  read_spef -corner ff $flow_dir/eco_$eco_step.spef
+  timing_summary $report_dir/eco_${eco_step}_before.rpt
+  set before [instance_states]
+
+  remove_fillers
+  global_route -start_incremental
+  switch $eco_step {
+    func {
+      repair_design
+      repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80
+      repair_timing -hold -hold_margin 5 -max_utilization 80
+    }
+    shift {
+      repair_timing -hold -hold_margin 5 -max_utilization 80
+    }
+    capture {
+      repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80
+      repair_timing -hold -hold_margin 5 -max_utilization 80
+    }
+  }
+  detailed_placement
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set unwired 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  utl::info FLW 80 "ECO $eco_step: [dict size $touched] nets touched, $unwired wires removed."
+  # The routed nets fill the grid, so the incremental route may report local
+  # congestion, which the detailed router then resolves.
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_${eco_step}_congestion.rpt
+  global_connect
+
+  estimate_parasitics -global_routing
+  timing_summary $report_dir/eco_${eco_step}_after.rpt
+  write_db $flow_dir/6_eco_$eco_step.odb
+}
+
+# DETAILED ROUTE
+# The router does not keep the wires that a loaded database holds: it routes
+# every net from its guide again on top of them (about 4 million markers in
+# the first pass). Every signal wire is therefore removed, and the block is
+# routed again from the guides, which the repairs kept up to date.
+if {$eco_step eq "route"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  set fillers {}
+  foreach vt {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  check_placement -verbose -report_file_name $report_dir/eco_check.rpt
+  global_connect
+
+  set markers 0
+  if {[file exists $report_dir/eco_drc.rpt]} {
+    set channel [open $report_dir/eco_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+  }
+  utl::info FLW 81 "ECO routing left $markers markers."
+  report_design_area
+  write_db $flow_dir/6_eco.odb
+}
