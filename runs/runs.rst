@@ -110,3 +110,12 @@ stage was not reached.
      - 12,484 after the second pass
      - 21,849
      - delay cells cut hold buffers from 8,251 to 3,278 at equal timing; kept for the next pass
+   * - `run10 <run10_eco.rst>`_
+     - ECO on run08's routed block, sign-off
+     - -22.1
+     - -160
+     - +1.5
+     - 0
+     - 0
+     - 22,116
+     - hold met in every mode; setup, slew, clock slew and skew, VDD drop and the RTL register match stay open

@@ -8,40 +8,44 @@ multicast group table and reads the counters, and an IEEE 1149.1 TAP or APB star
 BIST. The block is hardened flat as `isar_sbuf` in ASAP7 at 1.06 GHz (0.943 ns) with our own Yosys
 and OpenROAD scripts, driven by make.
 
-![Placed block, run03: keep-out north-west, bank row in R180/MX pairs, north-strip macros](runs/run03_place.png)
+![Routed block, run08: bank row in R180/MX pairs, keep-out north-west, signal wires on M2 to M7](runs/run08_final.png)
 
-**The block is not signed off.** No run has finished detailed routing yet: the first back-end run
-(run06) stopped at the global-route timing gate, and run07, `make signoff` from a clean clone, passed
-that gate but was still in detailed routing, with 46,140 markers after the first pass, when this
-session ended. The table gives each
-target of the specification against the best measured figure and the run that measured it, from
-the sources as committed at the end of this session. Items not yet met are listed in
-`signoff/pending`.
+**The block is not signed off.** The flow has run from an empty `build/`, stage by stage, to
+GDS, through the routed ECO stage and the full sign-off command (run08 and run10). The last sign-off (run10)
+passes DRC, LVS, routing, equivalence, crossings, gate-level simulation, power and hold in every
+mode and corner, and leaves setup short by 22.1 ps, 267 pins over the slew limit, the clock
+slew and one port register's skew, VDD drop at the link macro and the RTL register match open.
+Each open item stands in `signoff/pending` with its figure and cause. The table gives each
+target of the specification against the best measured figure and the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS, placed | 0.943 ns, 28 ps uncertainty, 5% OCV | WNS +4.4 ps, TNS 0 (ideal clocks) | run03 |
-| core clock, setup and hold after the tree | as above, hold at SS and FF | +10.3 ps setup, +15.0 ps hold (estimated wires) | run06 |
-| core clock, at global route | as above | +4.5 ps setup, +9.9 ps hold (run06: -76.6 ps, not met) | run07 |
-| global-route overflow | none | 0, 31.5% usage | run07 |
+| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | -22.1 ps, 19 endpoints, TNS -0.16 ns (not met) | run10 |
+| hold at SS and FF, every mode | 8 ps uncertainty | met | run10 |
+| slew | Liberty's 320 ps | 267 pins over at SS, worst 416 ps on the scan enable (not met) | run10 |
+| clock pin slew | 60 ps at TT | 117 ps on 254 pins of 13 leaves (not met) | run10 |
+| clock spread at port registers | 5% of the period or 30 ps from the mean | one MBIST register 99.8 ps early, the other 1,493 within (not met) | run10 |
+| static IR drop | 2.4% at the workload's power | VDD 2.91% at the link macro, VSS under 2.4% (not met) | run10 |
+| DRC, LVS, routing | clean | clean (0 router markers, DRC on 85 of 425 windows) | run10 |
+| RTL against the netlist | proved | 4,745 of 9,150 registers unmatched (not met; equivalence with the synthesized netlist passes) | run10 |
+| global-route overflow | none | 0, 31.5% usage | run08 |
 | egress throughput, workload | at least 99% | 99.71% | bench `workload` |
 | throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
 | zero-load cut-through latency | at most 44 cycles | 40 cycles | bench `latency` |
 | MBIST, all eleven macros | under 5,000 core cycles | 2,752 cycles | bench `tap_mbist` |
 | coverage | 90% of lines and branches | 99.6% of lines, 97.6% of branches | `make ci` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `make ci` |
-| utilization at the floorplan | 53% | 53.0% | run03 |
-| outline | 3:2 | 239.868 x 160.380 um core | run07 |
-| SLVT share | at most 35% of cells | 2 of 60,076 cells after placement | run03 |
-| scan chains | 16, longest within 2% of shortest | 16 of 609 to 610 flops (0.16%), 2 lockup latches | run06 |
-| clock spread at port registers | within 5% of the period or 30 ps of the mean | 542.0 to 581.9 ps at SS, mean 562.9 ps (run06: 84.6 ps of spread) | run07 |
-| static IR drop | 2.4% at the workload's power | not measured (no routed block) | - |
-| DRC, LVS, antenna | clean | not measured (no routed block; 46,140 router markers after the first pass of run07) | run07 |
-| standard cells | about 50,000 planned | 70,572 after the clock tree; the plan is corrected to about 71,000 | run06 |
+| workload power | (input to the IR limit) | 107.72 mW (estimate: typical-only SRAM views) | run10 |
+| utilization at the floorplan | 53% | 53.0%, 57% after routing | run08 |
+| outline | 3:2 | 239.868 x 160.380 um core | run08 |
+| scan chains | 16, longest within 2% of shortest | 16 of 609 to 610 flops (0.16%), 2 lockup latches | run08 |
+| standard cells | about 50,000 planned | 70,578 at global route; the plan is corrected to about 71,000 | run08 |
 
 The RTL is frozen at commit `71ebbfd`; `doc/plan.rst` (RTL freeze) gives the scan-inserted cell
-area, 8,244.0 um2, that fixes the outline at 53%. The bench figures come from the RTL. Figures at the macros rest on the kit's typical-only SRAM
-views and are estimates. The runs and their records are in `runs/`.
+area, 8,244.0 um2, that fixes the outline at 53%. The bench figures come from the RTL. Figures at
+the macros rest on the kit's typical-only SRAM views and are estimates. Sign-off feeds each bump
+as a 16 um landing pad (`scripts/bump_sources.py`), which is our assumption of the bump size.
+The runs and their records are in `runs/`.
 
 ## Layout of the repository
 
@@ -84,7 +88,7 @@ Other targets:
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs the twelve cases |
 | `make model` | runs both Murphi models (outside CI) |
-| `make place`, `scan`, `cts`, `route`, `final` | the flow stage by stage into `build/flow/` |
+| `make place`, `scan`, `cts`, `route`, `eco`, `final` | the flow stage by stage into `build/flow/` |
 | `make views` | hand-off views into `build/views/` (LEF, Liberty per corner, SPEF, netlist, flat SDC per mode) |
 | `make signoff` | rebuilds everything, runs `signoff run signoff/isar_sbuf.toml` and the project's own checks |
 
