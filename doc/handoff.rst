@@ -207,8 +207,10 @@ from the APB write to done.
 Status
 ======
 
-No routed database has passed the flow yet, so none of these views has been
-written from the block as it will be handed over. The views and their checks
-have been run only on the clock-tree database (``5_cts.odb``), with placement
-estimates standing in for the extracted parasitics, and every check passed
-there. The extraction itself was tried on a small routed test design.
+The views were written by ``make views`` from the final database of run10, the
+routed block after its ECO stage, and ``make views-check`` read them back in
+seven sessions without an error or a warning. In those sessions the netlist
+with its SPEF gave setup -22.1 ps in ``func``, ``mbist`` and ``capture`` at SS, as
+sign-off did, and hold was met. The block is not signed off: the open items,
+each with its figure, are in ``signoff/pending``, and the views will change
+with the next routed run.

@@ -105,3 +105,28 @@ The slew that stays is on the scan enable (the MBIST clock gate's SE pin and
 the counters' SE pins). ``scan_en`` is held at 0 by case analysis in ``func``,
 so the ECO's ``repair_design`` in that session skips it. The next ECO runs
 ``repair_design`` in the ``shift`` session too, where the enable is free.
+
+Views and own checks
+====================
+
+``make signoff`` then wrote the views and read them back (``views-check``: seven
+sessions without an error or a warning, setup -22.1 ps and hold met, as in
+sign-off), and ran the own checks, all ten of which passed::
+
+    PASS slvt_share: 247 of 70999 standard cells are SLVT (0.3%, limit 35%)
+    SCAN SHIFT PASS                              16 chains of 609 to 610
+    SCAN SHIFT FAIL (1 chains)                   the copy with chain 3 cut
+    MBIST NETLIST PASS                           all eleven macros
+    macro 10 FAIL / MBIST NETLIST PASS           the faulty group table model
+    RESET X PASS (400 core cycles checked)
+    RESET X FAIL (18 cycles with an unknown output)   the unreset register case
+    own checks: 10 passed, 0 failed
+
+The floorplan and pin rules passed on the scan database, and the spoiled copy
+failed on exactly its two rules. The clock report in that run extracted the
+wires without reading them per corner and printed latencies about 240 ps short.
+``scripts/clock_report.tcl`` now reads the SPEF for each corner, and a run by
+hand on the same database gives the ``clk`` port registers 604.7 to 685.6 ps at
+SS with the late derate (mean 642.6 ps) and the macros 619.8 to 665.6 ps. Its
+set of port registers (1,481) is narrower than sign-off's (1,494), which is why
+it does not show ``u_mbist.step_q[0]``.

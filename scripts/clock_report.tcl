@@ -201,8 +201,15 @@ if {[[ord::get_db] getChip] eq "NULL"} {
       break
     }
   }
+  # Extraction alone annotates only the first corner, so the SPEF is written
+  # and read back for each.
   if {$routed} {
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef [file join [file dirname $database] clock_report.spef]
+    write_spef $spef
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
   } else {
     estimate_parasitics -placement
   }

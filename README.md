@@ -15,7 +15,10 @@ GDS, through the routed ECO stage and the full sign-off command (run08 and run10
 passes DRC, LVS, routing, equivalence, crossings, gate-level simulation, power and hold in every
 mode and corner, and leaves setup short by 22.1 ps, 267 pins over the slew limit, the clock
 slew and one port register's skew, VDD drop at the link macro and the RTL register match open.
-Each open item stands in `signoff/pending` with its figure and cause. The table gives each
+Each open item stands in `signoff/pending` with its figure and cause. The views were
+written and read back without error, and all ten of the project's own checks passed on the
+final netlist and database (scan shift through all 16 chains, MBIST of all eleven macros through
+the TAP, the four-state reset simulation, SLVT share 0.3%, floorplan and pin rules). The table gives each
 target of the specification against the best measured figure and the run that measured it.
 
 | Target | Specification | Measured | Run |
