@@ -78,7 +78,7 @@ protocol models.
        without a working latch fails hold at FF by about 130 ps unseen.
      - serious
      - ``clk`` and ``apb_pclk`` are one synchronous pair in shift.
-     - shift mode in sign-off
+     - shift mode in sign-off (run10: hold met at SS and FF, lockup latches timed)
    * - 8
      - Scanned flops reset synchronously, so ``in_ready`` stays high for one
        edge after ``rst_n`` asserts. A beat moves on that edge while the port
@@ -94,7 +94,7 @@ protocol models.
      - The planned size counts the routed block's cells as handed over (hold
        buffers, repeaters and clock tree included). If the parameter cannot
        reach it, the planned size is corrected, never padded.
-     - first synthesis and placement counts in runs/, size check in sign-off
+     - first synthesis and placement counts in runs/, size check in sign-off (run10: passes)
    * - 10
      - The outline was sized from pre-scan cell area. Scan replacement adds
        about 700 um2, and the floorplan reads 55.1%, not 53%.
@@ -127,7 +127,7 @@ protocol models.
      - Pairs are R180 and MX, so writes enter from the south and reads leave
        north. The group, link and descriptor macros sit at the west end of
        the north strip.
-     - ``scripts/check_floorplan.tcl``, congestion map at global route
+     - ``scripts/check_floorplan.tcl``, congestion map at global route (run08: no overflow)
    * - 14
      - A core reset shorter than the crossing's round trip is never seen by
        the APB or TAP side, which then waits forever for an acknowledge. APB
