@@ -11,15 +11,16 @@ and OpenROAD scripts, driven by make.
 ![Routed block, run08: bank row in R180/MX pairs, keep-out north-west, signal wires on M2 to M7](runs/run08_final.png)
 
 **The block is not signed off.** The flow has run from an empty `build/`, stage by stage, to
-GDS, through the routed ECO stage and the full sign-off command (run08 and run10). The last sign-off (run10)
-passes DRC, LVS, routing, equivalence, crossings, gate-level simulation, power and hold in every
-mode and corner, and leaves setup short by 22.1 ps, 267 pins over the slew limit, the clock
-slew and one port register's skew, VDD drop at the link macro and the RTL register match open.
-Each open item stands in `signoff/pending` with its figure and cause. The views were
-written and read back without error, and all ten of the project's own checks passed on the
-final netlist and database (scan shift through all 16 chains, MBIST of all eleven macros through
-the TAP, the four-state reset simulation, SLVT share 0.3%, floorplan and pin rules). The table gives each
-target of the specification against the best measured figure and the run that measured it.
+GDS, through the routed ECO stage and the full sign-off command (run08 and run10). The last
+sign-off (run10) passes DRC, LVS, routing, equivalence, crossings, gate-level simulation, power
+and hold in every mode and corner, and leaves setup short by 22.1 ps, 267 pins over the slew
+limit, the clock slew and one port register's skew, VDD drop at the link macro and the RTL
+register match open. Each open item stands in `signoff/pending` with its figure and cause. The
+views were written and read back without error, and all ten of the project's own checks passed
+on the final netlist and database (scan shift through all 16 chains, MBIST of all eleven macros
+through the TAP, the four-state reset simulation, SLVT share 0.3%, floorplan and pin rules). The
+table gives each target of the specification against the best measured figure and the run that
+measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,7 +43,8 @@ target of the specification against the best measured figure and the run that me
 | utilization at the floorplan | 53% | 53.0%, 57% after routing | run08 |
 | outline | 3:2 | 239.868 x 160.380 um core | run08 |
 | scan chains | 16, longest within 2% of shortest | 16 of 609 to 610 flops (0.16%), 2 lockup latches | run08 |
-| standard cells | about 50,000 planned | 70,578 at global route; the plan is corrected to about 71,000 | run08 |
+| SLVT share | at most 35% of cells | 247 of 70,999 cells (0.3%) | run10 |
+| standard cells | about 50,000 planned | 70,999 in the final database; the plan is corrected to about 71,000 | run10 |
 
 The RTL is frozen at commit `71ebbfd`; `doc/plan.rst` (RTL freeze) gives the scan-inserted cell
 area, 8,244.0 um2, that fixes the outline at 53%. The bench figures come from the RTL. Figures at
