@@ -89,7 +89,7 @@ exceptions and goals pass. The misses:
      - ``u_qm.u_link.u_regfile`` at (54.2, 144.4)
    * - RTL match
      - 4,745 of 9,150 registers unmatched or different, 218 macro inputs
-     - names of flattened flops
+     - register names that do not pair
 
 The worst paths that pass are setup in ``shift`` (+4.64 ns, a lockup latch to
 ``prdata_q[31]``) and hold in ``func`` at SS (+26.2 ps,
@@ -117,11 +117,12 @@ Diagnosis
   under the limit and VDD 2.91%, with the worst point at the link macro in
   the north strip, about 30 um from the nearest VDD bump.
 - RTL match. Equivalence with the synthesized netlist and the gate-level bench
-  pass, so the netlist behaves as the RTL. The flattened flops take the names
-  of the nets they drive (``bist_active`` for the MBIST controller's
-  register), and the check pairs them wrongly. Synthesis should keep register
-  names (``splitnets`` and ``rename -wire`` ahead of flop mapping); not yet
-  done.
+  pass, so the routed netlist behaves as the synthesized one. The check leaves
+  1,248 RTL registers unmatched and 1,746 netlist registers without a partner
+  (``_109876_`` among them, a name that synthesis gave), and 3,497 matched
+  registers differ, most likely through unmatched registers in their fan-in.
+  Synthesis already names flops after their wires (``splitnets`` and
+  ``rename -wire`` ahead of flop mapping), so the cause is not found yet.
 
 Not checked in this run: the views and the own scripts, which ``make signoff``
 runs after the sign-off command (the own netlist simulations passed on the
