@@ -61,6 +61,18 @@ set dont_use {
   DFFHQx4_* DFFLQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQNx2_* DFFLQNx3_*
 }
 
+# Hold repair may use the RVT delay cells, which the pattern *xp* above bars.
+# One HB4xp67 holds about as much as three BUFx2 (run09: 3,278 shift hold
+# buffers against 8,251). They are freed only while hold is repaired, so that
+# no other repair takes them for buffers.
+set hold_cell_names {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {args} {
+  set cells [get_lib_cells $::hold_cell_names]
+  unset_dont_use $cells
+  repair_timing -hold {*}$args
+  set_dont_use $cells
+}
+
 # SYNTHESIS
 # Logic maps to LVT and flops to RVT; SLVT comes in only where repair needs it.
 set clock_period_ps 943

@@ -100,6 +100,14 @@ if {$cts_step eq "tree"} {
     set seen [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
       set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" && [[$inst getMaster] isBlock]} {
+        foreach name {clk wclk} {
+          if {[$inst findITerm $name] ne "NULL"} {
+            set clock [$inst findITerm $name]
+            break
+          }
+        }
+      }
       if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [dict exists $seen [$clock getNet]]} {
         continue
       }
@@ -122,11 +130,100 @@ if {$cts_step eq "tree"} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   }
 
-  # Each macro clock pin joins the nearest leaf of the clk tree, so that the
-  # bank is clocked with the registers around it and adds no long wire.
+  # LONG LEAVES
+  # A leaf whose sinks span more than 30 um is split in two along its longer
+  # side, and each half gets a BUFx12 in the middle of its sinks, fed from the
+  # net that fed the leaf. In run10 the three leaves over the clock pin slew
+  # limit at TT (60 ps) that had no macro spanned 37 to 57 um, with their
+  # buffers 8 to 18 um from the middle of their sinks after legalization.
+  set dbu [$block getDbUnitsPerMicron]
+  proc sink_box {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [center_of $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+  }
+  set split 0
+  dict for {net driver} [clock_leaves] {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    lassign [sink_box $sinks] x_min y_min x_max y_max
+    if {$x_max - $x_min + $y_max - $y_min <= 30 * $dbu || [llength $sinks] < 2} {
+      continue
+    }
+    set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}]
+    set keyed [lmap iterm $sinks {list [lindex [center_of $iterm] $axis] $iterm}]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+
+    # The leaf's own buffer keeps the first half.
+    if {[[$driver getMaster] getName] ne $clock_buffer} {
+      $driver swapMaster [[ord::get_db] findMaster $clock_buffer]
+    }
+    set master [$driver getMaster]
+    lassign [sink_box $first] x_min y_min x_max y_max
+    $driver setLocation [expr {($x_min + $x_max - [$master getWidth]) / 2}] [expr {($y_min + $y_max - [$master getHeight]) / 2}]
+
+    # A new buffer from the leaf's feeding net takes the second half.
+    set parent [[$driver findITerm A] getNet]
+    set pins {}
+    foreach iterm $second {
+      $iterm connect $parent
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    lassign [sink_box $second] x_min y_min x_max y_max
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets [$parent getName]] -load_pins $pins \
+      -location [list [expr {($x_min + $x_max) / 2.0 / $dbu}] [expr {($y_min + $y_max) / 2.0 / $dbu}]] \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+    incr split
+  }
+  utl::info FLW 55 "$split leaves over 30 um split in two."
+  detailed_placement
+
+  # MACRO CLOCK BUFFERS
+  # Each macro gets a leaf buffer of its own beside its clock pins, fed from
+  # the net that feeds the nearest register leaf, so that the bank is clocked
+  # with the registers around it and adds no long wire. Its leaf is balanced
+  # with the others below. In run10 the macro pins sat straight on register
+  # leaves, and ten of the thirteen leaves over the clock pin slew limit at
+  # TT carried one.
   set leaves [clock_leaves]
+  set macro_buffer BUFx8_ASAP7_75t_R
+  set macro_pins [dict create]
   foreach iterm $macro_clocks {
-    lassign [center_of $iterm] x y
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+  }
+  set index 0
+  dict for {name iterms} $macro_pins {
+    set macro [[lindex $iterms 0] getInst]
+    set pin_x 0
+    set pin_y 0
+    foreach iterm $iterms {
+      lassign [center_of $iterm] x y
+      incr pin_x $x
+      incr pin_y $y
+    }
+    set pin_x [expr {$pin_x / [llength $iterms]}]
+    set pin_y [expr {$pin_y / [llength $iterms]}]
+    # The buffer goes just outside the halo, on the edge nearest the pins.
+    set box [$macro getBBox]
+    set gap [expr {round(($macro_halo + 1.0) * $dbu)}]
+    set sides [list \
+      [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $gap}] $pin_y] \
+      [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $gap}] $pin_y] \
+      [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $gap}]] \
+      [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] depth x y
     set best ""
     set best_distance 0
     dict for {net driver} $leaves {
@@ -138,12 +235,22 @@ if {$cts_step eq "tree"} {
       }
     }
     if {$best eq ""} {
-      utl::error FLW 50 "No clk leaf found for [[$iterm getInst] getName]."
+      utl::error FLW 50 "No clk leaf found for $name."
     }
-    $iterm connect $best
-    utl::info FLW 51 [format "%s/%s on %s, %.1f um from its buffer." [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    set parent [[[dict get $leaves $best] findITerm A] getNet]
+    set pins {}
+    foreach iterm $iterms {
+      $iterm connect $parent
+      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell $macro_buffer -net [get_nets [$parent getName]] -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_macro_$index -net_name clock_macro_net_$index
+    utl::info FLW 51 [format "%s: buffer on %s, %.1f um from the buffer of %s." $name [$parent getName] \
+      [expr {double($best_distance) / $dbu}] [$best getName]]
+    incr index
   }
+  detailed_placement
 
   set_propagated_clock [all_clocks]
 
@@ -326,7 +433,7 @@ if {$cts_step eq "shift"} {
   read_sdc $shift_sdc
   estimate_parasitics -placement
   report_worst_slack -min -digits 1
-  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 80 -max_buffer_percent 40
+  repair_hold -hold_margin $hold_margin_ps -max_utilization 80 -max_buffer_percent 40
   detailed_placement
   global_connect
   estimate_parasitics -placement
@@ -342,7 +449,7 @@ if {$cts_step eq "repair"} {
   timing_summary $report_dir/cts_before_repair.rpt
   repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 80
-  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 80 -max_buffer_percent 40
+  repair_hold -hold_margin $hold_margin_ps -max_utilization 80 -max_buffer_percent 40
   detailed_placement
   global_connect
 

@@ -63,20 +63,26 @@ if {$eco_step ne "route"} {
   timing_summary $report_dir/eco_${eco_step}_before.rpt
   set before [instance_states]
 
+  # Setup is repaired to a margin of 30 ps, since routing the block again from
+  # the guides cost up to 27 ps of what the repairs gained (run10). Slew is
+  # repaired in shift as well, where scan_en is free: func holds it at 0, and
+  # its repair there skips the scan enable's pins.
+  set setup_margin_ps 30
   remove_fillers
   global_route -start_incremental
   switch $eco_step {
     func {
       repair_design
-      repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80
-      repair_timing -hold -hold_margin 5 -max_utilization 80
+      repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 80
+      repair_hold -hold_margin 5 -max_utilization 80
     }
     shift {
-      repair_timing -hold -hold_margin 5 -max_utilization 80
+      repair_design
+      repair_hold -hold_margin 5 -max_utilization 80
     }
     capture {
-      repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80
-      repair_timing -hold -hold_margin 5 -max_utilization 80
+      repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 80
+      repair_hold -hold_margin 5 -max_utilization 80
     }
   }
   detailed_placement

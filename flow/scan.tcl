@@ -157,6 +157,7 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+set clk_net [[$block findBTerm clk] getNet]
 set total [llength $order]
 set chains {}
 set start 0
@@ -166,6 +167,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set pin [port_location "scan_in\[$chain\]"]
   if {[distance $pin [center_of [lindex $members end]]] < [distance $pin [center_of [lindex $members 0]]]} {
     set members [lreverse $members]
+  }
+  # The flop that drives scan_out is a port register in every mode, so it must
+  # sit on the register tree: one behind the MBIST clock gate gets the gate
+  # branch's latency (run10: u_mbist.step_q[0] at the end of chain 8, 99.8 ps
+  # from the mean of the port registers). The last flop clocked straight from
+  # the clk pin moves to the end of its chain.
+  set tail [expr {[llength $members] - 1}]
+  while {$tail >= 0 && [[[lindex $members $tail] findITerm CLK] getNet] ne $clk_net} {
+    incr tail -1
+  }
+  if {$tail < 0} {
+    utl::error FLW 46 "Scan chain $chain has no flop clocked from the clk pin."
+  }
+  if {$tail < [llength $members] - 1} {
+    set flop [lindex $members $tail]
+    utl::info FLW 47 "Scan chain $chain ends on [$flop getName] in place of [[lindex $members end] getName]."
+    set members [concat [lreplace $members $tail $tail] [list $flop]]
   }
   lappend chains $members
   set start $end

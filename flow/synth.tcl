@@ -16,9 +16,41 @@ read_slang --top $design {*}$rtl_files
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS
-# Adders get a Kogge-Stone carry tree and no full-adder cells, and ABC runs only
-# once, after flop mapping, against the clock period.
-synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
+# The steps of Yosys's synth command (-flatten -noabc) with three changes, so
+# that every RTL register stays a flop of its own name for sign-off's
+# register-by-register comparison with the RTL: arrays become one register per
+# word before they can be widened, no state machine is recoded, and opt merges
+# no flops (-keepdc, since no flop has an initial value). With the stock
+# command that check left 4,745 of 9,150 registers unproved (run10); among the
+# merged flops was the slot counter's low bit, folded into bank_we, which every
+# register that decodes the slot reads. Adders get a Kogge-Stone carry tree and no
+# full-adder cells, and ABC runs only once, after flop mapping, against the
+# clock period.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+memory_collect
+memory_map
+opt_clean
+opt -keepdc -nodffe -nosdff
+opt -keepdc
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -keepdc -fast -full
+memory_map
+opt -keepdc -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -keepdc -fast
+hierarchy -check
+check
 chformal -remove
 delete {t:$print}
 opt_clean -purge
