@@ -151,6 +151,9 @@ pulses the clocks at speed.
 
 * Flops are ordered along the placement, and each chain starts at its end
   nearer its ``scan_in`` pin. The chains differ in length by one flop at most.
+* Each chain ends on a flop clocked straight from ``clk``, never on one behind
+  the MBIST clock gate, so that the register driving ``scan_out`` sits on the
+  register tree like the other port registers.
 * The ``apb_pclk`` flops form one run inside one chain, at least eight flops
   away from its ends. That chain passes from ``clk`` to ``apb_pclk`` and back,
   with a lockup latch (``DLLx1``, named ``scan_lockup_<chain>_<n>``) at each

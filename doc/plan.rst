@@ -426,7 +426,9 @@ asynchronously by ``tap_trst_n``), the reset synchronizers and the two-flop
 synchronizers are not scanned. Every other flop becomes an ``SDFHx1``, which
 has no reset pin, so scanned flops reset synchronously. Clock gates
 (``clock_gate``, ``ICGx1``) take ``scan_en`` on their SE pin, so gated flops
-shift.
+shift. No chain ends on a gated flop: the flop that drives ``scan_out`` is a
+port register, and the MBIST gate's branch put one 99.8 ps off the port
+registers' mean (run10).
 
 MBIST
 -----

@@ -119,3 +119,21 @@ stage was not reached.
      - 0
      - 22,116
      - hold met in every mode; setup, slew, clock slew and skew, VDD drop and the RTL register match stay open
+   * - `run11 <run11_clean_clone.rst>`_
+     - ``make signoff`` from a fresh clone of ``fa728f4``, stopped in the ECO's routing
+     - -57.4 before the ECO
+     - -716
+     - -5.0 before the ECO
+     - 0
+     - 0 after detailed routing
+     - -
+     - the whole flow from a clean checkout repeats run08 and run10 stage by stage
+   * - `run12 <run12_trials.rst>`_
+     - trials of single stages on run08's databases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - synthesis that keeps flops apart passes the RTL register match; scan tails on the register tree; split long leaves and own macro clock buffers; ECO slew repair in shift
