@@ -638,13 +638,15 @@ Budgets
        decap), hold buffers, repeaters and clock tree included
      - 61,151 at synthesis with the fanout buffers that placement removes
        (65,936), 60,076 after placement (64,406), 70,572 after the clock
-       tree and hold repair (run06)
+       tree and hold repair (run06); 67,023 in run13's final database, where
+       hold repair used delay cells
    * - flops
      - about 9,700 (estimate)
-     - 9,862 at synthesis (10,374)
+     - 9,862 at synthesis (10,374); 10,041 once synthesis keeps every RTL
+       register as a flop of its own (run13)
    * - cell area
      - about 6,000 um2 scan-inserted (estimate)
-     - 8,240 um2 at the floorplan (8,799)
+     - 8,240 um2 at the floorplan (8,799); 8,291 um2 in run13
    * - utilization
      - 53% at the floorplan
      - 53.0% (52.9%)

@@ -137,3 +137,12 @@ stage was not reached.
      - -
      - -
      - synthesis that keeps flops apart passes the RTL register match; scan tails on the register tree; split long leaves and own macro clock buffers; ECO slew repair in shift
+   * - `run13 <run13_next_pass.rst>`_
+     - ``make signoff`` from a fresh clone of ``afb22d2``
+     - -56.8
+     - -1,035
+     - -1.8 (shift, FF)
+     - 0
+     - 0
+     - 21,988
+     - RTL register match and clock checks pass; delay cells cost setup on input paths; scan-enable and tie-high slew, VDD drop stay open

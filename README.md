@@ -8,46 +8,46 @@ multicast group table and reads the counters, and an IEEE 1149.1 TAP or APB star
 BIST. The block is hardened flat as `isar_sbuf` in ASAP7 at 1.06 GHz (0.943 ns) with our own Yosys
 and OpenROAD scripts, driven by make.
 
-![Routed block, run08: bank row in R180/MX pairs, keep-out north-west, signal wires on M2 to M7](runs/run08_final.png)
+![Routed block, run13: bank row in R180/MX pairs, keep-out north-west, signal wires on M2 to M7](runs/run13_final.png)
 
-**The block is not signed off.** The flow has run from an empty `build/`, stage by stage, to
-GDS, through the routed ECO stage and the full sign-off command (run08 and run10). The last
-sign-off (run10) passes DRC, LVS, routing, equivalence, crossings, gate-level simulation, power
-and hold in every mode and corner, and leaves setup short by 22.1 ps, 267 pins over the slew
-limit, the clock slew and one port register's skew, VDD drop at the link macro and the RTL
-register match open. Each open item stands in `signoff/pending` with its figure and cause. The
-views were written and read back without error, and all ten of the project's own checks passed
-on the final netlist and database (scan shift through all 16 chains, MBIST of all eleven macros
-through the TAP, the four-state reset simulation, SLVT share 0.3%, floorplan and pin rules). The
-table gives each target of the specification against the best measured figure and the run that
-measured it.
+**The block is not signed off.** The last full pass, run13, ran `make signoff` from a fresh
+clone with an empty `build/`: synthesis to GDS, the routed ECO stage, the full sign-off command,
+the views and the project's own checks. Its sign-off passes DRC, LVS, routing, equivalence, the
+RTL register match, crossings, gate-level simulation, power, the clock checks (clock pin slew and
+port register skew) and hold in all but one corner, and leaves setup short by 56.8 ps on input
+paths, hold short by 1.8 ps at FF in `shift`, 257 pins over the slew limit and VDD drop at the
+link macro open. run10, the pass before it, had setup within 22.1 ps and hold met, but failed the
+clock checks and the RTL register match. Each open item stands in `signoff/pending` with its
+figure and cause. The table gives each target of the specification against the figure of the
+latest pass that measured it, and names the run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | -22.1 ps, 19 endpoints, TNS -0.16 ns (not met) | run10 |
-| hold at SS and FF, every mode | 8 ps uncertainty | met | run10 |
-| slew | Liberty's 320 ps | 267 pins over at SS, worst 416 ps on the scan enable (not met) | run10 |
-| clock pin slew | 60 ps at TT | 117 ps on 254 pins of 13 leaves (not met) | run10 |
-| clock spread at port registers | 5% of the period or 30 ps from the mean | one MBIST register 99.8 ps early, the other 1,493 within (not met) | run10 |
-| static IR drop | 2.4% at the workload's power | VDD 2.91% at the link macro, VSS under 2.4% (not met) | run10 |
-| DRC, LVS, routing | clean | clean (0 router markers, DRC on 85 of 425 windows) | run10 |
-| RTL against the netlist | proved | 4,745 of 9,150 registers unmatched (not met; equivalence with the synthesized netlist passes) | run10 |
-| global-route overflow | none | 0, 31.5% usage | run08 |
+| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | -56.8 ps, 46 endpoints, TNS -1.04 ns, through hold delay cells on input paths (not met; run10: -22.1 ps) | run13 |
+| hold at SS and FF, every mode | 8 ps uncertainty | -1.8 ps at FF in `shift`, 4 endpoints; met elsewhere (not met; run10: met) | run13 |
+| slew | Liberty's 320 ps | 257 pins over at SS on the scan-enable tree, the tie-high net and 19 small nets, worst 401 ps (not met) | run13 |
+| clock pin slew | 60 ps at TT | met | run13 |
+| clock spread at port registers | 5% of the period or 30 ps from the mean | met | run13 |
+| static IR drop | 2.4% at the workload's power | VDD 2.87% at the link macro, VSS under 2.4% (not met) | run13 |
+| DRC, LVS, routing | clean | clean (0 router markers) | run13 |
+| RTL against the netlist | proved | proved; 1 compare point rests on 20,000 random cycles | run13 |
+| global-route overflow | none | 0, 31.05% usage | run13 |
 | egress throughput, workload | at least 99% | 99.71% | bench `workload` |
 | throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
 | zero-load cut-through latency | at most 44 cycles | 40 cycles | bench `latency` |
 | MBIST, all eleven macros | under 5,000 core cycles | 2,752 cycles | bench `tap_mbist` |
 | coverage | 90% of lines and branches | 99.6% of lines, 97.6% of branches | `make ci` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `make ci` |
-| workload power | (input to the IR limit) | 107.72 mW (estimate: typical-only SRAM views) | run10 |
-| utilization at the floorplan | 53% | 53.0%, 57% after routing | run08 |
-| outline | 3:2 | 239.868 x 160.380 um core | run08 |
-| scan chains | 16, longest within 2% of shortest | 16 of 609 to 610 flops (0.16%), 2 lockup latches | run08 |
-| SLVT share | at most 35% of cells | 247 of 70,999 cells (0.3%) | run10 |
-| standard cells | about 50,000 planned | 70,999 in the final database; the plan is corrected to about 71,000 | run10 |
+| workload power | (input to the IR limit) | 108.45 mW (estimate: typical-only SRAM views) | run13 |
+| utilization at the floorplan | 53% | 53.0%, 57% after routing | run13 |
+| outline | 3:2 | 240.462 x 160.380 um core | run13 |
+| scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches | run13 |
+| SLVT share | at most 35% of cells | 214 of 67,023 cells (0.3%) | run13 |
+| standard cells | about 50,000 planned | 67,023 in the final database; the plan is corrected to about 71,000 | run13 |
 
 The RTL is frozen at commit `71ebbfd`; `doc/plan.rst` (RTL freeze) gives the scan-inserted cell
-area, 8,244.0 um2, that fixes the outline at 53%. The bench figures come from the RTL. Figures at
+area, 8,244.0 um2, that fixed the outline at 53%. Synthesis that keeps every RTL register as a
+flop of its own (run12) brings it to 8,291.1 um2, and the floorplan sizes the core from it. The bench figures come from the RTL. Figures at
 the macros rest on the kit's typical-only SRAM views and are estimates. Sign-off feeds each bump
 as a 16 um landing pad (`scripts/bump_sources.py`), which is our assumption of the bump size.
 The runs and their records are in `runs/`.
