@@ -210,10 +210,10 @@ from the APB write to done.
 Status
 ======
 
-The views were written by ``make views`` from the final database of run10, the
+The views were written by ``make views`` from the final database of run13, the
 routed block after its ECO stage, and ``make views-check`` read them back in
 seven sessions without an error or a warning. In those sessions the netlist
-with its SPEF gave setup -22.1 ps in ``func``, ``mbist`` and ``capture`` at SS, as
-sign-off did, and hold was met. The block is not signed off: the open items,
-each with its figure, are in ``signoff/pending``, and the views will change
-with the next routed run.
+with its SPEF gave setup -56.8 ps in ``func`` at SS, as sign-off did, and hold
++2.8 ps at FF in ``func``. The block is not signed off: the open items, each
+with its figure, are in ``signoff/pending``, and the views will change with the
+next routed run.
