@@ -129,4 +129,23 @@ What the next pass needs, from these results:
 * the link macro's supply: a denser macro grid over it, or straps that reach
   the north strip from more than one bump row.
 
+Views and own checks
+====================
+
+``make signoff`` then wrote the views and read them back (``views-check``: seven
+sessions without an error or a warning; setup -56.8 ps at SS and hold +2.8 ps
+at FF in ``func``, as in sign-off), and ran the own checks, all ten of which
+passed::
+
+    PASS slvt_share: 214 of 67023 standard cells are SLVT (0.3%, limit 35%)
+    SCAN SHIFT PASS                          16 chains of 621 to 622
+    MBIST NETLIST PASS                       all eleven macros; macro 10 FAIL with the stuck group table model
+    RESET X PASS (400 core cycles checked)   and RESET X FAIL (18 cycles) on the bad case
+    own checks: 10 passed, 0 failed
+    signoff: 3 passed, 1 failed
+
+The floorplan and pin rules passed, and the spoiled copy failed exactly its two
+spoiled rules. The one failed step is the sign-off run. ``make signoff`` ended
+at 22:12 UTC, 4 h 32 min after it started, with exit status 2.
+
 The picture of the routed block is ``run13_final.png``.
