@@ -44,3 +44,30 @@ bench-one: $(BENCH_BIN)
 	fi
 
 .PHONY: bench bench-one bench-build
+
+# MULTICAST QUEUE SHARE
+# A directed bench of its own, outside BENCH_TESTS. It fails while the multicast queue
+# hands its freed entries to input 6 first, and it stays in as a listed miss.
+SHARE_BIN := $(BENCH_DIR)/Vmcast_share_tb
+
+$(SHARE_BIN): $(BENCH_RTL) $(BENCH_MODELS) tb/mcast_share_tb.sv
+	@mkdir -p $(BENCH_DIR)/logs
+	@echo "verilator: building the share bench into $(BENCH_DIR)"
+	@verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module mcast_share_tb --Mdir $(BENCH_DIR)/share_obj -o ../Vmcast_share_tb \
+	  tb/mcast_share_tb.sv $(BENCH_MODELS) $(BENCH_RTL) > $(BENCH_DIR)/share_build.log 2>&1 || (tail -n 40 $(BENCH_DIR)/share_build.log; exit 1)
+	@touch $@
+
+bench-mcast-share: $(SHARE_BIN)
+	@$(SHARE_BIN) +test=mcast_share +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/mcast_share.log 2>&1; \
+	grep -e "drop share" -e ": input 6" -e ": fair" -e ": NOT FAIR" -e "KNOWN MISS" $(BENCH_DIR)/logs/mcast_share.log; \
+	if [ "$$(grep -v '^- ' $(BENCH_DIR)/logs/mcast_share.log | tail -n 1)" = "BENCH PASS" ] && \
+	   ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $(BENCH_DIR)/logs/mcast_share.log; then \
+	  echo "PASS mcast_share"; \
+	else \
+	  echo "FAIL mcast_share, see $(BENCH_DIR)/logs/mcast_share.log"; \
+	  grep -m 8 -e "BENCH FAIL" -e "%Error" $(BENCH_DIR)/logs/mcast_share.log; \
+	  exit 1; \
+	fi
+
+.PHONY: bench-mcast-share
