@@ -55,7 +55,19 @@ signoff-run: final
 own-checks:
 	$(call run_steps,$(OWN_CHECKS),own checks)
 
-signoff:
-	$(call run_steps,signoff-run views views-check own-checks,signoff)
+signoff-checks:
+	$(call run_steps,views views-check own-checks,views and own checks)
 
-.PHONY: help ci ci-function signoff signoff-run own-checks
+# The sign-off command and the views with the own checks read the final
+# database in two lanes side by side. The command's lane keeps its output in
+# a file, which is shown once both lanes have ended.
+signoff: final
+	@mkdir -p $(BUILD)/signoff
+	@{ $(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff/lane.out 2>&1; \
+	  echo $$? > $(BUILD)/signoff/lane.rc; } & \
+	$(MAKE) --no-print-directory signoff-checks; checks=$$?; wait; \
+	cat $(BUILD)/signoff/lane.out; run=$$(cat $(BUILD)/signoff/lane.rc); \
+	echo "signoff-run exit $$run, views and own checks exit $$checks"; \
+	test "$$run" = 0 && test "$$checks" = 0
+
+.PHONY: help ci ci-function signoff signoff-run signoff-checks own-checks
