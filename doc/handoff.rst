@@ -3,11 +3,18 @@ Isar-SBUF hand-off
 ==================
 
 Isar-SBUF goes to the chip as the hard macro ``isar_sbuf``, routed flat in
-ASAP7 with its eleven SRAM macros. ``make views`` writes the views below into
-``build/views/`` from the final database (``build/flow/6_final.odb``) and the
-final stage's DEF and GDS, and ``make views-check`` reads them back. Each group
-of views is redone only when the content of its inputs changes. Ports, registers
-and budgets are specified in ``interface.rst`` and ``integration.rst``.
+ASAP7 with its eleven SRAM macros. The chip takes from the slice the routed
+GDS, the scan-inserted netlist, the abstract and timing models with their pin
+order, and the descriptions of the scan chains and the memory BIST below.
+``make views`` writes the views into ``build/views/`` from the final database
+(``build/flow/6_final.odb``) and the final stage's DEF and GDS, and
+``make views-check`` reads them back. Each group of views is redone only when
+the content of its inputs changes. Ports and registers are specified in the
+Isar-SBUF interface notes, and clocks, power, bumps and the keep-out in the
+Isar-SBUF integration notes.
+
+Every figure here names the run that measured it. The figures of run13 stand
+until the next full pass replaces them.
 
 Views
 =====
@@ -35,11 +42,19 @@ Views
      - the same netlist with every cell and the supply connections
    * - ``isar_sbuf_func.sdc``, ``_mbist``, ``_shift``, ``_capture``
      - flat constraints of the block, one file per mode
+   * - ``scan_chains.txt`` (in ``build/flow/``)
+     - the order of every scan chain, written by ``make scan``
+
+Pin order
+=========
 
 The abstract, the models and the netlists list the ports in the order of the
 RTL port list, each bus from its most significant bit, with ``VDD`` and ``VSS``
 last where they appear. The writers sort pins by name, so ``flow/views.tcl``
-puts them back in this order.
+puts them back in this order. The table below is generated from the final
+database by ``scripts/pin_table.tcl``.
+
+.. include:: pin_table.rst
 
 Abstract
 --------
@@ -50,6 +65,10 @@ obstruction over the whole outline, so the chip routes nothing across the slice
 and reaches it only at its pins. The signal pins lie on M4 (west and east
 edges) and M5 (south edge) at their positions in the layout. ``VDD`` and ``VSS``
 are the M9 straps of the slice's grid, on which the chip's bumps land.
+
+Note that the obstruction also covers the monitor keep-out in the north-west
+corner, which the layout leaves free on M1 to M7 (see the open weaknesses in
+the design review).
 
 Timing models
 -------------
@@ -140,14 +159,9 @@ Checks
 Scan chains
 ===========
 
-The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Every flop is
-an ``SDFHx1`` except the TAP flops, the reset synchronizers and the two-flop
-synchronizers, which are not scanned.
-
-To shift, the tester sets ``test_mode`` and ``scan_en`` high, holds
-``tap_trst_n`` high and drives ``clk`` and ``apb_pclk`` from one source at
-10 ns. For capture it takes ``scan_en`` low, keeps the reset pins inactive and
-pulses the clocks at speed.
+The block has 16 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``. Every
+flop is an ``SDFHx1`` except the TAP flops, the reset synchronizers and the
+two-flop synchronizers, which are not scanned.
 
 * Flops are ordered along the placement, and each chain starts at its end
   nearer its ``scan_in`` pin. The chains differ in length by one flop at most.
@@ -164,12 +178,175 @@ pulses the clocks at speed.
   a chain of n flops leaves ``scan_out`` inverted when n - i is odd. A flush
   through a chain of odd length comes out inverted.
 
+Chains of run13
+---------------
+
+The table is taken by hand from run13's ``scan_chains.txt``. We traced every
+chain on run13's ``6_final.v`` from ``scan_in[k]`` through the SI pins and the
+two latches to ``scan_out[k]``, and the trace agrees in length, end flops and
+latches. Positions count from 0 next to ``scan_in``, and a latch sits between
+the position given and the next. In all, 9,941 flops and 2 latches, with the
+``apb_pclk`` run of 83 flops in chain 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 6 26 26 11 10 6
+
+   * - Ports
+     - Flops
+     - First flop
+     - Last flop
+     - Clocks
+     - Lockup latches
+     - Flush
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - 621
+     - ``g_bank[0].u_bank.wdata_in[597]$_DFFE_PP_``
+     - ``g_ingress[0].u_ingress.beat_q[3]$_DFFE_PP_``
+     - ``clk``
+     - none
+     - inverted
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - 621
+     - ``u_control.u_regs.state_q[0]$_SDFFE_PN0P_``
+     - ``g_bank[1].u_bank.wdata_q[99]$_DFF_P_``
+     - ``clk``, ``apb_pclk`` (9 to 91), ``clk``
+     - ``scan_lockup_1_0`` (``clk``) after 8, ``scan_lockup_1_1`` (``apb_pclk``) after 91
+     - inverted
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - 621
+     - ``u_control.u_regs.state_q[1]$_SDFFE_PN0P_``
+     - ``g_bank[3].u_bank.wdata_q[13]$_DFF_P_``
+     - ``clk``
+     - none
+     - inverted
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - 622
+     - ``bank_rdata[122]$_DFFE_PP_``
+     - ``g_ingress[3].u_ingress.hdr_len[1]$_DFFE_PP_``
+     - ``clk``
+     - none
+     - true
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - 621
+     - ``g_ingress[3].u_ingress.hdr_dest[1]$_DFFE_PP_``
+     - ``u_control.u_counters.count_q[1][204]$_SDFFCE_PN0P_``
+     - ``clk``
+     - none
+     - inverted
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - 621
+     - ``u_control.u_counters.count_q[2][171]$_SDFFCE_PN0P_``
+     - ``u_control.u_counters.count_q[0][163]$_SDFFCE_PN0P_``
+     - ``clk``
+     - none
+     - inverted
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - 622
+     - ``u_qm.push_addr_q[6]$_DFF_P_``
+     - ``u_control.u_counters.count_q[7][161]$_SDFFCE_PN0P_``
+     - ``clk``
+     - none
+     - true
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 621
+     - ``u_control.u_counters.count_q[5][47]$_SDFFCE_PN0P_``
+     - ``u_qm.lookup_addr_q[4]$_DFF_P_``
+     - ``clk``
+     - none
+     - inverted
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - 621
+     - ``bank_rdata[147]$_DFFE_PP_``
+     - ``u_control.u_counters.count_q[5][46]$_SDFFCE_PN0P_``
+     - ``clk``
+     - none
+     - inverted
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - 622
+     - ``bank_rdata[146]$_DFFE_PP_``
+     - ``u_qm.sched_addr[5]$_DFFE_PP_``
+     - ``clk``
+     - none
+     - true
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - 621
+     - ``u_qm.drop_addr_q[2][7]$_DFFE_PP_``
+     - ``u_qm.sched_addr[45]$_DFFE_PP_``
+     - ``clk``
+     - none
+     - inverted
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - 621
+     - ``g_egress[1].u_egress.pick_q[10]$_SDFF_PN0_``
+     - ``u_qm.read_addr_q[4][0]$_DFFE_PP_``
+     - ``clk``
+     - none
+     - inverted
+   * - ``scan_in[12]``, ``scan_out[12]``
+     - 622
+     - ``eg_desc[54]$_DFFE_PP_``
+     - ``g_egress[5].u_egress.pick_q[2]$_SDFF_PN0_``
+     - ``clk``
+     - none
+     - true
+   * - ``scan_in[13]``, ``scan_out[13]``
+     - 621
+     - ``g_egress[2].u_egress.desc_q[24]$_SDFFE_PN0P_``
+     - ``g_bank[5].u_bank.wdata_q[23]$_DFF_P_``
+     - ``clk``
+     - none
+     - inverted
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - 621
+     - ``u_control.u_counters.count_q[6][89]$_SDFFCE_PN0P_``
+     - ``g_bank[5].u_bank.wdata_q[29]$_DFF_P_``
+     - ``clk``
+     - none
+     - inverted
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 622
+     - ``g_egress[0].u_egress.data_q[0]$_SDFF_PN0_``
+     - ``u_control.u_counters.count_q[6][54]$_SDFFCE_PN0P_``
+     - ``clk``
+     - none
+     - true
+
 ``flow/scan.tcl`` (``make scan``) stitches the chains on the placed database
-and writes their description to ``build/flow/scan_chains.txt``. Each chain has
-a line ``chain k scan_in[k] scan_out[k] length n``, then one line per flop with
-its position (0 next to ``scan_in``), instance, clock, load inversion and unload
-inversion, a ``lockup`` line where the clock changes, and ``out_inverted`` for
-the flush. Instance names are those of the netlist.
+and writes ``scan_chains.txt``. Each chain has a line
+``chain k scan_in[k] scan_out[k] length n``, then one line per flop with its
+position, instance, clock, load inversion and unload inversion, a ``lockup``
+line where the clock changes, and ``out_inverted`` for the flush. Instance
+names are those of the netlist.
+
+Scan test
+---------
+
+The tester holds the pins as below for the whole scan test. With
+``test_mode`` high each reset pin drives its domain's reset nets directly, past
+the synchronizers, so all three are held inactive. A reset pin that moved in
+capture would act as a data path, and ``tap_trst_n`` would reach the reset of
+the TAP's falling-edge ``tap_tdo`` flop, whose recovery check cannot meet a
+10 ns pin budget.
+
+==============================  ==============================================
+Pin                             Shift, capture
+==============================  ==============================================
+``test_mode``                   high throughout
+``scan_en``                     high to shift, low to capture
+``clk``, ``apb_pclk``           one tester clock at 10 ns to shift; at speed
+                                (0.943 and 10 ns) to capture
+``rst_n``, ``apb_presetn``      held high (inactive)
+``tap_trst_n``                  held high (inactive)
+``tap_tck``, ``tap_tms``        ``tap_tck`` held low, ``tap_tms`` high; the
+                                TAP is not scanned
+==============================  ==============================================
+
+``make scan-sim`` shifted random bits through all 16 chains of run13's netlist
+at 10 ns with the pins held so, and measured each length and inversion as in
+the table (``SCAN SHIFT PASS``). It is a zero-delay simulation. Capture was
+not simulated on the netlist, and its timing rests on the ``capture`` mode of
+sign-off.
 
 Memory BIST
 ===========
@@ -187,25 +364,151 @@ Bit     Macro                           Instance
 10      group table                     ``u_group.u_ram``
 ======  ==============================  ======================================
 
-From the TAP:
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 58
 
-#. Load IR with 0x8 (MBIST_CTRL) and shift 12 bits, bit 0 set and the mask in
-   bits 11:1. Update-DR requests the run.
-#. Load IR with 0x9 (MBIST_STATUS) and repeat Capture-DR and Shift-DR until
-   bit 0 (done) is set. Bits 11:1 are the fail bits.
+   * - Access
+     - Register
+     - Length
+     - Fields
+   * - TAP IR 0x8
+     - MBIST_CTRL
+     - 12 bits
+     - bit 0 start, bits 11:1 mask (all ones after ``tap_trst_n``).
+       Update-DR with bit 0 set requests a run with the shifted mask.
+   * - TAP IR 0x9
+     - MBIST_STATUS
+     - 12 bits
+     - bit 0 done, bits 11:1 fail per macro, taken in Capture-DR
+   * - APB 0x010
+     - MBIST_CTRL
+     - 32 bits
+     - bit 0 start (write 1, reads 0), bits 26:16 mask
+   * - APB 0x014
+     - MBIST_STATUS
+     - 32 bits
+     - bit 0 done, bit 1 busy, bits 26:16 fail per macro
+   * - APB 0x020
+     - MBIST_DISCARDS
+     - 32 bits
+     - queued cells discarded by MBIST starts
+
+The fail bits read zero while done is low. The TAP's instruction register is 4
+bits long and captures 0001.
+
+Starting a run
+--------------
+
+From the TAP, with ``tap_trst_n`` high and the TAP in Run-Test/Idle:
+
+#. Shift IR 0x8, then shift the 12-bit DR 0xFFF (start and all eleven macros).
+   Update-DR requests the run.
+#. Stay in Run-Test/Idle for the run, then shift IR 0x9 and a 12-bit DR. Repeat
+   Capture-DR and Shift-DR until bit 0 is set.
 
 From APB:
 
-#. Write MBIST_CTRL (0x010) with bit 0 set and the mask in bits 26:16.
-#. Read MBIST_STATUS (0x014) until bit 0 (done) is set. Bit 1 is busy and bits
-   26:16 are the fail bits.
+#. Write 0x07FF_0001 to MBIST_CTRL (0x010).
+#. Read MBIST_STATUS (0x014) until bit 0 is set.
 
-The fail bits read zero while done is low. A run closes ingress, lets the cells
-in progress complete, and discards the queued cells, which MBIST_DISCARDS
-counts. A run with bit 10 in the mask leaves the group table zero, so software
-must write it again. A start while a run is busy is ignored, and a core reset
-stops the run with done low. In the RTL testbench a run took 2,752 core cycles
-from the APB write to done.
+A start from the TAP in the eight ``tap_tck`` cycles after ``rst_n`` is
+released, or while the previous request is still crossing, is dropped, and
+done keeps its value. A start while a run is busy is ignored. An APB or TAP
+reset does not stop a run, and a core reset stops it with done low.
+
+Cycles
+------
+
+The controller takes 2,634 core cycles from the start pulse to done: the
+request enters at s+1, 64 cycles drain the cells in flight, 2,560 March C-
+operations follow, and the read compare ends in an 8-cycle tail
+(``rtl/mbist_controller.sv``). That is 2.48 us at 0.943 ns, about 124
+``tap_tck`` cycles at 20 ns. The crossing from the TAP or APB adds about two
+cycles of the requesting clock and a few core cycles before the start pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 20 34
+
+   * - Measure
+     - Core cycles
+     - Source
+   * - start pulse to done
+     - 2,634
+     - RTL, derived
+   * - APB start write to the status read that saw done
+     - 2,752
+     - bench ``tap_mbist`` (run13 sign-off)
+   * - limit
+     - 5,000
+     - specification
+
+Reading the result
+------------------
+
+A macro passes when its fail bit is 0 with done set. Through the TAP, a run
+over all eleven macros shifts out 0x001 from MBIST_STATUS when every macro
+passes, and 0x801 when the group table alone fails (bit 11, macro 10). Through
+APB the same results read 0x0000_0001 and 0x0400_0001.
+
+``make mbist-sim`` and ``make mbist-sim-fault`` start a run from the TAP on the
+routed netlist and read MBIST_STATUS through the TAP, with the core clock at
+1 ns and no cell delays. The fault case replaces the group table model with
+``tests/cases/fakeram7_256x32_stuck.v``, whose read data bit 8 is stuck at 1,
+and expects macro 10 alone to fail. Both passed on run13's netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Check
+     - run13
+     - Expected fail bits
+   * - ``mbist-sim``
+     - done 1, fail 000, macros 0 to 10 pass
+     - 000
+   * - ``mbist-sim-fault``
+     - done 1, fail 400, macro 10 FAIL, macros 0 to 9 pass
+     - 400
+
+The bench case ``mbist_faults`` puts a stuck bit in each of the eleven macros
+in turn on the RTL. On the netlist only the group table fault is run.
+
+What a run leaves
+-----------------
+
+* Done and the fail bits hold until the next start or a core reset.
+* Ingress closes at cell boundaries, cells in progress complete, and the queued
+  cells are discarded and counted in MBIST_DISCARDS. When the run ends the
+  buffer is empty, all 256 cells are free, and the ports are ready again at
+  their phases.
+* A run with bit 10 in its mask leaves every group table word zero (the last
+  write pass is w0). Software must rewrite all 256 words (GROUP, 0x400 to
+  0x7FC) before multicast traffic, because until then every multicast cell is
+  dropped for a zero bitmap. A macro outside the mask keeps its contents.
+* The mask stays as written, in MBIST_CTRL on APB and in the TAP's register
+  until ``tap_trst_n``.
+
+Known weaknesses
+================
+
+The design review lists each open weakness with its case and the test or report
+that shows it (Isar-SBUF design review, Open weaknesses). Those that bear on
+the hand-off:
+
+* Under multicast overload input 6 never drops for a full multicast queue,
+  and the other inputs share those drops (``make bench-mcast-share`` fails on
+  it).
+* The abstract obstructs the monitor keep-out along with the rest of the
+  outline.
+* The SS and FF parasitics are the same, because the kit has one set of
+  extraction rules.
+* The equivalence of netlist and RTL rests on random cycles for one compare
+  point and is taken in functional mode only.
+* ``apb_penable`` is not read and has no wire in the layout.
+* Figures at the SRAM macros (timing, power, drop) rest on typical-only views
+  and are estimates.
 
 Status
 ======
@@ -214,6 +517,28 @@ The views were written by ``make views`` from the final database of run13, the
 routed block after its ECO stage, and ``make views-check`` read them back in
 seven sessions without an error or a warning. In those sessions the netlist
 with its SPEF gave setup -56.8 ps in ``func`` at SS, as sign-off did, and hold
-+2.8 ps at FF in ``func``. The block is not signed off: the open items, each
-with its figure, are in ``signoff/pending``, and the views will change with the
-next routed run.
++2.8 ps at FF in ``func``. The block is not signed off. The items open at
+run13 are below, each also in ``signoff/pending``, and the views will change
+with the next routed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Check
+     - Limit
+     - run13
+   * - setup at SS, ``func``, ``mbist``, ``capture``
+     - 0 ps
+     - -56.8 ps, 46 endpoints, TNS -1.04 ns, from input ports through hold
+       delay cells (``in_len[22]`` to ``g_ingress[2].u_ingress.hdr_len[6]``)
+   * - hold at FF, ``shift``
+     - 0 ps
+     - -1.8 ps, 4 endpoints, APB request data into ``grp_cfg_wdata``
+   * - slew at SS
+     - 320 ps
+     - 257 pins on 28 nets, worst 401 ps at
+       ``u_core_reset.u_async_second/SETN``
+   * - static drop, VDD
+     - 2.4%
+     - 2.87% (20.1 mV) at the link macro ``u_qm.u_link.u_regfile``
