@@ -6,25 +6,23 @@ Isar-SBUF is one of the 32 identical slices of the switch. Each serves eight
 ingress and eight egress ports of 128-byte cells at 1.06 GHz, with a 256-cell
 shared buffer in eleven ASAP7 SRAM macros. It is hardened flat as
 ``isar_sbuf`` and handed to the chip as a hard macro. Ports and registers are
-specified in ``interface.rst``, and the design in ``plan.rst``.
+specified in the Isar-SBUF interface notes, the views, pin order, scan chains
+and memory BIST in the Isar-SBUF hand-off notes, and the design in the plan.
 
 Status
 ======
 
-The layout is not signed off yet, and no run has reached detailed routing: the
-back-end runs so far end at global routing, where the gate on timing stopped
-them (runs/run06_backend.rst). Figures
-that the flow has not yet measured are marked "to be measured" and will be
-taken from its reports. Figures that
-depend on the SRAM macros rest on the kit's typical-only views and are
-estimates even when measured.
+The block is routed and its views are written, but it is not signed off. The
+figures below come from run13, the last full pass, and name it. The next full
+pass will replace them. Figures that rest on the SRAM macros (their timing,
+power and supply drop) come from the kit's typical-only views and are
+estimates.
 
 Hand-off views
 ==============
 
-``make views`` writes every view below from the final database (see
-``handoff.rst``). No routed run exists yet, so none of them has been produced
-from the block as it will be handed over.
+``make views`` writes the views from the final database, and run13's were read
+back by ``make views-check`` without an error or a warning.
 
 .. list-table::
    :header-rows: 1
@@ -34,61 +32,68 @@ from the block as it will be handed over.
      - Contents
      - Source
    * - GDS
-     - routed layout of ``isar_sbuf``, macros included
-     - ``make final`` (``6_final.gds``)
+     - routed layout of ``isar_sbuf``; the kit's SRAM macros are empty cells
+     - ``isar_sbuf.gds``
    * - netlist
-     - scan-inserted, as routed
-     - ``make final`` (``6_final.v``)
+     - scan-inserted, as routed, with and without physical-only cells
+     - ``isar_sbuf.v``, ``isar_sbuf_physical.v``
    * - LEF abstract
-     - outline, pins with layer and position, obstructions on M1 to M7, the
+     - outline, pins with layer and position, obstructions on M1 to M9, the
        VDD and VSS pins on the M9 straps
-     - ``make views`` (``isar_sbuf.lef``)
+     - ``isar_sbuf.lef``
    * - Liberty timing model
      - port timing of the routed block at SS and FF, in the functional mode
        (the scan ports have no arcs), without the SDC's uncertainty and
        derates, which the chip applies
-     - ``make views`` (``isar_sbuf_SS.lib``, ``isar_sbuf_FF.lib``)
+     - ``isar_sbuf_SS.lib``, ``isar_sbuf_FF.lib``
    * - SPEF
      - extracted parasitics of the routed block
-     - ``make views`` (``isar_sbuf_SS.spef``, ``isar_sbuf_FF.spef``)
+     - ``isar_sbuf_SS.spef``, ``isar_sbuf_FF.spef``
    * - SDC
-     - one file per mode: ``func``, ``mbist``, ``shift``, ``capture``
-     - ``make views`` (``isar_sbuf_MODE.sdc``, flat files written from
-       ``flow/sdc/``)
+     - one flat file per mode: ``func``, ``mbist``, ``shift``, ``capture``
+     - ``isar_sbuf_MODE.sdc``
    * - scan description
-     - 16 chains: scan-in and scan-out pins, order, length, lockup latches
-     - ``flow/scan.tcl`` (``scan_chains.txt``)
+     - 16 chains: ports, order, length, lockup latches
+     - ``scan_chains.txt``
    * - MBIST description
      - TAP instructions, registers, macro index, the run sequence and its
        cycle count
-     - ``interface.rst`` and ``plan.rst``
+     - hand-off notes (Memory BIST)
 
-Pins
-====
+Outline and pins
+================
 
-The core is a 3:2 rectangle at 53% utilization, and the die adds 1.08 um on
-every side. The current floorplan of the full RTL gives a core of
-239.8 x 160.4 um and a die of 242.0 x 162.5 um. The outline is fixed at RTL
-freeze, so these figures can still change.
+The outline is fixed. The core is a 3:2 rectangle sized from the
+scan-inserted cell area of the frozen RTL, and the die adds 1.08 um on every
+side.
 
-======  ==============================================  =====  ==========================
-Edge    Pins                                            Count  Span
-======  ==============================================  =====  ==========================
-west    ``in_*`` on M4                                  712    119 um below the keep-out
-east    ``out_*`` on M4                                 744    160.4 um
-south   ``clk``, ``rst_n``, ``apb_*``, ``tap_*``,       124    239.8 um
+============  ======================  ======================================
+Item          Size (um)               Note
+============  ======================  ======================================
+core          240.462 x 160.380       53.0% utilization at the floorplan
+die           242.622 x 162.540       the slice's outline on the chip
+keep-out      49.194 x 41.310         x 0 to 49.194, y 121.230 to 162.540
+============  ======================  ======================================
+
+The pin edges of run13's abstract:
+
+======  ==============================================  =====  ===================
+Edge    Pins                                            Count  Span (um)
+======  ==============================================  =====  ===================
+west    ``in_*`` on M4                                  712    y 1.164 to 120.156
+east    ``out_*`` on M4                                 744    y 1.164 to 161.340
+south   ``clk``, ``rst_n``, ``apb_*``, ``tap_*``,       124    x 2.028 to 240.588
         ``scan_*``, ``test_mode`` on M5
-======  ==============================================  =====  ==========================
+======  ==============================================  =====  ===================
 
 Ingress and egress pins are grouped by port, port 0 at the south end, and each
-port's pins follow the order of the buses in the port list (``in_valid``,
-``in_ready``, ``in_first``, ``in_data``, ``in_mcast``, ``in_dest``,
-``in_len``, ``in_class`` on the west, likewise on the east). South pins keep
-the port list order, with ``clk`` at the middle of the edge. The LEF abstract
-will give each pin's exact position.
+port's pins follow the order of the buses in the port list. The west pins stay
+below the keep-out. South pins keep the port list order, with ``clk`` at
+x 121.3 um, the middle of the edge. The hand-off notes (Pin order) give every
+pin's position.
 
-Clocks and resets
-=================
+Clocks
+======
 
 ==========  ======================  ==============================================
 Pin         Period                  Notes
@@ -100,12 +105,90 @@ apb_pclk    10 ns                   asynchronous to ``clk`` in function, the sam
 tap_tck     20 ns                   asynchronous to both
 ==========  ======================  ==============================================
 
-The three resets (``rst_n``, ``apb_presetn``, ``tap_trst_n``) are active low,
-may assert asynchronously, and are synchronized inside the block. Each acts on
-its own domain only, so the chip can reset one domain without the others. In
-shift mode the tester must drive ``clk`` and ``apb_pclk`` from one source,
-because the chains cross between the two domains through lockup latches that
-are timed as one synchronous pair.
+Latency at the port registers
+-----------------------------
+
+The port budgets count from the mean clock arrival at the slice's port
+registers, not from its clock pins. The chip's tree must therefore balance
+each slice's ``clk`` pin as a sink with the insertion delay below, so that the
+chip's registers facing the slice are clocked together with the slice's port
+registers. Any difference counts against the 380 ps input and 425 ps output
+budgets.
+
+Mean arrival and the largest offset of a port register from it, from run13's
+sign-off (clocks check, the same in every mode, no derate):
+
+==========  =========  ========================  ===========================
+Clock       Registers  Mean, SS / TT / FF (ps)   Largest offset (ps), limit
+==========  =========  ========================  ===========================
+clk         1,496      632.3 / 449.4 / 344.4     39.0 / 31.2 / 40.6, 47.15
+apb_pclk    82         564.3 / 393.1 / 295.6     5.4 / 3.7 / 2.9, 500
+tap_tck     11         117.9 / 81.2 / 60.5       15.8 / 10.2 / 7.3, 1,000
+==========  =========  ========================  ===========================
+
+The flow's own report of run13 (``final_clocks.rpt``) applies the derates,
+late at SS and early at FF, and counts port registers its own way:
+
+=====================  =====  =========================  =========================
+Sinks                  Count  Late at SS, min / mean /   Early at FF, min / mean /
+                              max (ps)                   max (ps)
+=====================  =====  =========================  =========================
+clk, port registers    1,481  631.0 / 669.3 / 709.0      298.1 / 326.5 / 357.7
+clk, macros            13     620.9 / 657.6 / 678.2      289.1 / 310.9 / 330.1
+apb_pclk, port regs    81     592.2 / 597.3 / 601.6      275.6 / 278.2 / 280.7
+tap_tck, port regs     9      124.6 / 127.2 / 143.7      54.0 / 55.5 / 62.8
+=====================  =====  =========================  =========================
+
+The Liberty models carry the insertion delay of every register on each clock
+pin. On ``clk`` the clock tree path of run13's models spans 476.8 to 848.2 ps
+at SS and 260.6 to 450.9 ps at FF. The worst clock pin slew was 38.1 ps at TT
+against a 60 ps limit.
+
+Resets
+======
+
+The three resets are active low, may assert asynchronously, and are
+synchronized inside the block. Each acts on its own domain only, so the chip
+can reset one domain without the others. A release is timed against the
+domain's clock with the port budget of that pin, and recovery and removal were
+met at every corner in run13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Pin
+     - At assertion
+     - After release
+     - Seen by the other domains
+   * - ``rst_n``
+     - ``in_ready`` and every egress output fall at once. The queues and the
+       buffer are emptied, the counters cleared, a running MBIST stopped with
+       done low, and the MBIST_CTRL mask set to all ones. The group table keeps
+       its contents.
+     - ``slot`` is 0 in the cycle that starts at the fourth ``clk`` edge.
+       Ports 1 to 7 are first ready at their phases in the first frame, port 0
+       at slot 0 of the second.
+     - APB ends every core access with ``apb_pslverr`` until it has seen the
+       reset end; an access that starts eight ``apb_pclk`` cycles after the
+       release completes. The TAP drops MBIST starts for up to eight
+       ``tap_tck`` cycles.
+   * - ``apb_presetn``
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` fall, and the slave
+       returns to idle.
+     - An access whose setup phase falls in the first four ``apb_pclk`` cycles
+       is taken in its access phase and completes.
+     - The core is not reset. A write already passed to it takes effect
+       completely or not at all, and a running MBIST continues.
+   * - ``tap_trst_n``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected and the mask at
+       all ones.
+     - The TAP is in Test-Logic-Reset.
+     - A running MBIST continues.
+
+In shift and capture the tester holds all three reset pins high, since
+``test_mode`` takes them straight to the reset nets (hand-off notes, Scan
+test).
 
 Port budgets
 ============
@@ -133,49 +216,125 @@ each input and a 10 fF load on each output.
 Power
 =====
 
-The full-load power is that of the workload, with all ports at line rate and
-half of the cells multicast. The macros take 37 mW of it (4.0 mW a bank, 2.0 mW
-a link macro, 1.0 mW for the group table), and the logic is estimated at 30 to
-50 mW, so full load is about 67 to 87 mW. The measured workload power is to be
-measured.
+Full load is the workload: all ports at line rate, half of the cells
+multicast. Sign-off annotates the routed netlist with the activity of the bench
+case ``workload`` and reports the power at TT. The figures are estimates,
+because the macros have typical-only views, and the activity comes from a run
+without cell delays, which leaves out glitch power.
 
-The block's static drop is held to 2.4% per rail at the workload's power,
-which is 3% at 1.25 times full load, measured from its own bump sites. The
-chip's drop from the supply to those bumps adds to it, so the chip's budget
-must leave the slice its 3% at 1.25 times full load. The slice's measured drop
-is to be measured.
+===========================================  ================
+Workload power, run13 (estimate)             mW
+===========================================  ================
+total                                        108.45
+standard cells                               32.69
+of which clock, sequential, combinational    9.87, 13.73, 9.09
+macros                                       75.76
+of which from the macros' Liberty views      38.76
+of which the stated macro power              37.00
+===========================================  ================
+
+The stated macro power (4.0 mW a bank, 2.0 mW a link or descriptor macro,
+1.0 mW for the group table) is the figure of the sign-off limits, and sign-off
+adds it to what the kit's macro views report, so a bank counts 7.0 mW and the
+link macro 7.8 mW, in the power and in the drop analysis alike. If the stated
+figure was meant to replace the views' own, the macros are counted twice and
+the total is high by 37 mW. Thirty-two slices draw about 3.5 W at full load on
+this estimate.
+
+Supply drop
+===========
+
+The slice's share of the chip's static drop is 3% per rail at 1.25 times full
+load, measured from the slice's own bump sites. Static drop scales with
+current, so that is 2.4% at the workload's power, or 16.8 mV at the 0.70 V of
+the typical corner where sign-off analyses it. The chip's drop from its supply
+to the bumps adds to the slice's, so the chip's budget must leave the slice
+this 3%.
+
+======  ======  =========================================  ==========
+Rail    Limit   run13                                      State
+======  ======  =========================================  ==========
+VDD     2.4%    2.87% (20.1 mV) at the link macro          open
+                ``u_qm.u_link.u_regfile`` (54.4, 144.8)
+VSS     2.4%    2.34% (16.4 mV) at the same macro          met
+======  ======  =========================================  ==========
+
+The VDD drop is open. About 8 mV of it lies in the link macro's own supply
+path, and the north 37.5 um of the block lies beyond the last row of VDD
+bumps. A denser grid over the macro is under trial for the next pass. Sign-off
+feeds each bump as a 16 um landing pad, which is our assumption of the bump
+size, and draws the current of the workload power above, including the
+link macro's 7.8 mW (see Power).
+
+Bumps and slice pitch
+=====================
+
+The slice's grid assumes that each rail's bumps stand on a 50 um pitch over
+it, VDD rows and columns 25 um from the die origin and VSS half a pitch off in
+both directions. The bumps land on the slice's M9 straps (8 um pitch, VDD and
+VSS alternating). Sign-off places them so (``scripts/bump_sources.py``).
+
+======  ==============================  =====
+Rail    Bump centres from die origin    Sites
+======  ==============================  =====
+VDD     x = 25 + 50i (i = 0 to 4),      15
+        y = 25 + 50j (j = 0 to 2)
+VSS     x = 50 + 50i (i = 0 to 3),      12
+        y = 50 + 50j (j = 0 to 2)
+======  ==============================  =====
+
+The alignment holds on every slice when the slices sit in one orientation
+(R0) on a pitch that is a multiple of 50 um in each direction. A mirrored
+slice aligns only at an origin of its own, 7.378 um past a multiple of 50 um
+in x for MY and 37.460 um past one in y for MX, so we assume none. The smallest
+such pitch over the fixed outline:
+
+=========  ==========  ==========  =========
+Direction  Slice (um)  Pitch (um)  Gap (um)
+=========  ==========  ==========  =========
+x          242.622     250         7.378
+y          162.540     200         37.460
+=========  ==========  ==========  =========
+
+Any arrangement of the 32 slices on this pitch keeps the alignment. Eight
+columns by four rows, for example, take 2,000 x 800 um. The gaps are the
+chip's own, and the monitor is reached through them from the north and west.
 
 Keep-out
 ========
 
 The north-west corner of each slice, a fifth of the core width by a quarter of
-the core height (48.0 x 40.2 um at the current floorplan), is left for the
-process and temperature monitor. The keep-out runs out to the die edge on the
-north and west, so the chip reaches the monitor from outside the slice. It is
-blocked for placement and for routing on M1 to M7, and the slice's M8 and M9
-grid passes over it.
+the core height rounded to sites and rows, is left for the process and
+temperature monitor. In run13 it spans x 0 to 49.194 um and y 121.230 to
+162.540 um from the die origin. It runs out to the die edge on the north and
+west, so the chip reaches the monitor from outside the slice. It is blocked for
+placement and for routing on M1 to M7, and the slice's M8 and M9 grid passes
+over it, with the VDD bump at (25, 125).
+
+The abstract does not show this. Its obstruction covers the whole outline on
+every layer, the keep-out included, so a chip tool that reads it sees no room
+for the monitor. Until the abstract leaves M1 to M7 open over the keep-out, the
+chip must cut that area out of the slice's obstruction by hand.
 
 What the slice expects of the chip
 ==================================
 
-* VDD and VSS bumps on a 50 um pitch per rail over the block, VDD at
-  25 + 50k um from the die origin in x and y and VSS half a pitch off in both,
-  landing on the slice's M9 straps (8 um pitch, VDD and VSS alternating). That
-  is 15 VDD and 12 VSS sites over the current die.
-* No chip signals over the slice, which uses M1 to M7 for its own signals and
-  M8 and M9 for its grid.
-* The monitor in the keep-out, and the clocks, resets and budgets above.
+* VDD and VSS bumps as above, with the slices on a multiple of 50 um and
+  unmirrored.
+* No chip signals over the slice outside the keep-out. The slice uses M1 to M7
+  for its own signals and M8 and M9 for its grid.
+* The monitor in the keep-out.
+* Each slice's ``clk`` pin balanced with the latency of its port registers,
+  the resets and the port budgets above.
+* Its own uncertainty and derates on the slice's timing models.
 
-Not yet delivered
-=================
+Open items
+==========
 
-* A routed and signed-off layout, and every view built from it.
-* The LEF abstract, the Liberty timing models, SPEF and flat SDC files, which
-  ``make views`` writes once a final database exists.
-* The outline at RTL freeze, the routed cell count, the workload power and the
-  IR drop, all to be measured.
-* The scan chain lengths and order on the routed block. On the stitched
-  placement they are 16 chains of 609 to 610 flops, with two lockup latches.
-* The MBIST run through the TAP on the final netlist. On the stitched netlist
-  every macro passed, and a stuck bit in the group table model failed macro 10
-  alone.
+* Sign-off of run13 leaves setup short by 56.8 ps on input paths, hold short by
+  1.8 ps at FF in ``shift``, 257 pins over the slew limit and the VDD drop
+  above. Each stands in the sign-off pending list with its cause.
+* Every view, and every figure in these notes, will be taken again from the
+  next full pass.
+* The abstract obstructs the keep-out.
+* The power figure may count the stated macro power on top of the macros' own.
