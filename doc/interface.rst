@@ -177,9 +177,25 @@ for a phase is decided in the cycle before it.
 * After a core reset, ports 1 to 7 are first ready at their phases in the first
   frame, and port 0 at slot 0 of the second frame.
 
+Drops
+-----
+
 A cell accepted at its first beat is never refused later. It may still be
-dropped and counted for one of three reasons: no buffer free at its allocation,
-a zero group bitmap, or the multicast queue full.
+dropped and counted, at input p, for one of three reasons:
+
+* No buffer: nothing is allocatable when input p allocates (cycle 2p+1 of its
+  frame). Cells freed at a scheduling point join the allocatable set in the
+  next frame just before input r allocates, and r advances by one at every
+  point, so under overload each input is first in line once in eight frames
+  and these drops are shared evenly.
+* Zero bitmap: the group's bitmap read at lookup is zero. This is counted as
+  a zero bitmap even when the multicast queue is also full.
+* Multicast queue full: the queue holds 32 cells when input p pushes (cycle
+  2p+4). Entries freed by a release at slot 15 go to the pushes that follow in
+  phase order: input 6 (slot 0), 7 (slot 2), then 0 to 5 (slots 4 to 14). The
+  first push after every release is therefore input 6's. Under sustained
+  multicast overload input 6 never drops for a full queue, and the other
+  inputs share those drops, input 7 least. These drops are not shared evenly.
 
 Egress
 ======
@@ -350,6 +366,10 @@ Meeting requests
      - Addresses freed at a scheduling point are pending. Input 7, which
        allocates in the same cycle, cannot take them. They join the free set
        in the next frame at input r's allocation, before input r picks.
+   * - multicast queue full and the release that frees entries
+     - The freed entries go to the next pushes in phase order from slot 0,
+       input 6's first. Under multicast overload input 6 never drops for a
+       full queue, and the other inputs take those drops.
    * - multicast release and unicast fill on one output
      - The released multicast cell is sent. The output's unicast head waits
        for a later frame.
