@@ -7,7 +7,8 @@ concrete cases through it. Each row gives a case worked step by step, its
 severity, the change that followed or the reason for none, and the bench run or
 flow check that covers it. Rows 1 to 13 come from the review of the plan, rows
 14 to 17 from later work on resets and allocation, and the rest from the
-protocol models.
+protocol models. Weaknesses that stand open are listed at the end, each with
+the case or report that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +79,8 @@ protocol models.
        without a working latch fails hold at FF by about 130 ps unseen.
      - serious
      - ``clk`` and ``apb_pclk`` are one synchronous pair in shift.
-     - shift mode in sign-off (run10: hold met at SS and FF, lockup latches timed)
+     - shift mode in sign-off (run13: lockup latches timed and met; hold
+       -1.8 ps at FF on APB request data into ``grp_cfg_wdata``, open)
    * - 8
      - Scanned flops reset synchronously, so ``in_ready`` stays high for one
        edge after ``rst_n`` asserts. A beat moves on that edge while the port
@@ -94,7 +96,8 @@ protocol models.
      - The planned size counts the routed block's cells as handed over (hold
        buffers, repeaters and clock tree included). If the parameter cannot
        reach it, the planned size is corrected, never padded.
-     - first synthesis and placement counts in runs/, size check in sign-off (run10: passes)
+     - first synthesis and placement counts in the run records, size check in
+       sign-off (run13: passes)
    * - 10
      - The outline was sized from pre-scan cell area. Scan replacement adds
        about 700 um2, and the floorplan reads 55.1%, not 53%.
@@ -127,7 +130,8 @@ protocol models.
      - Pairs are R180 and MX, so writes enter from the south and reads leave
        north. The group, link and descriptor macros sit at the west end of
        the north strip.
-     - ``scripts/check_floorplan.tcl``, congestion map at global route (run08: no overflow)
+     - ``scripts/check_floorplan.tcl``, congestion map at global route (run13:
+       no overflow)
    * - 14
      - A core reset shorter than the crossing's round trip is never seen by
        the APB or TAP side, which then waits forever for an acknowledge. APB
@@ -223,3 +227,125 @@ what the ports show, so no test can catch it.
      - a cell dropped for a zero bitmap still writes its error flag
      - the address is free, and its next owner writes the flag before any
        output samples it
+
+Open weaknesses
+===============
+
+These stand in the block as handed over. Each row gives the case or report
+that shows the weakness, why it stands, and what to run to see it. Figures
+name their run. The multicast share run was made on the frozen RTL for this
+list, and the other rows were read from the reports and records named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 36 24 18
+
+   * - #
+     - Weakness
+     - Case or evidence
+     - Why it stands
+     - Shown by
+   * - W1
+     - Multicast-queue-full drops are not shared out
+     - Every input sends back-to-back multicast cells to group {3}. The
+       window releases one cell a frame, and the freed entry always goes to
+       input 6's push in slot 0. Over 64 frames inputs 0 to 5 and 7 drop 59 or
+       60 of their 64 cells each and input 6 none. With groups of two to four
+       outputs (one to four cells released a frame) input 6 drops none, input
+       7 drops 36 and inputs 0 to 5 drop 57 to 59 of 64. Buffer-full drops in
+       the same run are fair (74 to 104 of 710 an input).
+     - It is the specified outcome (Isar-SBUF interface, Drops). The RTL is
+       frozen and was not changed. A fix would offer freed entries to a
+       rotating first input, as the allocator does with cells.
+     - ``make bench-mcast-share``, which fails on both multicast runs and
+       stays in as a listed miss. The bench case ``drops`` prints the same
+       shares but fails only when there are no drops at all.
+   * - W2
+     - The queue manager pipeline model is cut down
+     - ``qm_pipeline.m`` has three cells, inputs 0 and 5, outputs 0 and 7 and
+       the join place r = 0 only. It leaves out inputs 6 and 7 (allocation and
+       append in the point cycle, the first multicast push after a release),
+       multicast cells from input 0, two entries sharing a packed word, MBIST,
+       group table writes, misaligned beats and the full queue depth.
+     - With four cells it did not finish within five minutes (plan, Protocol
+       models).
+     - ``make model`` (not rerun for this list); the left-out cases rest on
+       the bench cases ``model_cases`` and ``drops``.
+   * - W3
+     - SS and FF parasitics are the same
+     - The kit has one set of extraction rules (``rcx_patterns.rules``), so
+       setup at SS and hold at FF see the same wires. run13 reports 163.59 pF
+       of wire capacitance at SS, TT and FF alike.
+     - No other rule set exists for the kit.
+     - run13 sign-off, parasitics figures
+   * - W4
+     - One RTL compare point rests on random cycles
+     - In run13's RTL check 1 of 32,542 compare points
+       (``u_control.access[41]``) is not proved and rests on 64 random runs
+       of 20,000 cycles without a difference. The comparison holds
+       ``scan_en`` and ``test_mode`` low and leaves ``scan_out`` out, so the
+       scan paths rest on the zero-delay shift simulation alone.
+     - The prover did not close that point.
+     - run13 sign-off, ``rtl`` check notes; ``make scan-sim``
+   * - W5
+     - ``apb_penable`` is not read
+     - The APB slave takes a transfer when ``apb_psel`` is high and it is
+       idle. A master that breaks the APB phases is not detected, and an
+       access whose setup phase falls while the slave is held in reset is
+       taken in its access phase. The pin has no load, no wire in the layout,
+       no SPEF entry and no arc in the timing models, which the chip's lint
+       and timing checks will report.
+     - The slave needs no more than ``apb_psel`` to take a transfer, and the
+       RTL is frozen (``rtl/apb_slave.sv``).
+     - the views of run13
+   * - W6
+     - CI takes longer than it aims to
+     - ``make ci`` took 45 minutes with 4 threads against an aim of 20, most
+       of it in placement.
+     - CI runs placement and scan stitching, because its floorplan, scan and
+       early sign-off checks need a placed database.
+     - ``make ci`` (not rerun for this list)
+   * - W7
+     - The abstract obstructs the monitor keep-out
+     - run13's ``isar_sbuf.lef`` has one obstruction from (0, 0) to
+       (242.622, 162.540) on every layer M1 to M9, while the layout leaves
+       x 0 to 49.194, y 121.230 to 162.540 free on M1 to M7 for the monitor.
+     - ``write_abstract_lef -bloat_occupied_layers`` covers the outline.
+     - run13 views
+   * - W8
+     - The macro power may be counted twice
+     - run13's workload power of 108.45 mW holds 75.76 mW at the macros:
+       38.76 mW from the kit's macro views and 37.00 mW of stated power added
+       on top. The drop analysis takes the same figures (7.8 mW at the link
+       macro, where VDD drop is worst).
+     - The sign-off configuration adds the stated figure, and the macro
+       views are typical only. Either way the figure is an estimate.
+     - run13 sign-off, power and ir reports
+   * - W9
+     - Only the group table fault is run on the netlist
+     - ``make mbist-sim-fault`` fails macro 10 alone on the routed netlist.
+       Faults in the other ten macros are run on the RTL only (bench case
+       ``mbist_faults``).
+     - One fault case was written for the netlist.
+     - ``make mbist-sim-fault``
+   * - W10
+     - Netlist simulations carry no delays
+     - The scan shift, MBIST and reset simulations of the routed netlist are
+       zero-delay, and the MBIST one runs the core clock at 1 ns. Capture is
+       not simulated on the netlist.
+     - Timing is left to sign-off.
+     - ``make scan-sim``, ``mbist-sim``, ``reset-x-sim``
+   * - W11
+     - The bump model is an assumption
+     - Sign-off feeds each bump as a 16 um landing pad. ``scripts/bump_sources.py``
+       still carries the die width of run07 (242.028 um, against 242.622 um
+       since run13); it gives the same 15 VDD and 12 VSS sites, so run13's
+       drop is unaffected.
+     - The chip's bump size is not known to the slice.
+     - ``scripts/bump_sources.py``
+   * - W12
+     - Sign-off items open at run13
+     - Setup -56.8 ps at SS on input paths, hold -1.8 ps at FF in ``shift``,
+       257 pins over the slew limit, VDD drop 2.87% at the link macro.
+     - The next full pass carries closure changes for them.
+     - ``signoff/pending``; hand-off notes, Status
