@@ -493,22 +493,31 @@ What a run leaves
 Known weaknesses
 ================
 
-The design review lists each open weakness with its case and the test or report
-that shows it (Isar-SBUF design review, Open weaknesses). Those that bear on
-the hand-off:
+The design review lists each open weakness with its case and the run or report
+that shows it (Isar-SBUF design review, Open weaknesses):
 
-* Under multicast overload input 6 never drops for a full multicast queue,
-  and the other inputs share those drops (``make bench-mcast-share`` fails on
-  it).
-* The abstract obstructs the monitor keep-out along with the rest of the
-  outline.
-* The SS and FF parasitics are the same, because the kit has one set of
-  extraction rules.
-* The equivalence of netlist and RTL rests on random cycles for one compare
-  point and is taken in functional mode only.
-* ``apb_penable`` is not read and has no wire in the layout.
-* Figures at the SRAM macros (timing, power, drop) rest on typical-only views
-  and are estimates.
+======  ====================================================================
+Row     Weakness
+======  ====================================================================
+W1      Under multicast overload input 6 never drops for a full multicast
+        queue, and the other inputs take those drops.
+        ``make bench-mcast-share`` fails on it.
+W2      The queue manager pipeline model is cut down.
+W3      The SS and FF parasitics are the same.
+W4      One RTL compare point rests on random cycles, and the comparison is
+        taken in functional mode only.
+W5      ``apb_penable`` is not read and has no wire in the layout.
+W6      CI takes 45 minutes against an aim of 20.
+W7      The abstract obstructs the monitor keep-out.
+W8      The workload power may count the macros twice.
+W9      Only the group table fault is run on the netlist.
+W10     The netlist simulations carry no delays.
+W11     The bump model is an assumption.
+W12     The sign-off items open at run13 (below).
+======  ====================================================================
+
+Figures at the SRAM macros (timing, power, drop) rest on typical-only views
+and are estimates.
 
 Status
 ======
