@@ -115,8 +115,8 @@ chip's registers facing the slice are clocked together with the slice's port
 registers. Any difference counts against the 380 ps input and 425 ps output
 budgets.
 
-Mean arrival and the largest offset of a port register from it, from run13's
-sign-off (clocks check, the same in every mode, no derate):
+Mean arrival and the largest offset of a port register from it, from the
+clocks check of run13's sign-off (the same in every mode):
 
 ==========  =========  ========================  ===========================
 Clock       Registers  Mean, SS / TT / FF (ps)   Largest offset (ps), limit
