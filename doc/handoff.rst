@@ -400,7 +400,9 @@ bits long and captures 0001.
 Starting a run
 --------------
 
-From the TAP, with ``tap_trst_n`` high and the TAP in Run-Test/Idle:
+Both ways run with ``test_mode`` and ``scan_en`` low and the clocks at their
+functional periods. From the TAP, with ``tap_trst_n`` high and the TAP in
+Run-Test/Idle:
 
 #. Shift IR 0x8, then shift the 12-bit DR 0xFFF (start and all eleven macros).
    Update-DR requests the run.
@@ -420,8 +422,8 @@ reset does not stop a run, and a core reset stops it with done low.
 Cycles
 ------
 
-The controller takes 2,634 core cycles from the start pulse to done: the
-request enters at s+1, 64 cycles drain the cells in flight, 2,560 March C-
+The controller takes 2,634 core cycles from the start pulse to done. Busy
+rises in the next cycle, 64 cycles drain the cells in flight, 2,560 March C-
 operations follow, and the read compare ends in an 8-cycle tail
 (``rtl/mbist_controller.sv``). That is 2.48 us at 0.943 ns, about 124
 ``tap_tck`` cycles at 20 ns. The crossing from the TAP or APB adds about two
@@ -487,8 +489,8 @@ What a run leaves
   write pass is w0). Software must rewrite all 256 words (GROUP, 0x400 to
   0x7FC) before multicast traffic, because until then every multicast cell is
   dropped for a zero bitmap. A macro outside the mask keeps its contents.
-* The mask stays as written, in MBIST_CTRL on APB and in the TAP's register
-  until ``tap_trst_n``.
+* The mask stays as written, in MBIST_CTRL until a core reset and in the
+  TAP's register until ``tap_trst_n``.
 
 Known weaknesses
 ================
