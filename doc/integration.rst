@@ -89,8 +89,8 @@ south   ``clk``, ``rst_n``, ``apb_*``, ``tap_*``,       124    x 2.028 to 240.58
 Ingress and egress pins are grouped by port, port 0 at the south end, and each
 port's pins follow the order of the buses in the port list. The west pins stay
 below the keep-out. South pins keep the port list order, with ``clk`` at
-x 121.3 um, the middle of the edge. The hand-off notes (Pin order) give every
-pin's position.
+x 121.3 um, the middle of the edge. The pin table of the hand-off notes (Pin
+order) lists every pin.
 
 Clocks
 ======
@@ -129,15 +129,15 @@ tap_tck     11         117.9 / 81.2 / 60.5       15.8 / 10.2 / 7.3, 1,000
 The flow's own report of run13 (``final_clocks.rpt``) applies the derates,
 late at SS and early at FF, and counts port registers its own way:
 
-=====================  =====  =========================  =========================
-Sinks                  Count  Late at SS, min / mean /   Early at FF, min / mean /
-                              max (ps)                   max (ps)
-=====================  =====  =========================  =========================
-clk, port registers    1,481  631.0 / 669.3 / 709.0      298.1 / 326.5 / 357.7
-clk, macros            13     620.9 / 657.6 / 678.2      289.1 / 310.9 / 330.1
-apb_pclk, port regs    81     592.2 / 597.3 / 601.6      275.6 / 278.2 / 280.7
-tap_tck, port regs     9      124.6 / 127.2 / 143.7      54.0 / 55.5 / 62.8
-=====================  =====  =========================  =========================
+========================  =====  =======================  =======================
+Sinks                     Count  Late at SS (ps), min /   Early at FF (ps), min /
+                                 mean / max               mean / max
+========================  =====  =======================  =======================
+clk, port registers       1,481  631.0 / 669.3 / 709.0    298.1 / 326.5 / 357.7
+clk, macro clock pins     13     620.9 / 657.6 / 678.2    289.1 / 310.9 / 330.1
+apb_pclk, port registers  81     592.2 / 597.3 / 601.6    275.6 / 278.2 / 280.7
+tap_tck, port registers   9      124.6 / 127.2 / 143.7    54.0 / 55.5 / 62.8
+========================  =====  =======================  =======================
 
 The Liberty models carry the insertion delay of every register on each clock
 pin. On ``clk`` the clock tree path of run13's models spans 476.8 to 848.2 ps
@@ -170,7 +170,7 @@ met at every corner in run13.
        Ports 1 to 7 are first ready at their phases in the first frame, port 0
        at slot 0 of the second.
      - APB ends every core access with ``apb_pslverr`` until it has seen the
-       reset end; an access that starts eight ``apb_pclk`` cycles after the
+       reset end. An access that starts eight ``apb_pclk`` cycles after the
        release completes. The TAP drops MBIST starts for up to eight
        ``tap_tck`` cycles.
    * - ``apb_presetn``
