@@ -337,10 +337,10 @@ list, and the other rows were read from the reports and records named.
      - ``make scan-sim``, ``mbist-sim``, ``reset-x-sim``
    * - W11
      - The bump model is an assumption
-     - Sign-off feeds each bump as a 16 um landing pad. ``scripts/bump_sources.py``
-       still carries the die width of run07 (242.028 um, against 242.622 um
-       since run13); it gives the same 15 VDD and 12 VSS sites, so run13's
-       drop is unaffected.
+     - Sign-off feeds each bump as a 16 um landing pad. run13 ran with the die
+       width of run07 in ``scripts/bump_sources.py`` (242.028 um, against its
+       own 242.622 um). Both widths give the same 15 VDD and 12 VSS sites, so
+       run13's drop is unaffected.
      - The chip's bump size is not known to the slice.
      - ``scripts/bump_sources.py``
    * - W12
