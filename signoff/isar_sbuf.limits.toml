@@ -80,3 +80,7 @@ max = 44
 [[goal]]
 figure = "bench_mbist_cycles"     # FIGURE mbist_cycles, March C- on all eleven macros
 max = 4999
+
+[[goal]]
+figure = "die_area_um2"           # outline fixed at RTL freeze: 53% utilization of the scan-inserted cells and the macros, 3:2, with the core margin
+max = 39436
