@@ -481,9 +481,19 @@ Outline
 -------
 
 The core is a 3:2 rectangle sized so that the scan-inserted standard cells and
-the macros fill 53% of it. The flow measures the cell area after scan
-replacement at the floorplan and derives the outline from it, and the outline
-is fixed at RTL freeze.
+the macros fill 53% of it. The outline was derived from the scan-inserted cell
+area of the frozen RTL (run13: 8,291.1 um2) and is now fixed. The flow takes
+the figures below from ``flow/config.tcl`` and no longer sizes the outline from
+each netlist, and the floorplan report gives the share that a netlist fills.
+
+* core: 240.462 x 160.380 um (4,453 sites of 0.054 um, 594 rows of 0.27 um),
+  38,565 um2
+* die: 242.622 x 162.540 um, 39,436 um2, which is the specification's limit
+  on the die area
+* run13 filled 53.0% of this core with 8,291.1 um2 of cells and 12,149 um2 of
+  macros
+
+The derivation:
 
 * macros: 8 x 16.72 x 84.0 + 2 x 8.36 x 33.6 + 8.36 x 42.0 = 12,149 um2
 * core area: (cells + 12,149) / 0.53

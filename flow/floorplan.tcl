@@ -98,6 +98,9 @@ utl::info FLW 1 [format "Scan replacement: %d flops to %s, %d kept." \
 remove_buffers
 
 # OUTLINE
+# The outline is fixed at the RTL freeze (doc/plan.rst derives it from 53% of
+# the scan-inserted cells and the macros at 3:2). The figures below only report
+# how much of it this netlist fills.
 set cell_area 0.0
 set cell_count 0
 set macro_area 0.0
@@ -112,11 +115,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set site_width 0.054
 set row_height 0.27
-set core_height [expr {round(sqrt($core_area / $aspect) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {floor($core_area / $core_height / $site_width) * $site_width}]
+set core_width $core_width_um
+set core_height $core_height_um
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
