@@ -33,8 +33,8 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan.stamp
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(FLOW_RUN) CTS_STEP=tree $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_tree.log
-	$(FLOW_RUN) CTS_STEP=shift $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_shift.log
-	$(FLOW_RUN) CTS_STEP=repair $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_repair.log
+	$(FLOW_RUN) CTS_STEP=repair $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_repair.log
+	$(FLOW_RUN) CTS_STEP=shift $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_shift.log
 
 $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/grt.stamp
 	$(FLOW_RUN) ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/6_1_grt.log

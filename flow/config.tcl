@@ -73,6 +73,29 @@ proc repair_hold {args} {
   set_dont_use $cells
 }
 
+# Data pins of the scan flops. Shift-mode hold repair leaves out the paths
+# from clk to these, because shift times setup at 10 ns and would let delay
+# cells onto functional paths that func repairs with their setup in view.
+proc scan_data_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend pins [$inst getName]/D
+    }
+  }
+  return [get_pins $pins]
+}
+
+# VIA RESISTANCE
+# The technology LEF gives the cut layers no resistance, so extraction counts
+# vias as free. Sign-off extracts with these values per cut, and run13's own
+# setup figure was 9.7 ps better than sign-off's without them.
+proc set_via_resistance {} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # SYNTHESIS
 # Logic maps to LVT and flops to RVT; SLVT comes in only where repair needs it.
 set clock_period_ps 943
@@ -86,8 +109,8 @@ set pass_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # FLOORPLAN
 set site asap7sc7p5t
-set utilization 0.53
-set aspect 1.5                              ;# core width over height
+set core_width_um 240.462                   ;# fixed outline, 4,453 sites
+set core_height_um 160.380                  ;# 594 rows
 set core_margin 1.08
 set keepout_width_fraction 0.2              ;# monitor keep-out, north-west corner
 set keepout_height_fraction 0.25

@@ -6,10 +6,10 @@ set backend_sdc [expr {[info exists ::env(BACKEND_SDC)] && $::env(BACKEND_SDC) n
 set shift_sdc flow/sdc/shift.sdc
 
 # The stage runs in three sessions, because OpenSTA reads a mode's SDC only
-# once after the tree: the tree, hold repair in shift, and repair in the
-# functional mode.
+# once after the tree: the tree, repair in the functional mode, and hold
+# repair in shift.
 set cts_step [expr {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) ne "" ? $::env(CTS_STEP) : "tree"}]
-set step_input [dict get {tree 4_scan.odb shift 5_1_tree.odb repair 5_2_shift.odb} $cts_step]
+set step_input [dict get {tree 4_scan.odb repair 5_1_tree.odb shift 5_2_repair.odb} $cts_step]
 read_db $flow_dir/$step_input
 set block [ord::get_db_block]
 set_thread_count $threads
@@ -31,6 +31,7 @@ set_dont_use $dont_use
 
 set hold_margin_ps 15
 set setup_margin_ps 10
+set hold_setup_margin_ps 40
 
 proc timing_summary {file} {
   report_worst_slack -max -digits 1 > $file
@@ -424,24 +425,11 @@ if {$cts_step eq "tree"} {
   write_db $flow_dir/5_1_tree.odb
 }
 
-# SHIFT HOLD
-# Shift runs clk and apb_pclk as one synchronous pair with scan_en free, so
-# the chain hops, the lockup latches and the paths between the two domains get
-# their hold checks only in this mode.
-if {$cts_step eq "shift"} {
-  set ::clock_tree_built 1
-  read_sdc $shift_sdc
-  estimate_parasitics -placement
-  report_worst_slack -min -digits 1
-  repair_hold -hold_margin $hold_margin_ps -max_utilization 80 -max_buffer_percent 40
-  detailed_placement
-  global_connect
-  estimate_parasitics -placement
-  timing_summary $report_dir/cts_shift_timing.rpt
-  write_db $flow_dir/5_2_shift.odb
-}
-
 # FUNCTIONAL REPAIR
+# Hold repair keeps 40 ps of setup slack at SS, so that a delay cell goes only
+# where the setup slack covers its slow-corner delay with room for routing. In
+# run13 hold was first repaired in shift, where setup is timed at 10 ns, and
+# three HB4xp67 (409 ps at SS) on in_len[22] left -56.8 ps of setup in func.
 if {$cts_step eq "repair"} {
   set ::clock_tree_built 1
   read_sdc $backend_sdc
@@ -449,13 +437,35 @@ if {$cts_step eq "repair"} {
   timing_summary $report_dir/cts_before_repair.rpt
   repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 80
+  repair_hold -setup_margin $hold_setup_margin_ps -hold_margin $hold_margin_ps -max_utilization 80 \
+    -max_buffer_percent 40
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  timing_summary $report_dir/cts_timing.rpt
+  write_db $flow_dir/5_2_repair.odb
+}
+
+# SHIFT HOLD
+# Shift runs clk and apb_pclk as one synchronous pair, so the chain hops, the
+# lockup latches, scan_en and the paths between the two domains get their
+# hold checks only in this mode. The functional paths inside clk are left to
+# the repair step above.
+if {$cts_step eq "shift"} {
+  set ::clock_tree_built 1
+  read_sdc $shift_sdc
+  set_false_path -hold -from [get_clocks clk] -to [scan_data_pins]
+  estimate_parasitics -placement
+  report_worst_slack -min -digits 1
   repair_hold -hold_margin $hold_margin_ps -max_utilization 80 -max_buffer_percent 40
+  unset_path_exceptions -hold -from [get_clocks clk] -to [scan_data_pins]
   detailed_placement
   global_connect
 
+  # The reports are in shift; the repair step wrote the functional ones.
   estimate_parasitics -placement
   check_placement -verbose -report_file_name $report_dir/cts_check.rpt
-  timing_summary $report_dir/cts_timing.rpt
+  timing_summary $report_dir/cts_shift_timing.rpt
   report_design_area
   source scripts/clock_report.tcl
   clock_report $report_dir/cts_clocks.rpt

@@ -55,6 +55,7 @@ proc instance_states {} {
 # corner, since extraction alone annotates only the first. Wires of every net on a new, resized or moved instance
 # are removed, and the incremental global route gives those nets new guides.
 if {$eco_step ne "route"} {
+  set_via_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $flow_dir/eco_$eco_step.spef
@@ -64,25 +65,34 @@ if {$eco_step ne "route"} {
   set before [instance_states]
 
   # Setup is repaired to a margin of 30 ps, since routing the block again from
-  # the guides cost up to 27 ps of what the repairs gained (run10). Slew is
-  # repaired in shift as well, where scan_en is free: func holds it at 0, and
-  # its repair there skips the scan enable's pins.
+  # the guides cost up to 27 ps of what the repairs gained (run10). Hold repair
+  # keeps 20 ps of setup slack, so that no delay cell goes where its slow-corner
+  # delay breaks setup, and the slew repair runs again after it for the nets
+  # that the new cells lengthened. In shift the paths from clk to the scan
+  # flops' data pins are left out, as in the clock-tree stage, because func
+  # repairs them with their setup timed.
   set setup_margin_ps 30
+  set hold_setup_margin_ps 20
   remove_fillers
   global_route -start_incremental
   switch $eco_step {
     func {
       repair_design
       repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 80
-      repair_hold -hold_margin 5 -max_utilization 80
+      repair_hold -setup_margin $hold_setup_margin_ps -hold_margin 5 -max_utilization 80
+      repair_design
     }
     shift {
       repair_design
+      set_false_path -hold -from [get_clocks clk] -to [scan_data_pins]
       repair_hold -hold_margin 5 -max_utilization 80
+      unset_path_exceptions -hold -from [get_clocks clk] -to [scan_data_pins]
+      repair_design
     }
     capture {
       repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 80
-      repair_hold -hold_margin 5 -max_utilization 80
+      repair_hold -setup_margin $hold_setup_margin_ps -hold_margin 5 -max_utilization 80
+      repair_design
     }
   }
   detailed_placement

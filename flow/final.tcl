@@ -56,6 +56,7 @@ utl::info FLW 70 "Wrote $flow_dir/6_final.gds ([file size $flow_dir/6_final.gds]
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $backend_sdc
+set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef

@@ -66,6 +66,16 @@ foreach inst $macros {
   }
 }
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole block, whose nets
+# reach set, reset and data pins across it (run13: 69 pins on one tie-high, at
+# 401 ps of slew). Each load gets a tie of its own beside it.
+foreach tie [list $tie_lo $tie_hi] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # PORT BUFFERS
 # buffer_ports passes over clock inputs and inputs held by case analysis
 # (test_mode, and scan_en in this mode). The held ones get a buffer by hand at

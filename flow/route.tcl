@@ -70,7 +70,7 @@ if {$route_step eq "global"} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80
-  repair_hold -hold_margin 10 -max_utilization 80 -max_buffer_percent 40
+  repair_hold -setup_margin 30 -hold_margin 10 -max_utilization 80 -max_buffer_percent 40
   global_route -start_incremental
   detailed_placement
   route_without_overflow -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt

@@ -381,7 +381,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_dont_use $dont_use
 estimate_parasitics -placement
-repair_design
+
+# The fanout limit builds scan_en as a tree of small leaves. By slew alone the
+# repair gave BUFx24 leaves of 64 to 86 SE pins, which passed on placement
+# estimates and reached 372 ps at SS once routed (run13).
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20
 
 # LEGALIZATION
 global_connect

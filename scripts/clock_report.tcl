@@ -204,6 +204,7 @@ if {[[ord::get_db] getChip] eq "NULL"} {
   # Extraction alone annotates only the first corner, so the SPEF is written
   # and read back for each.
   if {$routed} {
+    set_via_resistance
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set spef [file join [file dirname $database] clock_report.spef]
