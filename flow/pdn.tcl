@@ -35,11 +35,26 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRIDS
 # The macros bring their supply on M4 bars across the whole body; M5 straps
 # over them pick it up and join the M6 straps of the core grid.
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+define_pdn_grid -name banks -macro -cells fakeram_256x128 -voltage_domains CORE \
   -orient {R0 R180 MX MY} -halo [lrepeat 4 $macro_halo] -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+# The link, descriptor and group macros are only 8.36 um wide, and three M5
+# straps a rail with two-cut V5 arrays to the core M6 carried their whole
+# current (run13: about 8 mV of the link macro's 20 mV). Their own grid has
+# M5 and M6 at half the pitch, and M7 straps that take the current straight
+# up to the core M8.
+define_pdn_grid -name narrow -macro -cells {fakeregfile_128x64 fakeram7_256x32} -voltage_domains CORE \
+  -orient {R0 R180 MX MY} -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+add_pdn_stripe -grid narrow -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid narrow -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid narrow -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 0.4
+add_pdn_connect -grid narrow -layers {M4 M5}
+add_pdn_connect -grid narrow -layers {M5 M6}
+add_pdn_connect -grid narrow -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid narrow -layers {M7 M8}
 
 pdngen
 

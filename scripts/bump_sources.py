@@ -7,7 +7,7 @@
 # straps of its net under the pad at three points along each strap.
 PITCH = 50.0
 PAD = 16.0
-DIE_WIDTH = 242.028
+DIE_WIDTH = 242.622
 DIE_HEIGHT = 162.540
 STRAP_PITCH = 8.0
 STRAP_OFFSET = {"VDD": 7.08, "VSS": 3.08}
