@@ -67,19 +67,31 @@ views: $(VIEWS)
 
 # CHECKS
 # Every session must end without an error or a warning.
-VIEWS_CHECKS := abstract physical func_SS func_FF mbist_SS shift_SS capture_SS
+VIEWS_CHECKS := abstract physical func_SS func_FF mbist_SS shift_SS capture_SS model_SS model_FF
 VIEWS_CHECK_LOGS := $(foreach check,$(VIEWS_CHECKS),$(VIEWS_LOGS)/check_$(check).log)
+VIEWS_NETLIST_CHECK_LOGS := $(filter-out %_abstract.log %_physical.log $(VIEWS_LOGS)/check_model_%.log,$(VIEWS_CHECK_LOGS))
 
 $(VIEWS_LOGS)/check_abstract.log $(VIEWS_LOGS)/check_physical.log: $(VIEWS_LOGS)/check_%.log: $(VIEWS) FORCE
 	$(VIEWS_RUN) VIEWS_STEP=check_$* $(OPENROAD_VIEWS) flow/views.tcl 2>&1 | tee $@
 	! grep -E '^\[(ERROR|WARNING)' $@
 
-$(filter-out %_abstract.log %_physical.log,$(VIEWS_CHECK_LOGS)): $(VIEWS_LOGS)/check_%.log: $(VIEWS) FORCE
+$(VIEWS_NETLIST_CHECK_LOGS): $(VIEWS_LOGS)/check_%.log: $(VIEWS) FORCE
 	$(VIEWS_RUN) VIEWS_STEP=check_netlist VIEWS_MODE=$(word 1,$(subst _, ,$*)) \
 	  VIEWS_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD_VIEWS) flow/views.tcl 2>&1 | tee $@
+	! grep -E '^\[(ERROR|WARNING)' $@
+
+# Each corner's model against the routed block, one corner per session.
+$(VIEWS_LOGS)/check_model_%.log: $(VIEWS) FORCE
+	$(VIEWS_RUN) VIEWS_STEP=check_model VIEWS_CORNER=$* $(OPENROAD_VIEWS) flow/views.tcl 2>&1 | tee $@
 	! grep -E '^\[(ERROR|WARNING)' $@
 
 views-check: $(VIEWS_CHECK_LOGS)
 	@echo "views-check: $(words $(VIEWS_CHECKS)) sessions without error or warning"
 
-.PHONY: views views-check
+# PIN TABLE
+# Written into doc/ from the final database, so views do not depend on it.
+pin-table:
+	@test -n "$(RUN)" || { echo "pin-table: name the run, e.g. RUN=run13"; exit 1; }
+	RUN=$(RUN) VIEWS_DB=$(VIEWS_DB) openroad -no_init -exit -threads 1 scripts/pin_table.tcl
+
+.PHONY: views views-check pin-table
