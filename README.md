@@ -30,7 +30,7 @@ latest pass that measured it, and names the run.
 | clock spread at port registers | 5% of the period or 30 ps from the mean | met | run13 |
 | static IR drop | 2.4% at the workload's power | VDD 2.87% at the link macro, VSS under 2.4% (not met) | run13 |
 | DRC, LVS, routing | clean | clean (0 router markers) | run13 |
-| RTL against the netlist | proved | proved; 1 compare point rests on 20,000 random cycles | run13 |
+| RTL against the netlist | proved | proved but for 1 compare point (`u_control.access[41]`), which rests on 64 random runs of 20,000 cycles | run13 |
 | global-route overflow | none | 0, 31.05% usage | run13 |
 | egress throughput, workload | at least 99% | 99.71% | bench `workload` |
 | throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
@@ -46,8 +46,10 @@ latest pass that measured it, and names the run.
 | standard cells | about 50,000 planned | 67,023 in the final database; the plan is corrected to about 71,000 | run13 |
 
 The RTL is frozen at commit `71ebbfd`; `doc/plan.rst` (RTL freeze) gives the scan-inserted cell
-area, 8,244.0 um2, that fixed the outline at 53%. Synthesis that keeps every RTL register as a
-flop of its own (run12) brings it to 8,291.1 um2, and the floorplan sizes the core from it. The bench figures come from the RTL. Figures at
+area, 8,244.0 um2, that set the outline at 53%. Synthesis that keeps every RTL register as a
+flop of its own (run12) brings it to 8,291.1 um2. The outline derived from that (240.462 x
+160.380 um of core, a 39,436 um2 die) is now fixed in `flow/config.tcl`, and the floorplan
+reports how much of it each netlist fills. The bench figures come from the RTL. Figures at
 the macros rest on the kit's typical-only SRAM views and are estimates. Sign-off feeds each bump
 as a 16 um landing pad (`scripts/bump_sources.py`), which is our assumption of the bump size.
 The runs and their records are in `runs/`.
