@@ -117,15 +117,145 @@ proc read_corner_libs {corner} {
   }
 }
 
+# MONITOR KEEP-OUT
+# Routing obstructions of the block that belong to no instance, on the keep-out
+# layers of config.tcl, by layer in database units from the die corner.
+proc keepout_boxes {block} {
+  set die [$block getDieArea]
+  set boxes [dict create]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {[$obstruction getInstance] ne "NULL" || $layer ni $::keepout_layers} {
+      continue
+    }
+    dict lappend boxes $layer [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+      [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+  }
+  foreach layer $::keepout_layers {
+    if {![dict exists $boxes $layer]} {
+      error "The database has no keep-out obstruction on $layer."
+    }
+  }
+  return $boxes
+}
+
+# Sorted x and y edges of a set of boxes, which cut the plane into cells.
+proc box_edges {boxes} {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  return [list [lsort -integer -unique $xs] [lsort -integer -unique $ys]]
+}
+
+proc inside {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The outline less a set of holes, as rectangles. The free cells of each band
+# are joined along x, then equal spans are joined across bands.
+proc outline_less {outline holes} {
+  lassign [box_edges [concat [list $outline] $holes]] xs ys
+  set rects {}
+  set open [dict create]
+  foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+    set y [expr {($y0 + $y1) / 2.0}]
+    set spans {}
+    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+      set x [expr {($x0 + $x1) / 2.0}]
+      if {![inside $x $y [list $outline]] || [inside $x $y $holes]} {
+        continue
+      }
+      if {[llength $spans] && [lindex $spans end 1] == $x0} {
+        lset spans end 1 $x1
+      } else {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set next [dict create]
+    foreach span $spans {
+      if {[dict exists $open $span]} {
+        set index [dict get $open $span]
+        lset rects $index 3 $y1
+      } else {
+        set index [llength $rects]
+        lappend rects [list [lindex $span 0] $y0 [lindex $span 1] $y1]
+      }
+      dict set next $span $index
+    }
+    set open $next
+  }
+  return $rects
+}
+
+# Replaces the one outline obstruction that -bloat_occupied_layers writes on
+# each keep-out layer by the outline less the keep-out. Any other form of the
+# OBS section stops the session, so that a change in the writer cannot pass
+# unseen.
+proc cut_keepout {path keepout outline dbu} {
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set result {}
+  set cut {}
+  set obs 0
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    lappend result $line
+    if {$line eq "  OBS"} {
+      set obs 1
+    } elseif {$line eq "  END"} {
+      set obs 0
+    }
+    if {!$obs || ![regexp {^    LAYER (\S+) ;$} $line -> layer] || ![dict exists $keepout $layer]} {
+      continue
+    }
+    set box {}
+    if {[regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} [lindex $lines $index+1] -> x0 y0 x1 y1]} {
+      set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    }
+    if {$box ne $outline || [string match *RECT* [lindex $lines $index+2]]} {
+      error "$path: $layer does not hold exactly one obstruction over the outline."
+    }
+    foreach rect [outline_less $outline [dict get $keepout $layer]] {
+      lappend result "     RECT  [join [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}]] ;"
+    }
+    lappend cut $layer
+    incr index
+  }
+  if {[lsort $cut] ne [lsort [dict keys $keepout]]} {
+    error "$path: the OBS section has [join $cut {, }], not every keep-out layer."
+  }
+  set channel [open $path w]
+  puts -nonewline $channel [join $result "\n"]
+  close $channel
+}
+
 # ABSTRACT AND NETLISTS
 if {$views_step eq "layout"} {
   read_db $views_db
   set ranks [pin_ranks]
 
   # Every layer in use becomes one obstruction over the whole outline, so the
-  # chip routes nothing across the slice and reaches it only at its pins.
+  # chip routes nothing across the slice and reaches it only at its pins. The
+  # writer covers the monitor keep-out as well, which must stay free for the
+  # chip on its layers, so those layers are cut back afterwards.
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   sort_groups $views_dir/$design.lef {^  PIN (\S+)$} $ranks
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  cut_keepout $views_dir/$design.lef [keepout_boxes $block] [list 0 0 [$die dx] [$die dy]] \
+    [$block getDbUnitsPerMicron]
 
   # Fill, decap, taps and end caps have no function. The logical netlist
   # leaves them out, and the physical one keeps them with the supply pins.
@@ -153,6 +283,7 @@ if {$views_step eq "corner"} {
   read_corner_libs $corner
 
   # The kit has one set of extraction rules, so both corners share the RC values.
+  set_via_resistance
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   file delete -force $views_dir/${design}_$corner.spef
   write_spef $views_dir/${design}_$corner.spef
@@ -311,10 +442,88 @@ if {$views_step eq "check_abstract"} {
       lappend problems "$corner model pins differ from the netlist ports in name, direction or order"
     }
   }
+
+  # KEEP-OUT IN THE ABSTRACT
+  # The keep-out comes from the final database, read into a database of its
+  # own beside the abstract. On every routing layer that the abstract
+  # obstructs, each cell of the grid cut by the obstruction, outline and
+  # keep-out edges must be covered outside the keep-out and free inside it.
+  set master [[ord::get_db] findMaster $design]
+  set source [odb::dbDatabase_create]
+  odb::read_db $source $views_db
+  set block [[$source getChip] getBlock]
+  set keepout [keepout_boxes $block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  odb::dbDatabase_destroy $source
+  if {[$die dx] != [$master getWidth] || [$die dy] != [$master getHeight]} {
+    lappend problems "the abstract's outline differs from the die of $views_db"
+  }
+  set outline [list 0 0 [$master getWidth] [$master getHeight]]
+  set obstructions [dict create]
+  foreach box [$master getObstructions] {
+    dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set pins [dict create]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict lappend pins [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set checked {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set name [$layer getName]
+    if {[$layer getType] ne "ROUTING" || (![dict exists $obstructions $name] && ![dict exists $keepout $name])} {
+      continue
+    }
+    set holes [expr {[dict exists $keepout $name] ? [dict get $keepout $name] : {}}]
+    set boxes [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]
+    set layer_pins [expr {[dict exists $pins $name] ? [dict get $pins $name] : {}}]
+    lassign [box_edges [concat [list $outline] $holes $boxes $layer_pins]] xs ys
+    set over 0.0
+    set open 0.0
+    set pinned 0.0
+    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+      foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+        set x [expr {($x0 + $x1) / 2.0}]
+        set y [expr {($y0 + $y1) / 2.0}]
+        if {![inside $x $y [list $outline]]} {
+          continue
+        }
+        set area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+        if {![inside $x $y $holes]} {
+          if {![inside $x $y $boxes]} {
+            set open [expr {$open + $area}]
+          }
+        } elseif {[inside $x $y $boxes]} {
+          set over [expr {$over + $area}]
+        } elseif {[inside $x $y $layer_pins]} {
+          set pinned [expr {$pinned + $area}]
+        }
+      }
+    }
+    if {$over > 0} {
+      lappend problems [format "%s: obstructions cover %.3f um2 of the keep-out" $name $over]
+    }
+    if {$pinned > 0} {
+      lappend problems [format "%s: pins cover %.3f um2 of the keep-out" $name $pinned]
+    }
+    if {$open > 0} {
+      lappend problems [format "%s: %.3f um2 of the outline outside the keep-out is not obstructed" $name $open]
+    }
+    lappend checked $name
+  }
+
   if {[llength $problems]} {
     error [join $problems "\n"]
   }
   utl::info FLW 80 "LEF, SS and FF models agree with the [llength $expected] netlist ports."
+  lassign [lindex [dict values $keepout] 0 0] x0 y0 x1 y1
+  utl::info FLW 83 [format "The abstract leaves the keep-out (x %.3f to %.3f, y %.3f to %.3f um) open on %s and obstructs the rest of the outline on %s." \
+    [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] \
+    [join [dict keys $keepout] " "] [join $checked " "]]
 }
 
 # The physical netlist links against the kit and macro LEFs and holds every
