@@ -306,12 +306,19 @@ list, and the other rows were read from the reports and records named.
        early sign-off checks need a placed database.
      - ``make ci`` (not rerun for this list)
    * - W7
-     - The abstract obstructs the monitor keep-out
+     - The abstract obstructed the monitor keep-out (fixed)
      - run13's ``isar_sbuf.lef`` has one obstruction from (0, 0) to
        (242.622, 162.540) on every layer M1 to M9, while the layout leaves
        x 0 to 49.194, y 121.230 to 162.540 free on M1 to M7 for the monitor.
+       The abstract written from run13's database with the current views
+       script leaves the keep-out free on M1 to M7 and obstructs the rest of
+       the outline on M1 to M9.
      - ``write_abstract_lef -bloat_occupied_layers`` covers the outline.
-     - run13 views
+       ``flow/views.tcl`` now cuts the keep-out out of M1 to M7, taking it
+       from the final database.
+     - ``make views-check``, abstract session. It fails on run13's abstract
+       (2,032.204 um2 of the keep-out covered on each of M1 to M7) and
+       passes on the new one.
    * - W8
      - The macro power may be counted twice
      - run13's workload power of 108.45 mW holds 75.76 mW at the macros:
@@ -349,3 +356,13 @@ list, and the other rows were read from the reports and records named.
        257 pins over the slew limit, VDD drop 2.87% at the link macro.
      - The next full pass carries closure changes for them.
      - ``signoff/pending``; hand-off notes, Status
+   * - W13
+     - The timing model has no earliest clock-to-output
+     - Each output arc of the model holds the latest clock-to-output alone.
+       On run13's database ``out_data[0]`` has its earliest path at 655.2 ps
+       in the block against 964.4 ps in the model at SS, and 367.8 ps against
+       583.8 ps at FF, so a chip hold check on the egress pins with the model
+       is optimistic.
+     - ``write_timing_model`` writes one clock-to-output table per arc.
+     - ``make views-check``, model sessions, which list the earliest path of
+       each output group

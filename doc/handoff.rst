@@ -66,9 +66,17 @@ and reaches it only at its pins. The signal pins lie on M4 (west and east
 edges) and M5 (south edge) at their positions in the layout. ``VDD`` and ``VSS``
 are the M9 straps of the slice's grid, on which the chip's bumps land.
 
-Note that the obstruction also covers the monitor keep-out in the north-west
-corner, which the layout leaves free on M1 to M7 (see the open weaknesses in
-the design review).
+The layout leaves the monitor keep-out in the north-west corner free on M1 to
+M7, and the abstract leaves it free as well. After the writer,
+``flow/views.tcl`` replaces the outline obstruction on each of those layers by
+two rectangles, the outline less the keep-out. It takes the keep-out from the
+obstructions that the floorplan placed in the final database rather than from
+figures of its own. We chose to cut the writer's output rather than write the abstract
+without bloat, because the unbloated abstract lists the routed shapes and
+leaves the gaps between them open to the chip's router. The cut stops the
+session if a keep-out layer holds anything but the one outline rectangle, so a
+change in the writer cannot pass unseen. M8 and M9, where the grid crosses the
+keep-out, and the implants stay obstructed over the whole outline.
 
 Timing models
 -------------
@@ -77,8 +85,10 @@ We write each model with ``write_timing_model`` in an OpenROAD session of its
 own, with only that corner's Liberty loaded, because with both corners loaded
 the fast model takes the slow clock-to-output. The session reads the corner's
 SPEF and then ``flow/views_sdc.tcl``, which is ``func.sdc`` without
-``set_driving_cell``. The writer counts an input's driving cell into every arc,
-and the chip times its own drivers.
+``set_driving_cell`` and ``set_load``. The writer counts an input's driving cell
+into every arc, and it builds each clock-to-output table on the delay at the
+SDC's output load, so that load would be counted twice. The chip times its own
+drivers and loads.
 
 * Inputs have setup and hold checks against their clock pin, outputs have
   clock-to-output tables over the output load, and each clock pin carries its
@@ -93,12 +103,27 @@ and the chip times its own drivers.
 * Units are ps and fF. The area is the outline, and ``VDD`` and ``VSS`` are
   supply pins at the corner's nominal voltage (0.63 V at SS, 0.77 V at FF).
 
+The model has two limits that the chip must allow for:
+
+* It carries the latest clock-to-output of each output and not the earliest.
+  A hold check at the chip on the egress pins with this model is therefore
+  optimistic. On run13's database the earliest path to ``out_data[0]`` takes
+  655.2 ps in the block against 964.4 ps in the model at SS, and 367.8 ps
+  against 583.8 ps at FF. The chip should time hold on these pins with the
+  netlist and SPEF (design review W13).
+* It was written with ideal edges at the input and clock pins, and its arcs do
+  not follow the slew that the chip drives there. On run13's database a 175 ps
+  edge at ``clk`` gave a minimum clock latency of 519.4 ps at SS, against
+  476.8 ps in the model.
+
 Parasitics
 ----------
 
-``extract_parasitics`` uses the kit's ``rcx_patterns.rules``. The kit has one
-set of rules, so the SS and FF files hold the same values. We write both so
-that every corner reads its own file. A port that nothing reads
+``extract_parasitics`` uses the kit's ``rcx_patterns.rules``, with the per-cut
+via resistances that the flow and sign-off apply before they extract
+(``set_via_resistance`` in ``flow/config.tcl``). The kit has one set of rules,
+so the SS and FF files hold the same values. We write both so that every
+corner reads its own file. A port that nothing reads
 (``apb_penable``) has no wire and no entry.
 
 Netlists
@@ -144,17 +169,29 @@ capture  ``test_mode`` high, ``scan_en`` low, reset pins held inactive,
 Checks
 ------
 
-``make views-check`` fails on any error or warning in these sessions:
+``make views-check`` runs nine sessions and fails on any error or warning in
+them:
 
-* The abstract and both models are read into a fresh session and linked under
-  a one-instance top. Their pins must match the netlist's ports in name,
-  direction and order.
-* The physical netlist is linked against the kit and macro LEFs and must hold
-  every component of the DEF.
-* The logical netlist is linked against the kit, takes the SPEF, and reads the
-  flat SDC of func at SS and FF and of mbist, shift and capture at SS. Each
-  session reports the drivers left without parasitics and the worst setup and
-  hold slack.
+* Abstract (one session). The abstract and both models are read into a fresh
+  session and linked under a one-instance top. Their pins must match the
+  netlist's ports in name, direction and order. The session then reads the
+  keep-out from the final database. On every routing layer that the abstract
+  obstructs, the obstructions must cover the outline outside the keep-out,
+  and on M1 to M7 they and the pins must leave the keep-out free. run13's
+  abstract, written before the cut, fails this check (design review W7).
+* Physical netlist (one session). It is linked against the kit and macro LEFs
+  and must hold every component of the DEF.
+* Logical netlist (five sessions). It is linked against the kit, takes the
+  SPEF, and reads the flat SDC of func at SS and FF and of mbist, shift and
+  capture at SS. Each session reports the drivers left without parasitics and
+  the worst setup and hold slack.
+* Model against the block (one session per corner). The routed netlist is
+  timed on the views' SPEF with ``flow/views_sdc.tcl``, at nominal delays and
+  the SDC's output load, and set beside the corner's model. Setup and hold of
+  each input, the latest clock-to-output of each output and the minimum and
+  maximum latency of each clock must agree within 5 ps. Each bus is sampled at
+  its most and least significant bit. The session also lists the earliest
+  clock-to-output of each output group, which the model does not carry.
 
 Scan chains
 ===========
@@ -524,12 +561,13 @@ and are estimates.
 Status
 ======
 
-The views were written by ``make views`` from the final database of run13, the
-routed block after its ECO stage, and ``make views-check`` read them back in
-seven sessions without an error or a warning. In those sessions the netlist
-with its SPEF gave setup -56.8 ps in ``func`` at SS, as sign-off did, and hold
-+2.8 ps at FF in ``func``. The block is not signed off. The items open at
-run13 are below, each also in ``signoff/pending``, and the views will change
+The views were written by ``make views`` with the current scripts from the
+final database of run13, the routed block after its ECO stage, and
+``make views-check`` read them back in nine sessions without an error or a
+warning. Each model agreed with the block in all of its 93 figures, and the
+netlist with its SPEF gave setup -56.8 ps in ``func`` at SS, as sign-off did,
+and hold +2.8 ps at FF in ``func``. The block is not signed off. The items open
+at run13 are below, each also in ``signoff/pending``, and the views will change
 with the next routed run.
 
 .. list-table::
