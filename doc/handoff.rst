@@ -547,12 +547,15 @@ W4      One RTL compare point rests on random cycles, and the comparison is
         taken in functional mode only.
 W5      ``apb_penable`` is not read and has no wire in the layout.
 W6      CI takes 45 minutes against an aim of 20.
-W7      The abstract obstructs the monitor keep-out.
+W7      Fixed: the abstract obstructed the monitor keep-out; it now
+        leaves it open on M1 to M7, and views-check holds it so.
 W8      The workload power may count the macros twice.
 W9      Only the group table fault is run on the netlist.
 W10     The netlist simulations carry no delays.
 W11     The bump model is an assumption.
 W12     The sign-off items open at run13 (below).
+W13     The timing model has no earliest clock-to-output, so a chip hold
+        check on the egress pins with it is optimistic.
 ======  ====================================================================
 
 Figures at the SRAM macros (timing, power, drop) rest on typical-only views
