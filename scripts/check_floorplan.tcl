@@ -1,5 +1,4 @@
 set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/4_scan.odb"}]
-set floorplan [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "build/flow/2_floorplan.odb"}]
 set config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.tcl"}]
 set limits signoff/isar_sbuf.limits.toml
 
@@ -116,8 +115,8 @@ if {[catch {
 
   set settings [interp create]
   $settings eval [list source $config]
-  foreach name {utilization aspect keepout_width_fraction keepout_height_fraction keepout_layers
-                min_signal_layer max_signal_layer} {
+  foreach name {core_width_um core_height_um core_margin keepout_width_fraction keepout_height_fraction
+                keepout_layers min_signal_layer max_signal_layer} {
     set flow($name) [$settings eval [list set $name]]
   }
   interp delete $settings
@@ -127,6 +126,9 @@ if {[catch {
   close $channel
   if {![regexp -line {^top_layer\s*=\s*"(\w+)"} $text -> top_layer]} {
     error "no top_layer in $limits"
+  }
+  if {![regexp {figure\s*=\s*"die_area_um2"[^\n]*\n\s*max\s*=\s*([0-9.]+)} $text -> die_area_limit]} {
+    error "no die_area_um2 goal in $limits"
   }
 
   set block [ord::get_db_block]
@@ -149,50 +151,51 @@ if {[catch {
   set core_height [expr {$core_y1 - $core_y0}]
 
   # UTILIZATION
-  # Placement removes the synthesis buffers and adds its own, so the figure is taken from
-  # the floorplan database, whose core must be the placed one.
-  set floorplan_core ""
-  if {[catch {
-    set floorplan_db [odb::dbDatabase_create]
-    odb::read_db $floorplan_db $floorplan
-    set floorplan_block [[$floorplan_db getChip] getBlock]
-    set floorplan_core [$floorplan_block getCoreArea]
-    set cell_area 0.0
-    set macro_area 0.0
-    foreach inst [$floorplan_block getInsts] {
-      set master [$inst getMaster]
-      set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-      if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-      } else {
-        set cell_area [expr {$cell_area + $area}]
-      }
+  # The plan's 53% is the share of the netlist's cells and the macros. Placement and scan
+  # stitching add taps and repair cells, which the tools mark as such, so the placed figure
+  # is given in full and only the netlist's share is held to the target.
+  array set area {netlist 0.0 repair 0.0 tap 0.0 macro 0.0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {[$inst getSourceType] eq "TIMING"} {
+      set kind repair
+    } elseif {[$inst getSourceType] eq "DIST"} {
+      set kind tap
+    } else {
+      set kind netlist
     }
-  } message]} {
-    rule utilization 0 "cannot read the floorplan database $floorplan ($message)"
-  } else {
-    set core_area [expr {[um [$floorplan_core dx]] * [um [$floorplan_core dy]]}]
-    set utilization [expr {($cell_area + $macro_area) / $core_area}]
-    set same_core [expr {[$floorplan_core xMin] == [$core xMin] && [$floorplan_core yMin] == [$core yMin]
-                         && [$floorplan_core xMax] == [$core xMax] && [$floorplan_core yMax] == [$core yMax]}]
-    rule utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance
-                            && abs($flow(utilization) - $utilization_target) < 1e-6 && $same_core}] \
-      [format "%.2f%% of %.0f um2 at the floorplan (cells %.0f, macros %.0f), target %.0f%% +- %.1f, flow setting %.2f%s" \
-         [expr {100 * $utilization}] $core_area $cell_area $macro_area [expr {100 * $utilization_target}] \
-         [expr {100 * $utilization_tolerance}] $flow(utilization) [expr {$same_core ? "" : ", core differs from the placed one"}]]
+    set area($kind) [expr {$area($kind) + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
+  set core_area [expr {$core_width * $core_height}]
+  set placed [expr {($area(netlist) + $area(repair) + $area(tap) + $area(macro)) / $core_area}]
+  set utilization [expr {($area(netlist) + $area(macro)) / $core_area}]
+  rule utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "placed %.2f%% of %.0f um2 against the plan's %.0f%% +- %.1f: netlist cells and macros %.2f%% (%.0f and %.0f um2), repair cells %.2f%%, taps %.2f%%" \
+       [expr {100 * $placed}] $core_area [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}] \
+       [expr {100 * $utilization}] $area(netlist) $area(macro) [expr {100 * $area(repair) / $core_area}] \
+       [expr {100 * $area(tap) / $core_area}]]
 
   # OUTLINE
+  # The outline is fixed in the flow's settings, and the die must stay within the
+  # locked die area.
   set die_width [um [$die dx]]
   set die_height [um [$die dy]]
-  set die_aspect [expr {$die_width / $die_height}]
+  set die_area [expr {$die_width * $die_height}]
   set core_aspect [expr {$core_width / $core_height}]
-  rule outline [expr {abs($die_aspect / $aspect_target - 1) <= $aspect_tolerance
-                      && abs($core_aspect / $aspect_target - 1) <= $aspect_tolerance
-                      && abs($flow(aspect) - $aspect_target) < 1e-6}] \
-    [format "die %.2f x %.2f um (%.3f), core %.2f x %.2f um (%.3f), target %.1f +- %.0f%%, flow setting %s" \
-       $die_width $die_height $die_aspect $core_width $core_height $core_aspect \
-       $aspect_target [expr {100 * $aspect_tolerance}] $flow(aspect)]
+  set same_core [expr {[$core dx] == round($flow(core_width_um) * $dbu_per_um)
+                       && [$core dy] == round($flow(core_height_um) * $dbu_per_um)
+                       && [$core xMin] - [$die xMin] == round($flow(core_margin) * $dbu_per_um)
+                       && [$core yMin] - [$die yMin] == round($flow(core_margin) * $dbu_per_um)
+                       && [$die xMax] - [$core xMax] == round($flow(core_margin) * $dbu_per_um)
+                       && [$die yMax] - [$core yMax] == round($flow(core_margin) * $dbu_per_um)}]
+  rule outline [expr {$same_core && abs($core_aspect / $aspect_target - 1) <= $aspect_tolerance
+                      && $die_area <= $die_area_limit}] \
+    [format "die %.3f x %.3f um (%.0f um2, limit %s), core %.3f x %.3f um (%.3f, target %.1f +- %.0f%%), flow setting %s x %s with %s margin%s" \
+       $die_width $die_height $die_area $die_area_limit $core_width $core_height $core_aspect \
+       $aspect_target [expr {100 * $aspect_tolerance}] $flow(core_width_um) $flow(core_height_um) $flow(core_margin) \
+       [expr {$same_core ? "" : ", database differs from the setting"}]]
 
   # KEEP-OUT
   # The monitor takes the north-west corner, a fifth of the core width by a quarter of its
