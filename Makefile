@@ -31,15 +31,59 @@ define run_steps
 endef
 
 # CONTINUOUS INTEGRATION
-# The bench, coverage and mutants on the RTL, the flow through placement and scan stitching,
-# the early sign-off run on the placed database, and the floorplan and scan rules.
+# Two lanes run side by side in their own build folder: the function checks on the RTL,
+# and the flow to a placed and stitched database with the checks that read it. Each lane
+# takes CI_THREADS cores.
+CI_THREADS := 4
+CI_BUILD := $(BUILD)/ci
+CI_LOGS := $(CI_BUILD)/logs
+CI_FUNCTION_STEPS := ci-function
+CI_FLOW_STEPS := synth floorplan place scan check-floorplan check-floorplan-bad early
+
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-CI_STEPS := ci-function place early scan check-floorplan check-floorplan-bad
+# Once a step of the flow lane fails, the steps after it cannot run and count as failed,
+# rather than rebuilding the failed stage for each of them. PLACE_STEP=check asks the
+# placement for the checks alone, where flow/place.tcl offers that step.
+ci-lane:
+	@failed=""; \
+	for step in $(CI_LANE); do \
+	  start=$$(date +%s); \
+	  if [ -n "$$failed" ]; then \
+	    echo "not run, since $$failed failed" > $(CI_LOGS)/$$step.log; result=not-run; \
+	  elif PLACE_STEP=check $(MAKE) --no-print-directory BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) $$step \
+	         > $(CI_LOGS)/$$step.log 2>&1; then \
+	    result=passed; \
+	  else \
+	    result=failed; failed=$$step; \
+	  fi; \
+	  took=$$(( $$(date +%s) - start )); \
+	  ( flock 9; \
+	    printf '== %s %s in %d:%02d, log %s\n' $$step $$result $$((took / 60)) $$((took % 60)) $(CI_LOGS)/$$step.log; \
+	    grep -v '^\[WARNING STA-1' $(CI_LOGS)/$$step.log | tail -n 25; \
+	    echo "$$step $$result $$took" >> $(CI_LOGS)/steps.txt ) 9> $(CI_LOGS)/lock; \
+	done
 
 ci:
-	$(call run_steps,$(CI_STEPS),ci)
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_FUNCTION_STEPS)" & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_FLOW_STEPS)"; \
+	wait; \
+	took=$$(( $$(date +%s) - start )); \
+	pass=0; fail=0; failed=""; \
+	for step in $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS); do \
+	  if grep -q "^$$step passed " $(CI_LOGS)/steps.txt 2>/dev/null; then \
+	    pass=$$((pass+1)); else fail=$$((fail+1)); failed="$$failed $$step"; fi; \
+	done; \
+	echo "== steps"; \
+	awk '{printf "%-20s %-8s %d:%02d\n", $$1, $$2, $$3 / 60, $$3 % 60}' $(CI_LOGS)/steps.txt; \
+	printf '%-29s %d:%02d\n' "wall time" $$((took / 60)) $$((took % 60)); \
+	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	echo "ci: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+.PHONY: ci-lane
 
 # SIGN-OFF
 # Rebuilds every result from the sources, runs the sign-off command with every check,
