@@ -13,9 +13,12 @@ FLOW_RUN = set -o pipefail; mkdir -p $(FLOW_LOGS);
 # is rewritten only when a hash changes, so a stage reruns when the content of
 # an input changes and not when only its date does. Stages after synthesis
 # chain on the stamp before them, because databases are not compared by content.
+# The place stamp also holds PLACE_STEP, so that a placement for the checks
+# alone never stands in for a full one.
 $(FLOW_DIR)/%.stamp: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(STAMP_INPUTS) > $@.new
+	@$(if $(and $(filter place.stamp,$(notdir $@)),$(PLACE_STEP)),echo "PLACE_STEP=$(PLACE_STEP)" >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/synth.stamp: STAMP_INPUTS = design.json $(RTL_FILES) flow/config.tcl flow/synth.tcl

@@ -109,18 +109,27 @@ foreach bterm [$block getBTerms] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density \
-  -pad_left 1 -pad_right 1
-estimate_parasitics -placement
+# PLACE_STEP=check places for the checks alone (CI): a plain global placement,
+# legalized, with no repair, reports or congestion estimate. Its database is not
+# fit for the clock tree.
+set check_only [expr {[info exists ::env(PLACE_STEP)] && $::env(PLACE_STEP) eq "check"}]
+if {$check_only} {
+  global_placement -density $place_density -pad_left 1 -pad_right 1
+  detailed_placement
+} else {
+  global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left 1 -pad_right 1
+  estimate_parasitics -placement
 
-# REPAIR
-repair_design
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
-optimize_mirroring
-estimate_parasitics -placement
+  # REPAIR
+  repair_design
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  detailed_placement
+  optimize_mirroring
+  estimate_parasitics -placement
+}
 
 # CHECKS
 global_connect
@@ -130,6 +139,9 @@ foreach net {VDD VSS} {
 }
 
 write_db $build_dir/3_place.odb
+if {$check_only} {
+  exit
+}
 
 # REPORTS
 report_design_area
