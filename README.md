@@ -82,12 +82,16 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and
-scan stitching (which fails on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the
-floorplan and scan rules with their failing case. It ends with a line `ci: N passed, N failed`.
-A run on this machine with 4 threads took 45 minutes, against the 20 that CI aims at; the
-placement stage is most of it.
+It runs two lanes side by side in `build/ci/`, each on four threads. One runs
+`signoff run --only lock,design,bench,coverage,mutants` on the RTL. The other runs synthesis, the
+floorplan and a placement for the checks alone (`PLACE_STEP=check`: global placement and
+legalization, with no repair or congestion estimate), which fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply. It then stitches the
+scan chains, applies the floorplan and scan rules and their failing case, and runs
+`signoff run --early` on the stitched database. Once a step of that lane fails, the steps after it
+are not run and count as failed. It ends with a table of step times and a line
+`ci: N passed, N failed`. A run on this machine took 11 minutes, against the 20 that CI aims at
+(21 minutes with a full placement; `runs/ci_timing.rst`).
 
 Other targets:
 
