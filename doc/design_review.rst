@@ -299,9 +299,10 @@ list, and the other rows were read from the reports and records named.
        RTL is frozen (``rtl/apb_slave.sv``).
      - the views of run13
    * - W6
-     - CI takes longer than it aims to
+     - Fixed: CI took longer than it aims to
      - ``make ci`` took 45 minutes with 4 threads against an aim of 20, most
-       of it in placement.
+       of it in placement. It now runs the function checks beside the flow and
+       places for the checks alone, and took 10:41 (``runs/ci_timing.rst``).
      - CI runs placement and scan stitching, because its floorplan, scan and
        early sign-off checks need a placed database.
      - ``make ci`` (not rerun for this list)

@@ -546,7 +546,7 @@ W3      The SS and FF parasitics are the same.
 W4      One RTL compare point rests on random cycles, and the comparison is
         taken in functional mode only.
 W5      ``apb_penable`` is not read and has no wire in the layout.
-W6      CI takes 45 minutes against an aim of 20.
+W6      Fixed: CI took 45 minutes against an aim of 20; now 11.
 W7      Fixed: the abstract obstructed the monitor keep-out; it now
         leaves it open on M1 to M7, and views-check holds it so.
 W8      The workload power may count the macros twice.
