@@ -303,9 +303,9 @@ list, and the other rows were read from the reports and records named.
      - ``make ci`` took 45 minutes with 4 threads against an aim of 20, most
        of it in placement. It now runs the function checks beside the flow and
        places for the checks alone, and took 10:41 (``runs/ci_timing.rst``).
-     - CI runs placement and scan stitching, because its floorplan, scan and
-       early sign-off checks need a placed database.
-     - ``make ci`` (not rerun for this list)
+     - CI ran a full placement and scan stitching, because its floorplan, scan
+       and early sign-off checks need a placed database.
+     - ``.ci/run`` with an empty ``HOME`` (``runs/ci_timing.rst``)
    * - W7
      - The abstract obstructed the monitor keep-out (fixed)
      - run13's ``isar_sbuf.lef`` has one obstruction from (0, 0) to
