@@ -18,7 +18,7 @@ $(FLOW_DIR)/grt.stamp: STAMP_INPUTS = $(FLOW_DIR)/5_cts.odb $(BACKEND_SDC_FILES)
 $(FLOW_DIR)/route.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_grt.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/route.tcl
 $(FLOW_DIR)/eco.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_route.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/eco.tcl
 $(FLOW_DIR)/final.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_eco.odb $(BACKEND_SDC_FILES) \
-  flow/config.tcl flow/final.tcl scripts/clock_report.tcl
+  flow/config.tcl flow/final.tcl flow/layout_picture.tcl scripts/clock_report.tcl
 
 $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_scan.odb
@@ -60,10 +60,14 @@ route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/6_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 
+# Draws the picture of a final database again, without the final stage.
+layout-picture:
+	$(FLOW_RUN) $(OPENROAD_GUI) flow/layout_picture.tcl < /dev/null 2>&1 | tee $(FLOW_LOGS)/layout_picture.log
+
 clock-report:
 	ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_report.tcl
 
-.PHONY: scan cts grt route eco final clock-report
+.PHONY: scan cts grt route eco final clock-report layout-picture
 
 # OWN CHECKS
 # Netlist simulations of the final views, each with a failing case that must fail.

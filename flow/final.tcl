@@ -76,20 +76,7 @@ source scripts/clock_report.tcl
 clock_report $report_dir/final_clocks.rpt
 
 # PICTURE
-# Only in a GUI session (make final starts one offscreen). The supply grid
-# and the M1 rails would cover everything, so the picture shows the macros,
-# the keep-out and the signal wires.
+# Only in a GUI session (make final starts one offscreen).
 if {[gui::enabled]} {
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-  gui::fit
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Layers/M1" visible false
-  gui::set_display_controls "Layers/M8" visible false
-  gui::set_display_controls "Layers/M9" visible false
-  gui::set_display_controls "Misc/Instances/Names" visible false
-  gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -area $area -width 900 $flow_dir/6_final.png
+  source flow/layout_picture.tcl
 }
