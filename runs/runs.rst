@@ -6,7 +6,8 @@ One row for each run of the flow that decided something. Times are UTC on the
 day of the run. WNS and TNS are setup at the SS corner in ``func``, hold is the
 worst hold slack at SS and FF where it was measured, overflow is the global
 router's total, and area is the standard-cell and macro area. A dash means the
-stage was not reached.
+stage was not reached. For run13 and run14, WNS also gives our own final report's
+figure, which from run14 on extracts with the same via resistances as sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +140,19 @@ stage was not reached.
      - synthesis that keeps flops apart passes the RTL register match; scan tails on the register tree; split long leaves and own macro clock buffers; ECO slew repair in shift
    * - `run13 <run13_next_pass.rst>`_
      - ``make signoff`` from a fresh clone of ``afb22d2``
-     - -56.8
+     - -56.8 (own -47.1)
      - -1,035
      - -1.8 (shift, FF)
      - 0
      - 0
      - 21,988
      - RTL register match and clock checks pass; delay cells cost setup on input paths; scan-enable and tie-high slew, VDD drop stay open
+   * - `run14 <run14_closure.rst>`_
+     - ``make signoff`` from a fresh clone of ``9609047`` beside the project
+     - -22.3 (own -22.3)
+     - -93
+     - -5.3 (shift, SS)
+     - 0
+     - 0
+     - 22,101
+     - hold repair with setup in view takes the delay cells off the failing paths; ties, scan enable and the narrow-macro grid pass slew and IR; setup and shift hold stay open on clock spread
