@@ -8,42 +8,41 @@ multicast group table and reads the counters, and an IEEE 1149.1 TAP or APB star
 BIST. The block is hardened flat as `isar_sbuf` in ASAP7 at 1.06 GHz (0.943 ns) with our own Yosys
 and OpenROAD scripts, driven by make.
 
-![Routed block, run13: bank row in R180/MX pairs, keep-out north-west, signal wires on M2 to M7](runs/run13_final.png)
+![Routed block, run14, with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run14_final.png)
 
-**The block is not signed off.** The last full pass, run13, ran `make signoff` from a fresh
-clone with an empty `build/`: synthesis to GDS, the routed ECO stage, the full sign-off command,
-the views and the project's own checks. Its sign-off passes DRC, LVS, routing, equivalence, the
-RTL register match, crossings, gate-level simulation, power, the clock checks (clock pin slew and
-port register skew) and hold in all but one corner, and leaves setup short by 56.8 ps on input
-paths, hold short by 1.8 ps at FF in `shift`, 257 pins over the slew limit and VDD drop at the
-link macro open. run10, the pass before it, had setup within 22.1 ps and hold met, but failed the
-clock checks and the RTL register match. Each open item stands in `signoff/pending` with its
-figure and cause. The table gives each target of the specification against the figure of the
-latest pass that measured it, and names the run.
+**The block is not signed off.** The last full pass, run14, ran `make signoff` from a fresh
+clone of `9609047` beside the project's folder, with an empty `build/`: synthesis to GDS, the
+routed ECO stage, the full sign-off command, the views and the project's own checks. Its sign-off
+passes DRC, LVS, routing, equivalence, the RTL register match, crossings, gate-level simulation,
+power, the static IR drop, the lock and every function check. It leaves setup short by 22.3 ps
+on 14 endpoints, hold short by 5.3 ps in `shift` on `scan_in[0]`, 69 pins over the slew limit,
+and the port register spread over its limit at TT and FF (a new miss; run13 passed it). Each
+open item stands in `signoff/pending` with its figure and cause. The table gives each target of
+the specification against the figure of the latest pass that measured it, and names the run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | -56.8 ps, 46 endpoints, TNS -1.04 ns, through hold delay cells on input paths (not met; run10: -22.1 ps) | run13 |
-| hold at SS and FF, every mode | 8 ps uncertainty | -1.8 ps at FF in `shift`, 4 endpoints; met elsewhere (not met; run10: met) | run13 |
-| slew | Liberty's 320 ps | 257 pins over at SS on the scan-enable tree, the tie-high net and 19 small nets, worst 401 ps (not met) | run13 |
-| clock pin slew | 60 ps at TT | met | run13 |
-| clock spread at port registers | 5% of the period or 30 ps from the mean | met | run13 |
-| static IR drop | 2.4% at the workload's power | VDD 2.87% at the link macro, VSS under 2.4% (not met) | run13 |
-| DRC, LVS, routing | clean | clean (0 router markers) | run13 |
-| RTL against the netlist | proved | proved but for 1 compare point (`u_control.access[41]`), which rests on 64 random runs of 20,000 cycles | run13 |
-| global-route overflow | none | 0, 31.05% usage | run13 |
+| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | -22.3 ps in func, mbist and capture, 14 endpoints, TNS -93 ps (not met; run13: -56.8 ps) | run14 |
+| hold at SS and FF, every mode | 8 ps uncertainty | -5.3 ps at SS and -4.9 ps at FF in `shift` on `scan_in[0]`; met elsewhere (not met) | run14 |
+| slew | Liberty's 320 ps | 69 pins over at SS (16 at TT and FF) on a few long nets, worst 394 ps; scan enable and ties pass (not met; run13: 257) | run14 |
+| clock pin slew | 60 ps at TT | 45.7 ps worst | run14 |
+| clock spread at port registers | 5% of the period (47.15 ps) from the mean | met at SS; 56.9 ps at TT and 61.0 ps at FF (not met; run13: met) | run14 |
+| static IR drop | 2.4% at the workload's power | VDD 1.91%, VSS 1.66% | run14 |
+| DRC, LVS, routing | clean | clean (0 router markers) | run14 |
+| RTL against the netlist | proved | passed; as in run13, 1 compare point (`u_control.access[41]`) rests on 64 random runs of 20,000 cycles | run14 |
+| global-route overflow | none | 0 | run14 |
 | egress throughput, workload | at least 99% | 99.71% | bench `workload` |
 | throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
 | zero-load cut-through latency | at most 44 cycles | 40 cycles | bench `latency` |
 | MBIST, all eleven macros | under 5,000 core cycles | 2,752 cycles | bench `tap_mbist` |
 | coverage | 90% of lines and branches | 99.6% of lines, 97.6% of branches | `make ci` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `make ci` |
-| workload power | (input to the IR limit) | 108.45 mW (estimate: typical-only SRAM views) | run13 |
-| utilization at the floorplan | 53% | 53.0%, 57% after routing | run13 |
-| outline | 3:2 | 240.462 x 160.380 um core | run13 |
-| scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches | run13 |
-| SLVT share | at most 35% of cells | 214 of 67,023 cells (0.3%) | run13 |
-| standard cells | about 50,000 planned | 67,023 in the final database; the plan is corrected to about 71,000 | run13 |
+| workload power | (input to the IR limit) | 107.29 mW (estimate: typical-only SRAM views) | run14 |
+| utilization at the floorplan | 53% | 53.0% of the fixed core; 55.7% placed, 57% after routing | run14 |
+| outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run14 |
+| scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches | run14 |
+| SLVT share | at most 35% of cells | 413 of 67,791 cells (0.6%) | run14 |
+| standard cells | about 50,000 planned | 67,791 in the final database; the plan is corrected to about 71,000 | run14 |
 
 The RTL is frozen at commit `71ebbfd`; `doc/plan.rst` (RTL freeze) gives the scan-inserted cell
 area, 8,244.0 um2, that set the outline at 53%. Synthesis that keeps every RTL register as a
