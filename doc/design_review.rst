@@ -79,8 +79,9 @@ the case or report that shows it.
        without a working latch fails hold at FF by about 130 ps unseen.
      - serious
      - ``clk`` and ``apb_pclk`` are one synchronous pair in shift.
-     - shift mode in sign-off (run13: lockup latches timed and met; hold
-       -1.8 ps at FF on APB request data into ``grp_cfg_wdata``, open)
+     - shift mode in sign-off (run14: lockup latches timed and met; hold
+       -5.3 ps at SS from ``scan_in[0]`` into the first flop of chain 0,
+       open)
    * - 8
      - Scanned flops reset synchronously, so ``in_ready`` stays high for one
        edge after ``rst_n`` asserts. A beat moves on that edge while the port
@@ -97,7 +98,7 @@ the case or report that shows it.
        buffers, repeaters and clock tree included). If the parameter cannot
        reach it, the planned size is corrected, never padded.
      - first synthesis and placement counts in the run records, size check in
-       sign-off (run13: passes)
+       sign-off (run14: passes)
    * - 10
      - The outline was sized from pre-scan cell area. Scan replacement adds
        about 700 um2, and the floorplan reads 55.1%, not 53%.
@@ -130,7 +131,7 @@ the case or report that shows it.
      - Pairs are R180 and MX, so writes enter from the south and reads leave
        north. The group, link and descriptor macros sit at the west end of
        the north strip.
-     - ``scripts/check_floorplan.tcl``, congestion map at global route (run13:
+     - ``scripts/check_floorplan.tcl``, congestion map at global route (run14:
        no overflow)
    * - 14
      - A core reset shorter than the crossing's round trip is never seen by
@@ -274,19 +275,19 @@ list, and the other rows were read from the reports and records named.
    * - W3
      - SS and FF parasitics are the same
      - The kit has one set of extraction rules (``rcx_patterns.rules``), so
-       setup at SS and hold at FF see the same wires. run13 reports 163.59 pF
+       setup at SS and hold at FF see the same wires. run14 reports 164.30 pF
        of wire capacitance at SS, TT and FF alike.
      - No other rule set exists for the kit.
-     - run13 sign-off, parasitics figures
+     - run14 sign-off, parasitics figures
    * - W4
      - One RTL compare point rests on random cycles
-     - In run13's RTL check 1 of 32,542 compare points
+     - In run14's RTL check, as in run13's, 1 of 32,542 compare points
        (``u_control.access[41]``) is not proved and rests on 64 random runs
        of 20,000 cycles without a difference. The comparison holds
        ``scan_en`` and ``test_mode`` low and leaves ``scan_out`` out, so the
        scan paths rest on the zero-delay shift simulation alone.
      - The prover did not close that point.
-     - run13 sign-off, ``rtl`` check notes; ``make scan-sim``
+     - run14 sign-off, ``rtl`` check notes; ``make scan-sim``
    * - W5
      - ``apb_penable`` is not read
      - The APB slave takes a transfer when ``apb_psel`` is high and it is
@@ -297,7 +298,7 @@ list, and the other rows were read from the reports and records named.
        and timing checks will report.
      - The slave needs no more than ``apb_psel`` to take a transfer, and the
        RTL is frozen (``rtl/apb_slave.sv``).
-     - the views of run13
+     - the views of run14
    * - W6
      - Fixed: CI took longer than it aims to
      - ``make ci`` took 45 minutes with 4 threads against an aim of 20, most
@@ -311,24 +312,25 @@ list, and the other rows were read from the reports and records named.
      - run13's ``isar_sbuf.lef`` has one obstruction from (0, 0) to
        (242.622, 162.540) on every layer M1 to M9, while the layout leaves
        x 0 to 49.194, y 121.230 to 162.540 free on M1 to M7 for the monitor.
-       The abstract written from run13's database with the current views
-       script leaves the keep-out free on M1 to M7 and obstructs the rest of
-       the outline on M1 to M9.
+       The abstracts written from run13's and run14's databases with the
+       current views script leave the keep-out free on M1 to M7 and obstruct
+       the rest of the outline on M1 to M9.
      - ``write_abstract_lef -bloat_occupied_layers`` covers the outline.
        ``flow/views.tcl`` now cuts the keep-out out of M1 to M7, taking it
        from the final database.
      - ``make views-check``, abstract session. It fails on run13's abstract
        (2,032.204 um2 of the keep-out covered on each of M1 to M7) and
-       passes on the new one.
+       passes on the new ones.
    * - W8
      - The macro power may be counted twice
-     - run13's workload power of 108.45 mW holds 75.76 mW at the macros:
-       38.76 mW from the kit's macro views and 37.00 mW of stated power added
+     - run14's workload power of 107.29 mW holds 75.77 mW at the macros:
+       38.77 mW from the kit's macro views and 37.00 mW of stated power added
        on top. The drop analysis takes the same figures (7.8 mW at the link
-       macro, where VDD drop is worst).
+       macro, 7.0 mW at a bank). Both rails pass with them at run14, so the
+       drop limit does not rest on the question.
      - The sign-off configuration adds the stated figure, and the macro
        views are typical only. Either way the figure is an estimate.
-     - run13 sign-off, power and ir reports
+     - run14 sign-off, power and ir reports
    * - W9
      - Only the group table fault is run on the netlist
      - ``make mbist-sim-fault`` fails macro 10 alone on the routed netlist.
@@ -345,17 +347,25 @@ list, and the other rows were read from the reports and records named.
      - ``make scan-sim``, ``mbist-sim``, ``reset-x-sim``
    * - W11
      - The bump model is an assumption
-     - Sign-off feeds each bump as a 16 um landing pad. run13 ran with the die
-       width of run07 in ``scripts/bump_sources.py`` (242.028 um, against its
-       own 242.622 um). Both widths give the same 15 VDD and 12 VSS sites, so
-       run13's drop is unaffected.
+     - Sign-off feeds each bump as a 16 um landing pad, on 15 VDD and 12 VSS
+       sites. run14 placed them on its own die width (242.622 um). run13 had
+       run with the die width of run07 in ``scripts/bump_sources.py``
+       (242.028 um), which gives the same sites, so its drop was unaffected.
      - The chip's bump size is not known to the slice.
      - ``scripts/bump_sources.py``
    * - W12
-     - Sign-off items open at run13
-     - Setup -56.8 ps at SS on input paths, hold -1.8 ps at FF in ``shift``,
-       257 pins over the slew limit, VDD drop 2.87% at the link macro.
-     - The next full pass carries closure changes for them.
+     - Sign-off items open at run14
+     - Setup -22.3 ps at SS in func, mbist and capture on 14 endpoints (TNS
+       -93 ps), from ``g_egress[5].u_egress.ev_cell_out`` into the counter
+       ``count_q[5][191]``. Hold -5.3 ps at SS and -4.9 ps at FF in
+       ``shift``, on ``scan_in[0]`` into the first flop of chain 0. 69 pins
+       over the 320 ps slew limit at SS, worst 394 ps behind the repair buffer
+       ``wire25264``. The port register spread at TT and FF (W14). The static
+       drop, open at run13, passes (VDD 1.91%, VSS 1.66%).
+     - The setup miss rests on the clock tree's spread between register
+       groups, with the capture clock 83 ps early. The ECO met the shift hold
+       with 5 ps, and the routing after it took the margin. A shorter tree was
+       not tried in run14.
      - ``signoff/pending``; hand-off notes, Status
    * - W13
      - The timing model has no earliest clock-to-output
@@ -367,3 +377,17 @@ list, and the other rows were read from the reports and records named.
      - ``write_timing_model`` writes one clock-to-output table per arc.
      - ``make views-check``, model sessions, which list the earliest path of
        each output group
+   * - W14
+     - Port register spread over its limit at TT and FF
+     - In run14's sign-off the ``clk`` port registers stand up to 56.9 ps
+       from their mean at TT and 61.0 ps at FF, against 47.15 ps (5% of the
+       period). 209 of 1,495 registers are over at TT and 234 at FF, the worst
+       ``g_ingress[4].u_ingress.hdr_dest[7]``. SS passes at 46.4 ps. run13's
+       tree passed at every corner.
+     - The leaves are balanced at SS on placement estimates. Cell delays
+       shrink at TT and FF and wire delays do not, so a branch whose delay is
+       mostly wire ends late at the faster corners. run13 passed with the same
+       method on a small margin, so the balance has to be judged at every
+       corner.
+     - sign-off ``clocks`` check, port spread at TT and FF;
+       ``signoff/pending``

@@ -13,8 +13,9 @@ the content of its inputs changes. Ports and registers are specified in the
 Isar-SBUF interface notes, and clocks, power, bumps and the keep-out in the
 Isar-SBUF integration notes.
 
-Every figure here names the run that measured it. The figures of run13 stand
-until the next full pass replaces them.
+Every figure here names the run that measured it. Most come from run14, the
+latest full pass, and a figure that run14 did not measure again keeps the run
+that did.
 
 Views
 =====
@@ -178,7 +179,8 @@ them:
   keep-out from the final database. On every routing layer that the abstract
   obstructs, the obstructions must cover the outline outside the keep-out,
   and on M1 to M7 they and the pins must leave the keep-out free. run13's
-  abstract, written before the cut, fails this check (design review W7).
+  abstract, written before the cut, fails this check (design review W7), and
+  the abstract written with the current script from run14's database passes.
 * Physical netlist (one session). It is linked against the kit and macro LEFs
   and must hold every component of the DEF.
 * Logical netlist (five sessions). It is linked against the kit, takes the
@@ -215,15 +217,18 @@ two-flop synchronizers, which are not scanned.
   a chain of n flops leaves ``scan_out`` inverted when n - i is odd. A flush
   through a chain of odd length comes out inverted.
 
-Chains of run13
+Chains of run14
 ---------------
 
-The table is taken by hand from run13's ``scan_chains.txt``. We traced every
-chain on run13's ``6_final.v`` from ``scan_in[k]`` through the SI pins and the
-two latches to ``scan_out[k]``, and the trace agrees in length, end flops and
+The table is taken from run14's ``scan_chains.txt``. We traced every chain on
+run14's ``6_final.v`` from ``scan_in[k]`` through the SI pins and the two
+latches to ``scan_out[k]``, and the trace agrees in length, end flops and
 latches. Positions count from 0 next to ``scan_in``, and a latch sits between
 the position given and the next. In all, 9,941 flops and 2 latches, with the
-``apb_pclk`` run of 83 flops in chain 1.
+``apb_pclk`` run of 83 flops in chain 1. Lengths, flush senses and latch
+count are as in run13. The stitch follows the new placement, so every end flop
+but the first of chain 8 has changed, and the ``apb_pclk`` run and both latches
+sit one position earlier.
 
 .. list-table::
    :header-rows: 1
@@ -238,113 +243,113 @@ the position given and the next. In all, 9,941 flops and 2 latches, with the
      - Flush
    * - ``scan_in[0]``, ``scan_out[0]``
      - 621
-     - ``g_bank[0].u_bank.wdata_in[597]$_DFFE_PP_``
-     - ``g_ingress[0].u_ingress.beat_q[3]$_DFFE_PP_``
+     - ``g_bank[1].u_bank.wdata_q[75]$_DFF_P_``
+     - ``g_ingress[2].u_ingress.beat_q[45]$_DFFE_PP_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[1]``, ``scan_out[1]``
      - 621
-     - ``u_control.u_regs.state_q[0]$_SDFFE_PN0P_``
-     - ``g_bank[1].u_bank.wdata_q[99]$_DFF_P_``
-     - ``clk``, ``apb_pclk`` (9 to 91), ``clk``
-     - ``scan_lockup_1_0`` (``clk``) after 8, ``scan_lockup_1_1`` (``apb_pclk``) after 91
+     - ``u_control.access[40]$_DFFE_PP_``
+     - ``g_bank[0].u_bank.wdata_in[337]$_DFFE_PP_``
+     - ``clk``, ``apb_pclk`` (8 to 90), ``clk``
+     - ``scan_lockup_1_0`` (``clk``) after 7, ``scan_lockup_1_1`` (``apb_pclk``) after 90
      - inverted
    * - ``scan_in[2]``, ``scan_out[2]``
      - 621
-     - ``u_control.u_regs.state_q[1]$_SDFFE_PN0P_``
-     - ``g_bank[3].u_bank.wdata_q[13]$_DFF_P_``
+     - ``g_bank[0].u_bank.wdata_in[635]$_DFFE_PP_``
+     - ``u_control.u_counters.count_q[1][177]$_SDFFCE_PN0P_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[3]``, ``scan_out[3]``
      - 622
-     - ``bank_rdata[122]$_DFFE_PP_``
-     - ``g_ingress[3].u_ingress.hdr_len[1]$_DFFE_PP_``
+     - ``u_control.u_counters.count_q[4][83]$_SDFFCE_PN0P_``
+     - ``g_bank[0].u_bank.wdata_in[258]$_DFFE_PP_``
      - ``clk``
      - none
      - true
    * - ``scan_in[4]``, ``scan_out[4]``
      - 621
-     - ``g_ingress[3].u_ingress.hdr_dest[1]$_DFFE_PP_``
-     - ``u_control.u_counters.count_q[1][204]$_SDFFCE_PN0P_``
+     - ``g_bank[0].u_bank.wdata_in[266]$_DFFE_PP_``
+     - ``g_ingress[0].u_ingress.ev_misaligned$_SDFF_PN0_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[5]``, ``scan_out[5]``
      - 621
-     - ``u_control.u_counters.count_q[2][171]$_SDFFCE_PN0P_``
-     - ``u_control.u_counters.count_q[0][163]$_SDFFCE_PN0P_``
+     - ``u_control.u_counters.count_q[0][34]$_SDFFCE_PN0P_``
+     - ``u_control.u_counters.count_q[1][46]$_SDFFCE_PN0P_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[6]``, ``scan_out[6]``
      - 622
-     - ``u_qm.push_addr_q[6]$_DFF_P_``
-     - ``u_control.u_counters.count_q[7][161]$_SDFFCE_PN0P_``
+     - ``u_qm.list_head[42]$_DFFE_PP_``
+     - ``u_control.u_counters.count_q[0][194]$_SDFFCE_PN0P_``
      - ``clk``
      - none
      - true
    * - ``scan_in[7]``, ``scan_out[7]``
      - 621
-     - ``u_control.u_counters.count_q[5][47]$_SDFFCE_PN0P_``
-     - ``u_qm.lookup_addr_q[4]$_DFF_P_``
+     - ``u_group.cfg_word_q[2]$_DFFE_PP_``
+     - ``u_qm.list_head[44]$_DFFE_PP_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[8]``, ``scan_out[8]``
      - 621
      - ``bank_rdata[147]$_DFFE_PP_``
-     - ``u_control.u_counters.count_q[5][46]$_SDFFCE_PN0P_``
+     - ``u_group.cfg_word_q[0]$_DFFE_PP_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[9]``, ``scan_out[9]``
      - 622
-     - ``bank_rdata[146]$_DFFE_PP_``
-     - ``u_qm.sched_addr[5]$_DFFE_PP_``
+     - ``bank_rdata[658]$_DFFE_PP_``
+     - ``u_qm.u_allocator.pending_q[181]$_SDFFE_PP0P_``
      - ``clk``
      - none
      - true
    * - ``scan_in[10]``, ``scan_out[10]``
      - 621
-     - ``u_qm.drop_addr_q[2][7]$_DFFE_PP_``
-     - ``u_qm.sched_addr[45]$_DFFE_PP_``
+     - ``u_qm.u_allocator.free_q[222]$_SDFF_PP1_``
+     - ``u_qm.u_allocator.free_q[178]$_SDFF_PP1_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[11]``, ``scan_out[11]``
      - 621
-     - ``g_egress[1].u_egress.pick_q[10]$_SDFF_PN0_``
-     - ``u_qm.read_addr_q[4][0]$_DFFE_PP_``
+     - ``eg_desc[100]$_DFFE_PP_``
+     - ``u_qm.u_allocator.pending_q[178]$_SDFFE_PP0P_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[12]``, ``scan_out[12]``
      - 622
-     - ``eg_desc[54]$_DFFE_PP_``
-     - ``g_egress[5].u_egress.pick_q[2]$_SDFF_PN0_``
+     - ``g_egress[3].u_egress.desc_q[10]$_SDFFE_PN0P_``
+     - ``g_egress[4].u_egress.desc_q[23]$_SDFFE_PN0P_``
      - ``clk``
      - none
      - true
    * - ``scan_in[13]``, ``scan_out[13]``
      - 621
-     - ``g_egress[2].u_egress.desc_q[24]$_SDFFE_PN0P_``
-     - ``g_bank[5].u_bank.wdata_q[23]$_DFF_P_``
+     - ``eg_desc[85]$_DFFE_PP_``
+     - ``bank_rdata[188]$_DFFE_PP_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[14]``, ``scan_out[14]``
      - 621
-     - ``u_control.u_counters.count_q[6][89]$_SDFFCE_PN0P_``
-     - ``g_bank[5].u_bank.wdata_q[29]$_DFF_P_``
+     - ``u_control.u_counters.count_q[7][184]$_SDFFCE_PN0P_``
+     - ``bank_rdata[504]$_DFFE_PP_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[15]``, ``scan_out[15]``
      - 622
-     - ``g_egress[0].u_egress.data_q[0]$_SDFF_PN0_``
-     - ``u_control.u_counters.count_q[6][54]$_SDFFCE_PN0P_``
+     - ``g_egress[0].u_egress.data_q[23]$_SDFF_PN0_``
+     - ``u_control.u_counters.count_q[7][185]$_SDFFCE_PN0P_``
      - ``clk``
      - none
      - true
@@ -379,11 +384,12 @@ Pin                             Shift, capture
                                 TAP is not scanned
 ==============================  ==============================================
 
-``make scan-sim`` shifted random bits through all 16 chains of run13's netlist
+``make scan-sim`` shifted random bits through all 16 chains of run14's netlist
 at 10 ns with the pins held so, and measured each length and inversion as in
-the table (``SCAN SHIFT PASS``). It is a zero-delay simulation. Capture was
-not simulated on the netlist, and its timing rests on the ``capture`` mode of
-sign-off.
+the table (``SCAN SHIFT PASS``). ``make scan-sim-broken`` cuts chain 3 in the
+netlist, and the same simulation failed on that chain alone. Both are
+zero-delay simulations. Capture was not simulated on the netlist, and its
+timing rests on the ``capture`` mode of sign-off.
 
 Memory BIST
 ===========
@@ -478,7 +484,7 @@ cycles of the requesting clock and a few core cycles before the start pulse.
      - RTL, derived
    * - APB start write to the status read that saw done
      - 2,752
-     - bench ``tap_mbist`` (run13 sign-off)
+     - bench ``tap_mbist`` (run14 sign-off)
    * - limit
      - 5,000
      - specification
@@ -495,14 +501,15 @@ APB the same results read 0x0000_0001 and 0x0400_0001.
 routed netlist and read MBIST_STATUS through the TAP, with the core clock at
 1 ns and no cell delays. The fault case replaces the group table model with
 ``tests/cases/fakeram7_256x32_stuck.v``, whose read data bit 8 is stuck at 1,
-and expects macro 10 alone to fail. Both passed on run13's netlist:
+and expects macro 10 alone to fail. Both passed on run14's netlist. The
+simulations print the status and not the cycle count:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 56 22
 
    * - Check
-     - run13
+     - run14
      - Expected fail bits
    * - ``mbist-sim``
      - done 1, fail 000, macros 0 to 10 pass
@@ -553,9 +560,11 @@ W8      The workload power may count the macros twice.
 W9      Only the group table fault is run on the netlist.
 W10     The netlist simulations carry no delays.
 W11     The bump model is an assumption.
-W12     The sign-off items open at run13 (below).
+W12     The sign-off items open at run14 (below).
 W13     The timing model has no earliest clock-to-output, so a chip hold
         check on the egress pins with it is optimistic.
+W14     The port register spread of ``clk`` is over its limit at TT and FF
+        (run14), though it passes at SS.
 ======  ====================================================================
 
 Figures at the SRAM macros (timing, power, drop) rest on typical-only views

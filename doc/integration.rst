@@ -13,10 +13,10 @@ Status
 ======
 
 The block is routed and its views are written, but it is not signed off. The
-figures below come from run13, the last full pass, and name it. The next full
-pass will replace them. Figures that rest on the SRAM macros (their timing,
-power and supply drop) come from the kit's typical-only views and are
-estimates.
+figures below come from run14, the latest full pass, and name it. A figure
+that run14 did not measure again keeps the run that did. Figures that rest on
+the SRAM macros (their timing, power and supply drop) come from the kit's
+typical-only views and are estimates.
 
 Hand-off views
 ==============
@@ -75,7 +75,7 @@ die           242.622 x 162.540       the slice's outline on the chip
 keep-out      49.194 x 41.310         x 0 to 49.194, y 121.230 to 162.540
 ============  ======================  ======================================
 
-The pin edges of run13's abstract:
+The pin edges of run14's abstract, the same as run13's:
 
 ======  ==============================================  =====  ===================
 Edge    Pins                                            Count  Span (um)
@@ -116,33 +116,43 @@ registers. Any difference counts against the 380 ps input and 425 ps output
 budgets.
 
 Mean arrival and the largest offset of a port register from it, from the
-clocks check of run13's sign-off (the same in every mode):
+clocks check of run14's sign-off in func (mbist and capture give the same
+figures):
 
 ==========  =========  ========================  ===========================
 Clock       Registers  Mean, SS / TT / FF (ps)   Largest offset (ps), limit
 ==========  =========  ========================  ===========================
-clk         1,496      632.3 / 449.4 / 344.4     39.0 / 31.2 / 40.6, 47.15
-apb_pclk    82         564.3 / 393.1 / 295.6     5.4 / 3.7 / 2.9, 500
-tap_tck     11         117.9 / 81.2 / 60.5       15.8 / 10.2 / 7.3, 1,000
+clk         1,495      571.2 / 400.2 / 302.7     46.4 / 56.9 / 61.0, 47.15
+apb_pclk    82         537.8 / 376.0 / 283.2     4.5 / 3.3 / 2.7, 500
+tap_tck     11         109.1 / 75.7 / 57.2       18.2 / 11.8 / 8.4, 1,000
 ==========  =========  ========================  ===========================
 
-The flow's own report of run13 (``final_clocks.rpt``) applies the derates,
+The ``clk`` spread is over its limit at TT and FF, with 209 and 234 port
+registers outside it, while SS passes. The worst register is
+``g_ingress[4].u_ingress.hdr_dest[7]`` at every corner, and it arrives late.
+The leaves are balanced at SS on placement estimates. Cell delays shrink at TT
+and FF and wire delays do not, so a branch whose delay is mostly wire (here
+the ingress registers of port 4) ends late at the faster corners. run13's tree
+met the limit at every corner (39.0, 31.2 and 40.6 ps). Until this is closed,
+the chip should allow for port registers up to 61 ps behind the mean at FF.
+
+The flow's own report of run14 (``final_clocks.rpt``) applies the derates,
 late at SS and early at FF, and counts port registers its own way:
 
 ========================  =====  =======================  =======================
 Sinks                     Count  Late at SS (ps), min /   Early at FF (ps), min /
                                  mean / max               mean / max
 ========================  =====  =======================  =======================
-clk, port registers       1,481  631.0 / 669.3 / 709.0    298.1 / 326.5 / 357.7
-clk, macro clock pins     13     620.9 / 657.6 / 678.2    289.1 / 310.9 / 330.1
-apb_pclk, port registers  81     592.2 / 597.3 / 601.6    275.6 / 278.2 / 280.7
-tap_tck, port registers   9      124.6 / 127.2 / 143.7    54.0 / 55.5 / 62.8
+clk, port registers       1,481  575.9 / 618.0 / 660.0    263.9 / 292.8 / 338.0
+clk, macro clock pins     13     571.8 / 595.6 / 624.9    258.9 / 275.3 / 292.3
+apb_pclk, port registers  81     565.0 / 568.9 / 571.8    264.0 / 266.2 / 268.2
+tap_tck, port registers   9      113.4 / 118.6 / 137.3    50.0 / 52.4 / 60.4
 ========================  =====  =======================  =======================
 
 The Liberty models carry the insertion delay of every register on each clock
-pin. On ``clk`` the clock tree path of run13's models spans 476.8 to 848.2 ps
-at SS and 260.6 to 450.9 ps at FF. The worst clock pin slew was 38.1 ps at TT
-against a 60 ps limit.
+pin. On ``clk`` the clock tree path of the models written from run14's
+database spans 406.8 to 568.8 ps at SS and 225.3 to 353.3 ps at FF. The worst
+clock pin slew was 45.7 ps at TT against a 60 ps limit (run14).
 
 Resets
 ======
@@ -151,7 +161,7 @@ The three resets are active low, may assert asynchronously, and are
 synchronized inside the block. Each acts on its own domain only, so the chip
 can reset one domain without the others. A release is timed against the
 domain's clock with the port budget of that pin, and recovery and removal were
-met at every corner in run13.
+met at every corner in run14.
 
 .. list-table::
    :header-rows: 1
@@ -223,13 +233,13 @@ because the macros have typical-only views, and the activity comes from a run
 without cell delays, which leaves out glitch power.
 
 ===========================================  ================
-Workload power, run13 (estimate)             mW
+Workload power, run14 (estimate)             mW
 ===========================================  ================
-total                                        108.45
-standard cells                               32.69
-of which clock, sequential, combinational    9.87, 13.73, 9.09
-macros                                       75.76
-of which from the macros' Liberty views      38.76
+total                                        107.29
+standard cells                               31.52
+of which clock, sequential, combinational    8.73, 13.75, 9.04
+macros                                       75.77
+of which from the macros' Liberty views      38.77
 of which the stated macro power              37.00
 ===========================================  ================
 
@@ -238,8 +248,8 @@ The stated macro power (4.0 mW a bank, 2.0 mW a link or descriptor macro,
 adds it to what the kit's macro views report, so a bank counts 7.0 mW and the
 link macro 7.8 mW, in the power and in the drop analysis alike. If the stated
 figure was meant to replace the views' own, the macros are counted twice and
-the total is high by 37 mW. Thirty-two slices draw about 3.5 W at full load on
-this estimate.
+the total is high by 37 mW. Thirty-two slices draw about 3.4 W at full load on
+this estimate (run13 measured 108.45 mW a slice).
 
 Supply drop
 ===========
@@ -251,20 +261,22 @@ the typical corner where sign-off analyses it. The chip's drop from its supply
 to the bumps adds to the slice's, so the chip's budget must leave the slice
 this 3%.
 
-======  ======  =========================================  ==========
-Rail    Limit   run13                                      State
-======  ======  =========================================  ==========
-VDD     2.4%    2.87% (20.1 mV) at the link macro          open
-                ``u_qm.u_link.u_regfile`` (54.4, 144.8)
-VSS     2.4%    2.34% (16.4 mV) at the same macro          met
-======  ======  =========================================  ==========
+======  ======  ==============================================  =====
+Rail    Limit   run14                                           State
+======  ======  ==============================================  =====
+VDD     2.4%    1.91% (13.4 mV) at the clock buffer                met
+                ``clock_split_420007`` (120.5, 106.1)
+VSS     2.4%    1.66% (11.6 mV) at the clock buffer                met
+                ``clkbuf_5_0_0_clk_regs`` (53.9, 21.1)
+======  ======  ==============================================  =====
 
-The VDD drop is open. About 8 mV of it lies in the link macro's own supply
-path, and the north 37.5 um of the block lies beyond the last row of VDD
-bumps. A denser grid over the macro is under trial for the next pass. Sign-off
-feeds each bump as a 16 um landing pad, which is our assumption of the bump
-size, and draws the current of the workload power above, including the
-link macro's 7.8 mW (see Power).
+Both rails meet the limit. In run13 VDD was over it at 2.87% (20.1 mV) at the
+link macro ``u_qm.u_link.u_regfile``, whose own supply path carried about
+8 mV, and the north 37.5 um of the block lies beyond the last row of VDD
+bumps. run14 gave the link, descriptor and group macros a grid of their own,
+and the worst drop has left the macros. Sign-off feeds each bump as a 16 um
+landing pad, which is our assumption of the bump size, and draws the current
+of the workload power above, including the link macro's 7.8 mW (see Power).
 
 Bumps and slice pitch
 =====================
@@ -305,7 +317,7 @@ Keep-out
 
 The north-west corner of each slice, a fifth of the core width by a quarter of
 the core height rounded to sites and rows, is left for the process and
-temperature monitor. In run13 it spans x 0 to 49.194 um and y 121.230 to
+temperature monitor. In run14 it spans x 0 to 49.194 um and y 121.230 to
 162.540 um from the die origin. It runs out to the die edge on the north and
 west, so the chip reaches the monitor from outside the slice. It is blocked for
 placement and for routing on M1 to M7, and the slice's M8 and M9 grid passes
