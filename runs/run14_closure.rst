@@ -136,9 +136,14 @@ Cause of what is left
   394 ps. The scan-enable tree and the tie nets pass.
 * Port register spread: the leaves are balanced at SS on placement
   estimates. Cell delays shrink at TT and FF and wire delays do not, so a
-  branch whose delay is mostly wire (here the ingress registers of port 4)
-  ends late at the faster corners. run13's tree passed with the same method,
-  so the margin was small; the balance has to be judged at every corner.
+  branch whose delay is mostly wire ends late at the faster corners. The
+  worst register, ``g_ingress[4].u_ingress.hdr_dest[7]``, hangs on
+  ``clkbuf_leaf_77_clk_regs`` (a BUFx8 with 24 sinks over 17.7 um), which sits
+  at the end of a long wire from its parent, with the repair buffer
+  ``wire20002`` in it. That stage takes 142.6 ps at SS and 128.2 ps at FF,
+  where the stages above it take 23 to 55 ps. run13's tree passed with the
+  same method, so the margin was small; the balance has to be judged at every
+  corner, and leaves kept close to their parents.
 * The hold padding did not fall: 3,842 cells against 3,953. With setup in view
   the functional repair pads loads one by one where run13 padded a shared net
   once. The cause is the tree (a mean insertion of 618 ps at SS with 5%
