@@ -370,10 +370,10 @@ list, and the other rows were read from the reports and records named.
    * - W13
      - The timing model has no earliest clock-to-output
      - Each output arc of the model holds the latest clock-to-output alone.
-       On run13's database ``out_data[0]`` has its earliest path at 655.2 ps
-       in the block against 964.4 ps in the model at SS, and 367.8 ps against
-       583.8 ps at FF, so a chip hold check on the egress pins with the model
-       is optimistic.
+       On run14's database ``out_err[7]`` has its earliest path at 602.2 ps
+       in the block against 882.3 ps in the model at SS, and 329.4 ps against
+       524.4 ps at FF, so a chip hold check on the egress pins with the model
+       is optimistic (run13: 655.2 against 964.4 ps at ``out_data[0]``).
      - ``write_timing_model`` writes one clock-to-output table per arc.
      - ``make views-check``, model sessions, which list the earliest path of
        each output group

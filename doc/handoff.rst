@@ -108,10 +108,11 @@ The model has two limits that the chip must allow for:
 
 * It carries the latest clock-to-output of each output and not the earliest.
   A hold check at the chip on the egress pins with this model is therefore
-  optimistic. On run13's database the earliest path to ``out_data[0]`` takes
-  655.2 ps in the block against 964.4 ps in the model at SS, and 367.8 ps
-  against 583.8 ps at FF. The chip should time hold on these pins with the
-  netlist and SPEF (design review W13).
+  optimistic. On run14's database the egress output with the widest gap,
+  ``out_err[7]``, has its earliest path at 602.2 ps in the block against
+  882.3 ps in the model at SS, and 329.4 ps against 524.4 ps at FF. The chip
+  should time hold on these pins with the netlist and SPEF (design review
+  W13).
 * It was written with ideal edges at the input and clock pins, and its arcs do
   not follow the slew that the chip drives there. On run13's database a 175 ps
   edge at ``clk`` gave a minimum clock latency of 519.4 ps at SS, against
@@ -574,13 +575,37 @@ Status
 ======
 
 The views were written by ``make views`` with the current scripts from the
-final database of run13, the routed block after its ECO stage, and
+final database of run14, the routed block after its ECO stage, and
 ``make views-check`` read them back in nine sessions without an error or a
-warning. Each model agreed with the block in all of its 93 figures, and the
-netlist with its SPEF gave setup -56.8 ps in ``func`` at SS, as sign-off did,
-and hold +2.8 ps at FF in ``func``. The block is not signed off. The items open
-at run13 are below, each also in ``signoff/pending``, and the views will change
-with the next routed run.
+warning. The abstract left the keep-out open, and each model agreed with the
+block within 5 ps in all of its 93 figures at SS and FF. The views in run14's
+own build came from the older scripts of ``9609047``, whose abstract still
+covers the keep-out, and are replaced by these.
+
+The netlist with its SPEF gave these worst slacks, with sign-off's figures of
+run14 beside them:
+
+=================  ===========  ===========  ===============================
+Session            Setup (ps)   Hold (ps)    Sign-off, setup / hold (ps)
+=================  ===========  ===========  ===============================
+func at SS         -22.3        +17.6        -22.3 / +17.6
+mbist at SS        -22.3        +17.6        -22.3 / +17.6
+shift at SS        +372.4       -5.3         +372.4 / -5.3
+capture at SS      -22.3        +29.1        -22.3 / +29.1
+func at FF         +190.8       -2.0         +199.9 / +4.5
+=================  ===========  ===========  ===============================
+
+Every SS session matches sign-off. At FF in ``func`` the flat SDC gives setup
++190.8 ps and hold -2.0 ps where sign-off measured +199.9 ps and +4.5 ps. The
+cause of the difference was not traced in run14, and until it is, the chip
+should treat the slice's hold at FF in ``func`` as not met.
+
+The block is not signed off. run14's sign-off ended ``SIGNOFF FAIL`` with 24
+checks passed, ``ir`` and ``clocks`` failed and ``slack`` and ``electrical``
+open. The ``ir`` check failed only on the pending row that run13's VDD miss had
+left, and that row is now removed. Both rails pass (VDD 1.91% or 13.4 mV, VSS
+1.66% or 11.6 mV). The items open at run14 are below, each also in
+``signoff/pending``, and the views will change with the next routed run.
 
 .. list-table::
    :header-rows: 1
@@ -588,18 +613,27 @@ with the next routed run.
 
    * - Check
      - Limit
-     - run13
+     - run14
    * - setup at SS, ``func``, ``mbist``, ``capture``
      - 0 ps
-     - -56.8 ps, 46 endpoints, TNS -1.04 ns, from input ports through hold
-       delay cells (``in_len[22]`` to ``g_ingress[2].u_ingress.hdr_len[6]``)
-   * - hold at FF, ``shift``
+     - -22.3 ps, 14 endpoints, TNS -93 ps, from
+       ``g_egress[5].u_egress.ev_cell_out`` through a chain of OR gates into
+       the counter ``u_control.u_counters.count_q[5][191]``, whose clock
+       arrives 83 ps before the launch clock
+   * - hold in ``shift``
      - 0 ps
-     - -1.8 ps, 4 endpoints, APB request data into ``grp_cfg_wdata``
+     - -5.3 ps at SS and -4.9 ps at FF, from ``scan_in[0]`` into the first
+       flop of chain 0 (``g_bank[1].u_bank.wdata_q[75]``, SI pin)
    * - slew at SS
      - 320 ps
-     - 257 pins on 28 nets, worst 401 ps at
-       ``u_core_reset.u_async_second/SETN``
-   * - static drop, VDD
-     - 2.4%
-     - 2.87% (20.1 mV) at the link macro ``u_qm.u_link.u_regfile``
+     - 69 pins (16 at TT and FF), worst 394 ps at ``_092666_/B1`` on a net
+       that the repair buffer ``wire25264`` drives across the egress ports
+   * - ``clk`` port register spread from the mean, TT and FF
+     - 47.15 ps
+     - 56.9 ps at TT (209 of 1,495 registers over) and 61.0 ps at FF (234),
+       worst ``g_ingress[4].u_ingress.hdr_dest[7]``. SS passes at 46.4 ps,
+       and run13 passed at every corner (design review W14).
+
+``signoff/pending`` also holds the cell count: 67,791 standard cells in run14's
+final database against the 50,000 first planned, which the plan corrects to
+about 71,000.

@@ -21,8 +21,10 @@ typical-only views and are estimates.
 Hand-off views
 ==============
 
-``make views`` writes the views from the final database, and run13's were read
-back by ``make views-check`` without an error or a warning.
+``make views`` writes the views from the final database. Those written with
+the current scripts from run14's database were read back by
+``make views-check`` in nine sessions without an error or a warning, and each
+timing model agreed with the routed block within 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +251,7 @@ adds it to what the kit's macro views report, so a bank counts 7.0 mW and the
 link macro 7.8 mW, in the power and in the drop analysis alike. If the stated
 figure was meant to replace the views' own, the macros are counted twice and
 the total is high by 37 mW. Thirty-two slices draw about 3.4 W at full load on
-this estimate (run13 measured 108.45 mW a slice).
+this estimate.
 
 Supply drop
 ===========
@@ -261,14 +263,14 @@ the typical corner where sign-off analyses it. The chip's drop from its supply
 to the bumps adds to the slice's, so the chip's budget must leave the slice
 this 3%.
 
-======  ======  ==============================================  =====
-Rail    Limit   run14                                           State
-======  ======  ==============================================  =====
-VDD     2.4%    1.91% (13.4 mV) at the clock buffer                met
+======  ======  ===========================================  =====
+Rail    Limit   run14                                        State
+======  ======  ===========================================  =====
+VDD     2.4%    1.91% (13.4 mV) at the clock buffer          met
                 ``clock_split_420007`` (120.5, 106.1)
-VSS     2.4%    1.66% (11.6 mV) at the clock buffer                met
+VSS     2.4%    1.66% (11.6 mV) at the clock buffer          met
                 ``clkbuf_5_0_0_clk_regs`` (53.9, 21.1)
-======  ======  ==============================================  =====
+======  ======  ===========================================  =====
 
 Both rails meet the limit. In run13 VDD was over it at 2.87% (20.1 mV) at the
 link macro ``u_qm.u_link.u_regfile``, whose own supply path carried about
@@ -323,10 +325,10 @@ west, so the chip reaches the monitor from outside the slice. It is blocked for
 placement and for routing on M1 to M7, and the slice's M8 and M9 grid passes
 over it, with the VDD bump at (25, 125).
 
-The abstract does not show this. Its obstruction covers the whole outline on
-every layer, the keep-out included, so a chip tool that reads it sees no room
-for the monitor. Until the abstract leaves M1 to M7 open over the keep-out, the
-chip must cut that area out of the slice's obstruction by hand.
+The abstract shows it. Its obstructions cover the outline on M1 to M9 except
+the keep-out on M1 to M7, which a chip tool therefore sees open for the
+monitor. run13's abstract, written before this cut, covered the keep-out on
+every layer and should not be used.
 
 What the slice expects of the chip
 ==================================
@@ -343,10 +345,13 @@ What the slice expects of the chip
 Open items
 ==========
 
-* Sign-off of run13 leaves setup short by 56.8 ps on input paths, hold short by
-  1.8 ps at FF in ``shift``, 257 pins over the slew limit and the VDD drop
-  above. Each stands in the sign-off pending list with its cause.
+* Sign-off of run14 leaves setup short by 22.3 ps on 14 endpoints, hold short
+  by 5.3 ps in ``shift`` on ``scan_in[0]``, 69 pins over the slew limit and the
+  ``clk`` port register spread over its limit at TT and FF (see Latency at the
+  port registers). Each stands in the sign-off pending list with its cause. The
+  supply drop, open at run13, is met.
+* The netlist with the flat SDC of ``func`` gives hold -2.0 ps at FF, against
+  +4.5 ps in sign-off. The difference is not yet explained.
 * Every view, and every figure in these notes, will be taken again from the
   next full pass.
-* The abstract obstructs the keep-out.
 * The power figure may count the stated macro power on top of the macros' own.
