@@ -386,8 +386,9 @@ list, and the other rows were read from the reports and records named.
        tree passed at every corner.
      - The leaves are balanced at SS on placement estimates. Cell delays
        shrink at TT and FF and wire delays do not, so a branch whose delay is
-       mostly wire ends late at the faster corners. run13 passed with the same
-       method on a small margin, so the balance has to be judged at every
-       corner.
+       mostly wire ends late at the faster corners. The worst register hangs
+       on ``clkbuf_leaf_77_clk_regs`` at the end of a long wire, a stage of
+       142.6 ps at SS and 128.2 ps at FF. run13 passed with the same method
+       on a small margin, so the balance has to be judged at every corner.
      - sign-off ``clocks`` check, port spread at TT and FF;
        ``signoff/pending``
