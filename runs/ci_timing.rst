@@ -15,7 +15,7 @@ Where the time went
 Each step of the previous ``make ci`` was timed alone with ``THREADS=4``, on
 ``5a593dc`` with the fixed outline of the floorplan copied in. The function
 checks were timed one at a time (lock alone judges nothing in a clone that has
-no ``../shared`` beside it, so it fails there and only counts in a run with the
+no locked limits beside it, so it fails there and only counts in a run with the
 others).
 
 .. list-table::
