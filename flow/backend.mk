@@ -60,6 +60,15 @@ route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/6_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 
+# A further repair round on 6_eco.odb and a new route into eco_round/6_eco.odb.
+# A trial stage: make signoff does not run it.
+ECO_ROUND_DIR := $(FLOW_DIR)/eco_round
+eco-round: $(FLOW_DIR)/6_eco.odb
+	$(FLOW_RUN) ECO_ROUND_MODE=func $(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(FLOW_LOGS)/eco_round_func.log
+	$(FLOW_RUN) ECO_ROUND_MODE=shift $(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(FLOW_LOGS)/eco_round_shift.log
+	ln -sf 6_eco_round_shift.odb $(ECO_ROUND_DIR)/6_eco_capture.odb
+	$(FLOW_RUN) FLOW_DIR=$(ECO_ROUND_DIR) ECO_STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_round_route.log
+
 # Draws the picture of a final database again, without the final stage.
 layout-picture:
 	$(FLOW_RUN) $(OPENROAD_GUI) flow/layout_picture.tcl < /dev/null 2>&1 | tee $(FLOW_LOGS)/layout_picture.log
@@ -67,7 +76,7 @@ layout-picture:
 clock-report:
 	ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_report.tcl
 
-.PHONY: scan cts grt route eco final clock-report layout-picture
+.PHONY: scan cts grt route eco final clock-report layout-picture eco-round
 
 # OWN CHECKS
 # Netlist simulations of the final views, each with a failing case that must fail.
