@@ -156,3 +156,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - 0
      - 22,101
      - hold repair with setup in view takes the delay cells off the failing paths; ties, scan enable and the narrow-macro grid pass slew and IR; setup and shift hold stay open on clock spread
+   * - `run14 ECO round <run14_eco_round_trial.rst>`_
+     - trial: one more repair round on run14's routed block, routed again from the guides
+     - -80.3 (own)
+     - -345
+     - +8.6 (shift)
+     - -
+     - 0
+     - 22,108
+     - hold and slew improve, but routing every net again undoes the setup repair; the round stays out of ``make signoff``
