@@ -19,6 +19,10 @@ on 14 endpoints, hold short by 5.3 ps in `shift` on `scan_in[0]`, 69 pins over t
 and the port register spread over its limit at TT and FF (a new miss; run13 passed it). Each
 open item stands in `signoff/pending` with its figure and cause. The table gives each target of
 the specification against the figure of the latest pass that measured it, and names the run.
+A further ECO round on run14's routed block met hold in every mode and cut the slew misses to
+48 pins, but routing every net again left setup at -80.3 ps, so it is not part of the flow
+(`runs/run14_eco_round_trial.rst`). Release 1.0 has not been cut: `signoff run --release`
+allows nothing open, and the misses above remain.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
