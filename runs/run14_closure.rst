@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
  run14: closure pass from a fresh clone of ``9609047``
-=====================================================
+=======================================================
 
 ``make signoff THREADS=12`` ran in a fresh clone of ``9609047`` placed beside the
 project's folder, with ``build/`` linked to an empty folder. It started at 23:18

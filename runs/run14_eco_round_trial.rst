@@ -1,6 +1,6 @@
-======================================================
+=========================================================
  run14: trial of a further ECO round on the routed block
-======================================================
+=========================================================
 
 run14 ended with setup -22.3 ps on 14 endpoints, hold -5.3 ps in shift on
 ``scan_in[0]`` and 69 pins over the slew limit. This trial ran one more repair
