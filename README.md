@@ -105,5 +105,9 @@ Other targets:
 | `make place`, `scan`, `cts`, `route`, `eco`, `final` | the flow stage by stage into `build/flow/` |
 | `make views` | hand-off views into `build/views/` (LEF, Liberty per corner, SPEF, netlist, flat SDC per mode) |
 | `make signoff` | rebuilds everything, runs `signoff run signoff/isar_sbuf.toml` and the project's own checks |
+| `make views-check` | reads every view back and sets the timing models beside the routed block at SS and FF |
+| `make pin-table RUN=runN` | writes `doc/pin_table.rst` from the final database |
+| `make layout-picture` | draws the final database with every net hidden into `build/flow/6_final.png` |
+| `make eco-round` | trial: a further repair round on the routed block, routed again (not part of `make signoff`) |
 
 `build/` is created on first use. Each stage is redone when the content of its inputs changes.
