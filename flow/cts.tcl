@@ -71,8 +71,13 @@ if {$cts_step eq "tree"} {
   }
 
   # clk, apb_pclk and tap_tck each get a tree of their own from their pin.
-  set clock_buffer BUFx12_ASAP7_75t_R
-  clock_tree_synthesis -root_buf $clock_buffer -buf_list [list BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R $clock_buffer] \
+  # The tree's buffers are LVT: on run14's scan database with the taps and
+  # the pin buffer below, the port registers' mean arrival at SS came to
+  # 375.5 ps with LVT buffers and 474.0 ps with RVT (560.1 ps in run14), and
+  # the leaves needed 445 balancing buffers against 550 (1,013 in run14).
+  set clock_vt L
+  set clock_buffer BUFx12_ASAP7_75t_$clock_vt
+  clock_tree_synthesis -root_buf $clock_buffer -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt $clock_buffer] \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
     -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 
@@ -130,6 +135,153 @@ if {$cts_step eq "tree"} {
     set box [$object getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   }
+
+  # TAPS NEAR THEIR LEAVES
+  # The builder's last level (its taps) lands where legalization puts it
+  # beside the macros, bunched at a few points, and long-wire buffers then
+  # carry some leaves 80 to 150 um to a far tap. In run14 the 20 leaves behind
+  # wire20002 (from a tap at 87,19 to leaves at x 4 to 18, y 44 to 86) were the
+  # latest at 545 to 575 ps, which set the balancing target for every other
+  # leaf and made clkbuf_leaf_77_clk_regs late at TT and FF. Here each leaf
+  # goes to its nearest tap, each tap moves to the middle of its leaves, in a
+  # few rounds (k-means), no tap taking more than 20 leaves, and the long-wire
+  # buffers left without loads are removed.
+  set dbu [$block getDbUnitsPerMicron]
+  set tap_leaf_limit 20
+  set taps [dict create]
+  set tap_of [dict create]
+  dict for {net driver} [clock_leaves] {
+    set up [[$driver findITerm A] getNet]
+    set tap ""
+    while {$up ne "NULL"} {
+      set up_driver ""
+      foreach iterm [$up getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set up_driver [$iterm getInst]
+        }
+      }
+      if {$up_driver eq "" || ![string match BUF* [[$up_driver getMaster] getName]]} {
+        break
+      }
+      if {[string match clkbuf_* [$up_driver getName]]} {
+        set tap $up_driver
+        break
+      }
+      set up [[$up_driver findITerm A] getNet]
+    }
+    if {$tap eq ""} {
+      continue
+    }
+    dict set taps $tap [center_of $tap]
+    dict set tap_of $driver $tap
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    set load [dict create]
+    set members [dict create]
+    dict for {tap xy} $taps {
+      dict set load $tap 0
+      dict set members $tap {}
+    }
+    # Leaves far from every tap choose first.
+    set order {}
+    dict for {driver tap} $tap_of {
+      lassign [center_of $driver] x y
+      set nearest ""
+      dict for {candidate xy} $taps {
+        set distance [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      lappend order [list $nearest $driver]
+    }
+    set moved 0
+    foreach entry [lsort -integer -decreasing -index 0 $order] {
+      set driver [lindex $entry 1]
+      lassign [center_of $driver] x y
+      set best ""
+      dict for {candidate xy} $taps {
+        if {[dict get $load $candidate] >= $tap_leaf_limit} {
+          continue
+        }
+        set distance [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      if {$best ne [dict get $tap_of $driver]} {
+        incr moved
+      }
+      dict set tap_of $driver $best
+      dict incr load $best
+      dict lappend members $best $driver
+    }
+    dict for {tap drivers} $members {
+      if {[llength $drivers] == 0} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach driver $drivers {
+        lassign [center_of $driver] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      dict set taps $tap [list [expr {$sum_x / [llength $drivers]}] [expr {$sum_y / [llength $drivers]}]]
+    }
+    utl::info FLW 56 "Tap round $round: $moved leaves changed tap."
+  }
+  set tap_wire 0
+  dict for {driver tap} $tap_of {
+    set input [$driver findITerm A]
+    set tap_net [[$tap findITerm Y] getNet]
+    if {[$input getNet] ne $tap_net} {
+      $input disconnect
+      $input connect $tap_net
+    }
+    lassign [dict get $taps $tap] tx ty
+    lassign [center_of $driver] x y
+    incr tap_wire [expr {abs($tx - $x) + abs($ty - $y)}]
+  }
+  dict for {tap xy} $taps {
+    set master [$tap getMaster]
+    $tap setLocation [expr {[lindex $xy 0] - [$master getWidth] / 2}] [expr {[lindex $xy 1] - [$master getHeight] / 2}]
+  }
+  # Long-wire buffers of the builder that now drive nothing.
+  set removed 1
+  set dropped 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" && ![string match clknet* [$output getName]]} {
+        continue
+      }
+      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set removed 1
+        incr dropped
+      }
+    }
+  }
+  utl::info FLW 57 [format "%d leaves on %d taps, %.0f um from tap to leaf in all; %d idle buffers removed." \
+    [dict size $tap_of] [dict size $taps] [expr {double($tap_wire) / $dbu}] $dropped]
+
+  # CLOCK PIN BUFFER
+  # In run14 the clk pin drove 80 um of wire to the first buffer of the tree
+  # (157 ps of slew at SS), which took 158 ps before the trunk began. A
+  # buffer at the pin drives that wire instead.
+  set clk_bterm [$block findBTerm clk]
+  set pin_box [[lindex [$clk_bterm getBPins] 0] getBBox]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$clock_vt -net [get_nets [[$clk_bterm getNet] getName]] \
+    -location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] [expr {double([$pin_box yMax]) / $dbu + 1.0}]] \
+    -buffer_name clkbuf_pin_clk -net_name clk_pin_net
+  detailed_placement
 
   # LONG LEAVES
   # A leaf whose sinks span more than 30 um is split in two along its longer

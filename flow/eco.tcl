@@ -49,6 +49,37 @@ proc instance_states {} {
   return $states
 }
 
+# Wires of every net on a new, resized or moved instance are removed, and the
+# incremental global route that ends here gives those nets new guides.
+proc reroute_touched {before} {
+  global eco_step report_dir
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set unwired 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  utl::info FLW 80 "ECO $eco_step: [dict size $touched] nets touched, $unwired wires removed."
+  # The routed nets fill the grid, so the incremental route may report local
+  # congestion, which the detailed router then resolves.
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_${eco_step}_congestion.rpt
+}
+
 # REPAIR ON EXTRACTED PARASITICS
 # Sign-off extracts the routed wires with the platform's rules, so the repairs
 # see the same loads. The kit has one rule set, and its SPEF is read for each
@@ -73,6 +104,74 @@ if {$eco_step ne "route"} {
   # repairs them with their setup timed.
   set setup_margin_ps 30
   set hold_setup_margin_ps 20
+
+  # LONG NETS OVER THE SLEW LIMIT
+  # The resizer times the nets that it checks for slew on its own wire
+  # estimate, and with none made it takes wire-load models (EST-0027): in
+  # run14 the ECO's last repair_design found 25 slew misses where the
+  # extracted block had 330, and sign-off found 69 pins over the limit, such
+  # as the 8 loads of net25264, which the BUFx3 wire25264 drove across 120 um;
+  # the placement estimate saw none of them either. So each mode ends by
+  # reading the slew misses on the extracted wires, and every net that has one
+  # gets a buffer halfway between its driver and the middle of its loads,
+  # which then drives those loads.
+  proc slew_violators {} {
+    set file [file join $::report_dir eco_slew_scan.rpt]
+    report_check_types -max_slew -violators > $file
+    set channel [open $file]
+    set pins {}
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $channel
+    return $pins
+  }
+  proc split_long_nets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach name [slew_violators] {
+      set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+      if {$net eq "NULL"} {
+        utl::error FLW 84 "No net found for the slew miss on $name."
+      }
+      dict set nets [$net getName] $net
+    }
+    set count 0
+    dict for {name net} $nets {
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+        utl::warn FLW 83 "Slew miss on $name is not on a net between cells; left to repair_design."
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set load_pins {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      lassign [$driver getAvgXY] ok x y
+      set mid_x [expr {($x + double($sum_x) / [llength $loads]) / 2.0 / $dbu}]
+      set mid_y [expr {($y + double($sum_y) / [llength $loads]) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $name] -load_pins $load_pins \
+        -location [list $mid_x $mid_y] -buffer_name slew_split_${::eco_step}_$count -net_name slew_split_net_${::eco_step}_$count
+      incr count
+    }
+    utl::info FLW 82 "$count nets over the slew limit on the extracted wires split halfway."
+  }
   remove_fillers
   global_route -start_incremental
   switch $eco_step {
@@ -80,48 +179,24 @@ if {$eco_step ne "route"} {
       repair_design
       repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 80
       repair_hold -setup_margin $hold_setup_margin_ps -hold_margin 5 -max_utilization 80
-      repair_design
+      split_long_nets
     }
     shift {
       repair_design
       set_false_path -hold -from [get_clocks clk] -to [scan_data_pins]
       repair_hold -hold_margin 5 -max_utilization 80
       unset_path_exceptions -hold -from [get_clocks clk] -to [scan_data_pins]
-      repair_design
+      split_long_nets
     }
     capture {
       repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 80
       repair_hold -setup_margin $hold_setup_margin_ps -hold_margin 5 -max_utilization 80
-      repair_design
+      split_long_nets
     }
   }
   detailed_placement
+  reroute_touched $before
 
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  set unwired 0
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unwired
-    }
-  }
-  utl::info FLW 80 "ECO $eco_step: [dict size $touched] nets touched, $unwired wires removed."
-  # The routed nets fill the grid, so the incremental route may report local
-  # congestion, which the detailed router then resolves.
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_${eco_step}_congestion.rpt
   global_connect
 
   estimate_parasitics -global_routing
