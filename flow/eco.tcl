@@ -51,7 +51,7 @@ proc instance_states {} {
 
 # Wires of every net on a new, resized or moved instance are removed, and the
 # incremental global route that ends here gives those nets new guides.
-proc reroute_touched {before} {
+proc reroute_touched {before round} {
   global eco_step report_dir
   set touched [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -74,10 +74,10 @@ proc reroute_touched {before} {
       incr unwired
     }
   }
-  utl::info FLW 80 "ECO $eco_step: [dict size $touched] nets touched, $unwired wires removed."
+  utl::info FLW 80 "ECO $eco_step, $round round: [dict size $touched] nets touched, $unwired wires removed."
   # The routed nets fill the grid, so the incremental route may report local
   # congestion, which the detailed router then resolves.
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_${eco_step}_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_${eco_step}_${round}_congestion.rpt
 }
 
 # REPAIR ON EXTRACTED PARASITICS
@@ -106,15 +106,15 @@ if {$eco_step ne "route"} {
   set hold_setup_margin_ps 20
 
   # LONG NETS OVER THE SLEW LIMIT
-  # The resizer times the nets that it checks for slew on its own wire
-  # estimate, and with none made it takes wire-load models (EST-0027): in
-  # run14 the ECO's last repair_design found 25 slew misses where the
-  # extracted block had 330, and sign-off found 69 pins over the limit, such
-  # as the 8 loads of net25264, which the BUFx3 wire25264 drove across 120 um;
-  # the placement estimate saw none of them either. So each mode ends by
-  # reading the slew misses on the extracted wires, and every net that has one
-  # gets a buffer halfway between its driver and the middle of its loads,
-  # which then drives those loads.
+  # The resizer judges the nets that it adds on its own wire estimate, and
+  # with none made it takes wire-load models (EST-0027), which count no wire.
+  # In run14 the ECO's repair_design added the BUFx3 wire25264 about 120 um
+  # from its 8 loads, and sign-off found 69 pins over the slew limit on 14
+  # such nets; the placement estimate saw none of them, while the
+  # global-route estimate after the ECO showed 24. So each mode ends with a
+  # second round: the slew misses are read on the global-route estimate, and
+  # every net that has one gets a buffer halfway between its driver and the
+  # middle of its loads, which then drives those loads.
   proc slew_violators {} {
     set file [file join $::report_dir eco_slew_scan.rpt]
     report_check_types -max_slew -violators > $file
@@ -128,17 +128,22 @@ if {$eco_step ne "route"} {
     close $channel
     return $pins
   }
-  proc split_long_nets {} {
+  proc slew_violator_nets {} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set nets [dict create]
     foreach name [slew_violators] {
-      set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+      set sta_net [get_nets -of_objects [get_pins $name]]
+      set net [$block findNet [get_full_name $sta_net]]
       if {$net eq "NULL"} {
         utl::error FLW 84 "No net found for the slew miss on $name."
       }
-      dict set nets [$net getName] $net
+      dict set nets [get_full_name $sta_net] $net
     }
+    return $nets
+  }
+  proc split_long_nets {nets} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set count 0
     dict for {name net} $nets {
       set driver ""
@@ -156,21 +161,28 @@ if {$eco_step ne "route"} {
       }
       set sum_x 0
       set sum_y 0
-      set load_pins {}
       foreach iterm $loads {
         lassign [$iterm getAvgXY] ok x y
         incr sum_x $x
         incr sum_y $y
-        lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
       lassign [$driver getAvgXY] ok x y
       set mid_x [expr {($x + double($sum_x) / [llength $loads]) / 2.0 / $dbu}]
       set mid_y [expr {($y + double($sum_y) / [llength $loads]) / 2.0 / $dbu}]
-      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $name] -load_pins $load_pins \
-        -location [list $mid_x $mid_y] -buffer_name slew_split_${::eco_step}_$count -net_name slew_split_net_${::eco_step}_$count
+      if {[catch {
+        set load_pins {}
+        foreach iterm $loads {
+          lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $name] -load_pins $load_pins \
+        -location [list $mid_x $mid_y] -buffer_name slew_split_${::eco_step}_$count \
+        -net_name slew_split_net_${::eco_step}_$count} message]} {
+        utl::warn FLW 85 "Net $name not split: $message"
+        continue
+      }
       incr count
     }
-    utl::info FLW 82 "$count nets over the slew limit on the extracted wires split halfway."
+    utl::info FLW 82 "$count nets over the slew limit on the global-route estimate split halfway."
   }
   remove_fillers
   global_route -start_incremental
@@ -179,27 +191,37 @@ if {$eco_step ne "route"} {
       repair_design
       repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 80
       repair_hold -setup_margin $hold_setup_margin_ps -hold_margin 5 -max_utilization 80
-      split_long_nets
+      repair_design
     }
     shift {
       repair_design
       set_false_path -hold -from [get_clocks clk] -to [scan_data_pins]
       repair_hold -hold_margin 5 -max_utilization 80
       unset_path_exceptions -hold -from [get_clocks clk] -to [scan_data_pins]
-      split_long_nets
+      repair_design
     }
     capture {
       repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 80
       repair_hold -setup_margin $hold_setup_margin_ps -hold_margin 5 -max_utilization 80
-      split_long_nets
+      repair_design
     }
   }
   detailed_placement
-  reroute_touched $before
-
+  reroute_touched $before repair
   global_connect
 
   estimate_parasitics -global_routing
+  set slew_nets [slew_violator_nets]
+  if {[dict size $slew_nets] > 0} {
+    estimate_parasitics -placement
+    set before [instance_states]
+    global_route -start_incremental
+    split_long_nets $slew_nets
+    detailed_placement
+    reroute_touched $before slew
+    global_connect
+    estimate_parasitics -global_routing
+  }
   timing_summary $report_dir/eco_${eco_step}_after.rpt
   write_db $flow_dir/6_eco_$eco_step.odb
 }
