@@ -17,7 +17,8 @@ $(FLOW_DIR)/cts.stamp: STAMP_INPUTS = $(FLOW_DIR)/4_scan.odb $(BACKEND_SDC_FILES
 $(FLOW_DIR)/grt.stamp: STAMP_INPUTS = $(FLOW_DIR)/5_cts.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/route.tcl
 $(FLOW_DIR)/route.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_grt.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/route.tcl
 $(FLOW_DIR)/eco.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_route.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/eco.tcl
-$(FLOW_DIR)/final.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_eco.odb $(BACKEND_SDC_FILES) \
+$(FLOW_DIR)/vt.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_eco.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/eco_vt.tcl
+$(FLOW_DIR)/final.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_vt_shift.odb $(BACKEND_SDC_FILES) \
   flow/config.tcl flow/final.tcl flow/layout_picture.tcl scripts/clock_report.tcl
 
 $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/3_place.odb
@@ -25,7 +26,8 @@ $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_scan.odb
 $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/6_grt.odb
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_route.odb
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_eco.odb
+$(FLOW_DIR)/vt.stamp: $(FLOW_DIR)/6_eco.odb
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_vt_shift.odb
 
 # STAGES
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan.stamp
@@ -49,6 +51,13 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(FLOW_RUN) ECO_STEP=capture $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/6_5_eco_capture.log
 	$(FLOW_RUN) ECO_STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/6_6_eco_route.log
 
+# Threshold swaps on the routed block, which keep every wire, one session per mode.
+$(FLOW_DIR)/6_vt_shift.odb: $(FLOW_DIR)/vt.stamp
+	$(FLOW_RUN) VT_STEP=func $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(FLOW_LOGS)/6_7_vt_func.log
+	$(FLOW_RUN) VT_STEP=mbist $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(FLOW_LOGS)/6_8_vt_mbist.log
+	$(FLOW_RUN) VT_STEP=capture $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(FLOW_LOGS)/6_9_vt_capture.log
+	$(FLOW_RUN) VT_STEP=shift $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(FLOW_LOGS)/6_10_vt_shift.log
+
 # The final step runs in an offscreen GUI session, which draws the picture.
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.stamp
 	$(FLOW_RUN) $(OPENROAD_GUI) flow/final.tcl < /dev/null 2>&1 | tee $(FLOW_LOGS)/6_final.log
@@ -58,6 +67,7 @@ cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
 route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/6_eco.odb
+vt: $(FLOW_DIR)/6_vt_shift.odb
 final: $(FLOW_DIR)/6_final.gds
 
 # A further repair round on 6_eco.odb and a new route into eco_round/6_eco.odb.
@@ -76,7 +86,7 @@ layout-picture:
 clock-report:
 	ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_report.tcl
 
-.PHONY: scan cts grt route eco final clock-report layout-picture eco-round
+.PHONY: scan cts grt route eco vt final clock-report layout-picture eco-round
 
 # OWN CHECKS
 # Netlist simulations of the final views, each with a failing case that must fail.

@@ -102,7 +102,7 @@ Other targets:
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs the twelve cases |
 | `make model` | runs both Murphi models (outside CI) |
-| `make place`, `scan`, `cts`, `route`, `eco`, `final` | the flow stage by stage into `build/flow/` |
+| `make place`, `scan`, `cts`, `route`, `eco`, `vt`, `final` | the flow stage by stage into `build/flow/` (`vt`: threshold swaps on the routed block) |
 | `make views` | hand-off views into `build/views/` (LEF, Liberty per corner, SPEF, netlist, flat SDC per mode) |
 | `make signoff` | rebuilds everything, runs `signoff run signoff/isar_sbuf.toml` and the project's own checks |
 | `make views-check` | reads every view back and sets the timing models beside the routed block at SS and FF |
