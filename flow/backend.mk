@@ -70,14 +70,15 @@ eco: $(FLOW_DIR)/6_eco.odb
 vt: $(FLOW_DIR)/6_vt_shift.odb
 final: $(FLOW_DIR)/6_final.gds
 
-# A further repair round on 6_eco.odb and a new route into eco_round/6_eco.odb.
+# A further repair round on 6_eco.odb, and a route into eco_round/6_eco.odb that
+# keeps the wires that the round left, apart from those over changed pins.
 # A trial stage: make signoff does not run it.
 ECO_ROUND_DIR := $(FLOW_DIR)/eco_round
 eco-round: $(FLOW_DIR)/6_eco.odb
 	$(FLOW_RUN) ECO_ROUND_MODE=func $(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(FLOW_LOGS)/eco_round_func.log
 	$(FLOW_RUN) ECO_ROUND_MODE=shift $(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(FLOW_LOGS)/eco_round_shift.log
 	ln -sf 6_eco_round_shift.odb $(ECO_ROUND_DIR)/6_eco_capture.odb
-	$(FLOW_RUN) FLOW_DIR=$(ECO_ROUND_DIR) ECO_STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_round_route.log
+	$(FLOW_RUN) FLOW_DIR=$(ECO_ROUND_DIR) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_LOGS)/eco_round_route.log
 
 # Draws the picture of a final database again, without the final stage.
 layout-picture:
