@@ -4,9 +4,9 @@ set round_dir $flow_dir/eco_round
 file mkdir $round_dir
 
 # A further repair round on the routed block after the ECO stage, one session
-# per mode (func, then shift), as in flow/eco.tcl. The route session of
-# flow/eco.tcl then routes the block again from the guides, with FLOW_DIR set
-# to the round's folder. Trial only: make signoff does not run it yet.
+# per mode (func, then shift), as in flow/eco.tcl. flow/eco_route.tcl then
+# routes the nets that the round left without wires, with FLOW_DIR set to the
+# round's folder. Trial only: make signoff does not run it.
 set mode $::env(ECO_ROUND_MODE)
 read_db [expr {$mode eq "func" ? "$flow_dir/6_eco.odb" : "$round_dir/6_eco_round_func.odb"}]
 set block [ord::get_db_block]

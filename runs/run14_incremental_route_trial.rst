@@ -133,7 +133,13 @@ of the script with the route left out.
 Setup did not come back. With every untouched wire kept, setup is 1.9 ps worse
 than after the full route, so the loss lies on the wires of the repaired nets
 themselves and not on the rerouted untouched nets. The worst paths were not
-traced. The route session stays in ``make eco-round``, which keeps the wires
+traced. A likely cause is in the repair's own log: with the SPEF read and no
+wire estimate made, the resizer times every net that it changes on wire-load
+models (``EST-0027``), which count no wire, so its repairs look cheaper than
+they are. A placement estimate made ahead of the SPEF, so that changed nets
+get one, stopped the next repair with ``[ERROR EST-0104] inconsistent
+parasitics state`` (run15's routed block, func session), so the tool does
+not mix the two. The route session stays in ``make eco-round``, which keeps the wires
 of the untouched nets and is faster, and the round stays out of ``make
 signoff``.
 
@@ -143,7 +149,5 @@ Not checked
 * Sign-off was not run, and no GDS was written from the result.
 * ``make eco-round`` was not run from start to end with the new route
   session. The route session was run by hand on the saved round database.
-* The comment at the top of ``flow/eco_round.tcl`` still names the route
-  session of ``flow/eco.tcl``.
 * The access points of the earlier route are cleared, and which pins got
   new ones from the router was not checked.
