@@ -75,12 +75,12 @@ proc find_db_inst {name} {
   return $inst
 }
 
-# Gates and buffers of the data path may change flavour. Path pins run back
-# through the clock tree, whose buffers and registers keep theirs, because
-# the tree is balanced on them.
+# Gates, buffers and scan flops of the data path may change flavour. Path
+# pins run back through the clock tree, whose cells keep theirs, because the
+# tree is balanced on them.
 proc swappable {inst} {
   if {$inst eq "NULL" || [[$inst getMaster] isBlock]
-      || [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]} {
+      || [regexp {^(DFF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]} {
     return 0
   }
   foreach iterm [$inst getITerms] {
@@ -110,7 +110,24 @@ proc path_instances {kind slack} {
 }
 
 timing_summary $report_dir/vt_${mode}_before.rpt
-set start [masters]
+# Flavours as the stage found them, so that a later mode can take back a
+# swap of an earlier one (a faster scan flop shortens the chain hops).
+set start_file $report_dir/vt_start_masters.txt
+if {$mode eq "func"} {
+  set channel [open $start_file w]
+  dict for {name master} [masters] {
+    puts $channel [list $name $master]
+  }
+  close $channel
+}
+set start [dict create]
+set channel [open $start_file]
+foreach line [split [read $channel] "\n"] {
+  if {[llength $line] == 2} {
+    dict set start {*}$line
+  }
+}
+close $channel
 
 # SETUP
 # Cells on the paths that miss setup by less than 5 ps of margin go one
