@@ -13,9 +13,9 @@ the content of its inputs changes. Ports and registers are specified in the
 Isar-SBUF interface notes, and clocks, power, bumps and the keep-out in the
 Isar-SBUF integration notes.
 
-Every figure here names the run that measured it. Most come from run14, the
-latest full pass, and a figure that run14 did not measure again keeps the run
-that did.
+Every figure here names the run that measured it. Most come from run15, the
+release run of release 1.0, and a figure that run15 did not measure again keeps
+the run that did.
 
 Views
 =====
@@ -218,18 +218,17 @@ two-flop synchronizers, which are not scanned.
   a chain of n flops leaves ``scan_out`` inverted when n - i is odd. A flush
   through a chain of odd length comes out inverted.
 
-Chains of run14
+Chains of run15
 ---------------
 
-The table is taken from run14's ``scan_chains.txt``. We traced every chain on
-run14's ``6_final.v`` from ``scan_in[k]`` through the SI pins and the two
-latches to ``scan_out[k]``, and the trace agrees in length, end flops and
-latches. Positions count from 0 next to ``scan_in``, and a latch sits between
-the position given and the next. In all, 9,941 flops and 2 latches, with the
-``apb_pclk`` run of 83 flops in chain 1. Lengths, flush senses and latch
-count are as in run13. The stitch follows the new placement, so every end flop
-but the first of chain 8 has changed, and the ``apb_pclk`` run and both latches
-sit one position earlier.
+The table is taken from run15's ``scan_chains.txt``. We traced every chain on
+run15's ``6_final.v`` from ``scan_in[k]`` through the SI pins, the buffers
+that the repairs put between them and the two latches to ``scan_out[k]``, and
+the trace agrees with the file flop by flop. Positions count from 0 next to
+``scan_in``, and a latch sits between the position given and the next. In all,
+9,941 flops and 2 latches, with the ``apb_pclk`` run of 83 flops in chain 1.
+run15 placed the same netlist as run14 in the same way, so its
+``scan_chains.txt`` is identical to run14's.
 
 .. list-table::
    :header-rows: 1

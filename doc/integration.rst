@@ -13,8 +13,8 @@ Status
 ======
 
 The block is routed and its views are written, but it is not signed off. The
-figures below come from run14, the latest full pass, and name it. A figure
-that run14 did not measure again keeps the run that did. Figures that rest on
+figures below come from run15, the release run of release 1.0, and name it. A
+figure that run15 did not measure again keeps the run that did. Figures that rest on
 the SRAM macros (their timing, power and supply drop) come from the kit's
 typical-only views and are estimates.
 
@@ -77,7 +77,7 @@ die           242.622 x 162.540       the slice's outline on the chip
 keep-out      49.194 x 41.310         x 0 to 49.194, y 121.230 to 162.540
 ============  ======================  ======================================
 
-The pin edges of run14's abstract, the same as run13's:
+The pin edges of run15's abstract, the same as run13's and run14's:
 
 ======  ==============================================  =====  ===================
 Edge    Pins                                            Count  Span (um)
@@ -138,18 +138,25 @@ the ingress registers of port 4) ends late at the faster corners. run13's tree
 met the limit at every corner (39.0, 31.2 and 40.6 ps). Until this is closed,
 the chip should allow for port registers up to 61 ps behind the mean at FF.
 
-The flow's own report of run14 (``final_clocks.rpt``) applies the derates,
+The flow's own report of run15 (``final_clocks.rpt``) applies the derates,
 late at SS and early at FF, and counts port registers its own way:
 
 ========================  =====  =======================  =======================
 Sinks                     Count  Late at SS (ps), min /   Early at FF (ps), min /
                                  mean / max               mean / max
 ========================  =====  =======================  =======================
-clk, port registers       1,481  575.9 / 618.0 / 660.0    263.9 / 292.8 / 338.0
-clk, macro clock pins     13     571.8 / 595.6 / 624.9    258.9 / 275.3 / 292.3
-apb_pclk, port registers  81     565.0 / 568.9 / 571.8    264.0 / 266.2 / 268.2
-tap_tck, port registers   9      113.4 / 118.6 / 137.3    50.0 / 52.4 / 60.4
+clk, port registers       1,481  387.1 / 410.3 / 443.0    206.1 / 225.6 / 243.6
+clk, macro clock pins     13     396.4 / 419.5 / 430.4    214.9 / 225.1 / 227.7
+apb_pclk, port registers  81     401.7 / 405.2 / 408.4    194.8 / 197.1 / 199.3
+tap_tck, port registers   9      93.0 / 97.3 / 113.0      44.3 / 46.5 / 54.0
 ========================  =====  =======================  =======================
+
+The ``clk`` tree of run15 is shorter than run14's. Each of the tree builder's
+last-level buffers is placed in the middle of its own leaves, none drives more
+than 20 of them, and a ``BUFx16f`` drives the wire from the ``clk`` pin. The
+tree's buffers are LVT, while the balancing buffers stay RVT. The mean late
+arrival at the port registers fell from 618.0 ps in run14 to 410.3 ps at SS,
+and the early one from 292.8 to 225.6 ps at FF.
 
 The Liberty models carry the insertion delay of every register on each clock
 pin. On ``clk`` the clock tree path of the models written from run14's
@@ -319,7 +326,7 @@ Keep-out
 
 The north-west corner of each slice, a fifth of the core width by a quarter of
 the core height rounded to sites and rows, is left for the process and
-temperature monitor. In run14 it spans x 0 to 49.194 um and y 121.230 to
+temperature monitor. In run15 it spans x 0 to 49.194 um and y 121.230 to
 162.540 um from the die origin. It runs out to the die edge on the north and
 west, so the chip reaches the monitor from outside the slice. It is blocked for
 placement and for routing on M1 to M7, and the slice's M8 and M9 grid passes

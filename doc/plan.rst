@@ -419,7 +419,7 @@ Scan
 ----
 
 There are 16 chains, ordered by placement, with the longest within 2% of the
-shortest. run14's netlist has 9,941 flops to scan, about 621 a chain, so
+shortest. run15's netlist has 9,941 flops to scan, about 621 a chain, so
 the chains may differ by at most 12. A lockup latch sits wherever a
 chain passes between ``clk`` and ``apb_pclk`` flops. The TAP flops (reset
 asynchronously by ``tap_trst_n``), the reset synchronizers and the two-flop
@@ -490,8 +490,8 @@ each netlist, and the floorplan report gives the share that a netlist fills.
   38,565 um2
 * die: 242.622 x 162.540 um, 39,436 um2, which is the specification's limit
   on the die area
-* run14 filled 53.0% of this core with 8,291.1 um2 of cells and 12,149 um2 of
-  macros, as run13 did
+* run15 filled 53.0% of this core with 8,291.1 um2 of cells and 12,149 um2 of
+  macros, as run13 and run14 did
 
 The derivation:
 
@@ -648,37 +648,37 @@ Budgets
        decap), hold buffers, repeaters and clock tree included
      - 61,151 at synthesis with the fanout buffers that placement removes
        (65,936), 60,076 after placement (64,406), 70,572 after the clock
-       tree and hold repair (run06); 67,791 in run14's final database (67,023
-       in run13)
+       tree and hold repair (run06); 66,095 in run15's final database (67,791
+       in run14)
    * - flops
      - about 9,700 (estimate)
      - 9,862 at synthesis (10,374); 10,041 once synthesis keeps every RTL
        register as a flop of its own (run14, as in run13)
    * - cell area
      - about 6,000 um2 scan-inserted (estimate)
-     - 8,240 um2 at the floorplan (8,799); 8,291 um2 in run14
+     - 8,240 um2 at the floorplan (8,799); 8,291 um2 in run15
    * - utilization
      - 53% at the floorplan
-     - 53.0% (52.9%); 53.0% of the fixed core in run14
+     - 53.0% (52.9%); 53.0% of the fixed core in run15
    * - SLVT
      - at most 35% of standard cells
      - 2 of 60,076 cells after placement (run03); 413 of 67,791 cells
        (0.6%) in run14's final database
    * - scan
      - 16 chains, longest within 2% of shortest
-     - 16 chains of 621 to 622 flops (0.16%), two lockup latches (run14)
+     - 16 chains of 621 to 622 flops (0.16%), two lockup latches (run15)
    * - MBIST
      - under 5,000 core cycles
      - 2,634 derived from the start pulse, 2,752 measured by ``tap_mbist``
-       from the APB start write (run14 sign-off)
+       from the APB start write (run15 sign-off)
    * - cut-through latency
      - at most 44 cycles
-     - 40 derived, 40 measured by ``latency`` (run14 sign-off)
+     - 40 derived, 40 measured by ``latency`` (run15 sign-off)
    * - throughput
      - 99% of egress beats in the workload, 100% with no drop under unicast
        permutation
      - 99.71% in ``workload``, 100% with no drop in
-       ``permutation`` (run14 sign-off)
+       ``permutation`` (run15 sign-off)
 
 The plan put the cost of a multicast queue entry at about 65 cells. The two
 syntheses measure about 150 (65,936 cells at a depth of 64 against 61,151 at
@@ -692,8 +692,10 @@ After the clock tree the block holds 70,572 standard cells (run06): 60,076 from
 placement, about 1,000 clock buffers and 8,600 hold buffers, most of them at
 the macro inputs, which need 50 ps of hold on every pin. No setting within the
 architecture brings this near 50,000, so the planned size is corrected to about
-71,000 standard cells in the routed block. run14's routed block holds
-67,791. Nothing was removed or added to move the count.
+71,000 standard cells in the routed block. run15's routed block holds
+66,095, which is 1,696 fewer than run14's. Its shorter clock tree has 578 fewer
+clock cells and needs 1,032 fewer hold buffers. Nothing was removed or added
+to move the count.
 
 Macro-to-register paths carry the kit's 218 ps access and 50 ps setup and hold,
 from typical-only views, so the margins at those paths are estimates at SS and
