@@ -15,11 +15,13 @@ FLOW_RUN = set -o pipefail; mkdir -p $(FLOW_LOGS);
 # chain on the stamp before them, because databases are not compared by content.
 # The place stamp also holds PLACE_STEP, so that a placement for the checks
 # alone never stands in for a full one.
+# The lanes of make signoff can check one stamp at the same time, so each
+# check writes a file of its own (run15 lost its views step to a shared one).
 $(FLOW_DIR)/%.stamp: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(STAMP_INPUTS) > $@.new
-	@$(if $(and $(filter place.stamp,$(notdir $@)),$(PLACE_STEP)),echo "PLACE_STEP=$(PLACE_STEP)" >> $@.new)
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$@.$$$$.new; \
+	sha256sum $(STAMP_INPUTS) > $$new && \
+	$(if $(and $(filter place.stamp,$(notdir $@)),$(PLACE_STEP)),echo "PLACE_STEP=$(PLACE_STEP)" >> $$new &&) \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FLOW_DIR)/synth.stamp: STAMP_INPUTS = design.json $(RTL_FILES) flow/config.tcl flow/synth.tcl
 $(FLOW_DIR)/floorplan.stamp: STAMP_INPUTS = $(FLOW_DIR)/synth/isar_sbuf.v \
