@@ -108,9 +108,9 @@ The model has two limits that the chip must allow for:
 
 * It carries the latest clock-to-output of each output and not the earliest.
   A hold check at the chip on the egress pins with this model is therefore
-  optimistic. On run14's database the egress output with the widest gap,
-  ``out_err[7]``, has its earliest path at 602.2 ps in the block against
-  882.3 ps in the model at SS, and 329.4 ps against 524.4 ps at FF. The chip
+  optimistic. On run15's database the egress output with the widest gap,
+  ``out_data[0]``, has its earliest path at 518.8 ps in the block against
+  794.3 ps in the model at SS, and 300.8 ps against 483.5 ps at FF. The chip
   should time hold on these pins with the netlist and SPEF (design review
   W13).
 * It was written with ideal edges at the input and clock pins, and its arcs do
@@ -181,7 +181,7 @@ them:
   obstructs, the obstructions must cover the outline outside the keep-out,
   and on M1 to M7 they and the pins must leave the keep-out free. run13's
   abstract, written before the cut, fails this check (design review W7), and
-  the abstract written with the current script from run14's database passes.
+  run15's abstract passes.
 * Physical netlist (one session). It is linked against the kit and macro LEFs
   and must hold every component of the DEF.
 * Logical netlist (five sessions). It is linked against the kit, takes the
@@ -384,7 +384,7 @@ Pin                             Shift, capture
                                 TAP is not scanned
 ==============================  ==============================================
 
-``make scan-sim`` shifted random bits through all 16 chains of run14's netlist
+``make scan-sim`` shifted random bits through all 16 chains of run15's netlist
 at 10 ns with the pins held so, and measured each length and inversion as in
 the table (``SCAN SHIFT PASS``). ``make scan-sim-broken`` cuts chain 3 in the
 netlist, and the same simulation failed on that chain alone. Both are
@@ -484,7 +484,7 @@ cycles of the requesting clock and a few core cycles before the start pulse.
      - RTL, derived
    * - APB start write to the status read that saw done
      - 2,752
-     - bench ``tap_mbist`` (run14 sign-off)
+     - bench ``tap_mbist`` (run15 sign-off)
    * - limit
      - 5,000
      - specification
@@ -501,7 +501,7 @@ APB the same results read 0x0000_0001 and 0x0400_0001.
 routed netlist and read MBIST_STATUS through the TAP, with the core clock at
 1 ns and no cell delays. The fault case replaces the group table model with
 ``tests/cases/fakeram7_256x32_stuck.v``, whose read data bit 8 is stuck at 1,
-and expects macro 10 alone to fail. Both passed on run14's netlist. The
+and expects macro 10 alone to fail. Both passed on run15's netlist. The
 simulations print the status and not the cycle count:
 
 .. list-table::
@@ -509,7 +509,7 @@ simulations print the status and not the cycle count:
    :widths: 22 56 22
 
    * - Check
-     - run14
+     - run15
      - Expected fail bits
    * - ``mbist-sim``
      - done 1, fail 000, macros 0 to 10 pass
@@ -560,7 +560,7 @@ W8      The workload power may count the macros twice.
 W9      Only the group table fault is run on the netlist.
 W10     The netlist simulations carry no delays.
 W11     The bump model is an assumption.
-W12     The sign-off items open at run14 (below).
+W12     The sign-off items open at run15 (below).
 W13     The timing model has no earliest clock-to-output, so a chip hold
         check on the egress pins with it is optimistic.
 W14     The port register spread of ``clk`` is over its limit at TT and FF
@@ -573,38 +573,42 @@ and are estimates.
 Status
 ======
 
-The views were written by ``make views`` with the current scripts from the
-final database of run14, the routed block after its ECO stage, and
-``make views-check`` read them back in nine sessions without an error or a
-warning. The abstract left the keep-out open, and each model agreed with the
-block within 5 ps in all of its 93 figures at SS and FF. The views in run14's
-own build came from the older scripts of ``9609047``, whose abstract still
-covers the keep-out, and are replaced by these.
+The views were written from the final database of run15, the routed block
+after its threshold-swap stage, and ``make views-check`` read them back in nine
+sessions without an error or a warning. The abstract left the keep-out open,
+and each model agreed with the block within 5 ps in all of its 93 figures at
+SS and FF. In that run the ``views`` step itself stopped at once, because the
+final stage's new stamp file had gone (both lanes of ``make signoff`` check
+that stamp at the same time), and ``views-check`` then wrote the views before
+reading them.
 
 The netlist with its SPEF gave these worst slacks, with sign-off's figures of
-run14 beside them:
+run15 beside them:
 
 =================  ===========  ===========  ===============================
 Session            Setup (ps)   Hold (ps)    Sign-off, setup / hold (ps)
 =================  ===========  ===========  ===============================
-func at SS         -22.3        +17.6        -22.3 / +17.6
-mbist at SS        -22.3        +17.6        -22.3 / +17.6
-shift at SS        +372.4       -5.3         +372.4 / -5.3
-capture at SS      -22.3        +29.1        -22.3 / +29.1
-func at FF         +190.8       -2.0         +199.9 / +4.5
+func at SS         +11.0        +34.2        +11.0 / +34.2
+mbist at SS        +11.0        +34.2        +11.0 / +34.2
+shift at SS        +513.0       +34.2        +513.0 / +34.2
+capture at SS      +11.0        +34.2        +11.0 / +34.2
+func at FF         +209.7       +2.9         +211.3 / +2.9
 =================  ===========  ===========  ===============================
 
-Every SS session matches sign-off. At FF in ``func`` the flat SDC gives setup
-+190.8 ps and hold -2.0 ps where sign-off measured +199.9 ps and +4.5 ps. The
-cause of the difference was not traced in run14, and until it is, the chip
-should treat the slice's hold at FF in ``func`` as not met.
+Every SS session matches sign-off, and at FF in ``func`` the hold figures
+agree. The flat SDC gives 1.6 ps less setup at FF than sign-off. In run14 the
+same session gave hold -2.0 ps at FF against +4.5 ps in sign-off. That
+difference does not appear in run15, and its cause was never traced.
 
-The block is not signed off. run14's sign-off ended ``SIGNOFF FAIL`` with 24
-checks passed, ``ir`` and ``clocks`` failed and ``slack`` and ``electrical``
-open. The ``ir`` check failed only on the pending row that run13's VDD miss had
-left, and that row is now removed. Both rails pass (VDD 1.91% or 13.4 mV, VSS
-1.66% or 11.6 mV). The items open at run14 are below, each also in
-``signoff/pending``, and the views will change with the next routed run.
+Setup and hold are met in every mode and corner of run15's sign-off. The
+threshold-swap stage took setup at SS from -19.6 ps after the ECO route to
++11.0 ps. It changed the flavour of 74 cells (51 gates and buffers and 23 scan
+flops), without moving a wire.
+
+The block is not signed off. When these notes were written, run15's sign-off
+had failed ``lvs``, ``drc`` and ``slack`` and left ``electrical`` open, and its
+``ir`` and ``clocks`` checks had not yet reported. The items open at run15 are
+below.
 
 .. list-table::
    :header-rows: 1
@@ -612,27 +616,33 @@ left, and that row is now removed. Both rails pass (VDD 1.91% or 13.4 mV, VSS
 
    * - Check
      - Limit
-     - run14
-   * - setup at SS, ``func``, ``mbist``, ``capture``
-     - 0 ps
-     - -22.3 ps, 14 endpoints, TNS -93 ps, from
-       ``g_egress[5].u_egress.ev_cell_out`` through a chain of OR gates into
-       the counter ``u_control.u_counters.count_q[5][191]``, whose clock
-       arrives 83 ps before the launch clock
-   * - hold in ``shift``
-     - 0 ps
-     - -5.3 ps at SS and -4.9 ps at FF, from ``scan_in[0]`` into the first
-       flop of chain 0 (``g_bank[1].u_bank.wdata_q[75]``, SI pin)
+     - run15
+   * - GDS against the database (``lvs`` and ``drc``)
+     - no shape missing
+     - 14 M2 shapes of the database are missing from the GDS, for example
+       at (142.494, 29.043) on net ``_001319_``. Those we looked at are
+       3 nm end pieces written with no extension. The GDS writer joined 15
+       paths with such short ends in the final stage (none in run14).
+   * - DRC rules that stock blocks do not break
+     - none
+     - 17,851 V1 enclosures by M2 (V1.M2.EN.2), 2,830 M3 and 679 M2
+       corner spacings, 32 V1 corner spacings and 5 M2 and M4 spacings in
+       the 85 windows that the deck drew, spread over the whole die. run14
+       had none in these rules. The cause is not yet traced.
    * - slew at SS
      - 320 ps
-     - 69 pins (16 at TT and FF), worst 394 ps at ``_092666_/B1`` on a net
-       that the repair buffer ``wire25264`` drives across the egress ports
+     - 99 pins (12 at TT, 11 at FF), worst 353 ps at ``place14059/A``. The
+       ECO's slew round judges nets on the global-route estimate, which
+       showed 2 nets over the limit in ``func`` and none in the other modes,
+       so most misses appear only once the block is routed.
    * - ``clk`` port register spread from the mean, TT and FF
      - 47.15 ps
-     - 56.9 ps at TT (209 of 1,495 registers over) and 61.0 ps at FF (234),
-       worst ``g_ingress[4].u_ingress.hdr_dest[7]``. SS passes at 46.4 ps,
-       and run13 passed at every corner (design review W14).
+     - not yet reported by run15's sign-off. run14 had 56.9 ps at TT and
+       61.0 ps at FF, while SS passed (design review W14).
 
-``signoff/pending`` also holds the cell count: 67,791 standard cells in run14's
-final database against the 50,000 first planned, which the plan corrects to
-about 71,000.
+The pending list of the sign-off configuration still held run14's rows for
+``slack``, ``electrical`` and ``clocks`` when run15 ran. A check that passes
+under such a row fails with a request to remove it, and ``slack`` failed that
+way. The list also holds the cell count: 66,095 standard cells in run15's
+final database (67,791 in run14) against the 50,000 first planned, which the
+plan corrects to about 71,000.

@@ -21,10 +21,10 @@ typical-only views and are estimates.
 Hand-off views
 ==============
 
-``make views`` writes the views from the final database. Those written with
-the current scripts from run14's database were read back by
-``make views-check`` in nine sessions without an error or a warning, and each
-timing model agreed with the routed block within 5 ps.
+``make views`` writes the views from the final database. Those written from
+run15's database were read back by ``make views-check`` in nine sessions
+without an error or a warning, and each timing model agreed with the routed
+block within 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +159,8 @@ arrival at the port registers fell from 618.0 ps in run14 to 410.3 ps at SS,
 and the early one from 292.8 to 225.6 ps at FF.
 
 The Liberty models carry the insertion delay of every register on each clock
-pin. On ``clk`` the clock tree path of the models written from run14's
-database spans 406.8 to 568.8 ps at SS and 225.3 to 353.3 ps at FF. The worst
+pin. On ``clk`` the clock tree path of the models written from run15's
+database spans 344.7 to 463.9 ps at SS and 200.7 to 292.7 ps at FF. The worst
 clock pin slew was 45.7 ps at TT against a 60 ps limit (run14).
 
 Resets
@@ -170,7 +170,7 @@ The three resets are active low, may assert asynchronously, and are
 synchronized inside the block. Each acts on its own domain only, so the chip
 can reset one domain without the others. A release is timed against the
 domain's clock with the port budget of that pin, and recovery and removal were
-met at every corner in run14.
+met at every corner in run15.
 
 .. list-table::
    :header-rows: 1
@@ -242,11 +242,11 @@ because the macros have typical-only views, and the activity comes from a run
 without cell delays, which leaves out glitch power.
 
 ===========================================  ================
-Workload power, run14 (estimate)             mW
+Workload power, run15 (estimate)             mW
 ===========================================  ================
-total                                        107.29
-standard cells                               31.52
-of which clock, sequential, combinational    8.73, 13.75, 9.04
+total                                        106.10
+standard cells                               30.33
+of which clock, sequential, combinational    7.63, 13.77, 8.93
 macros                                       75.77
 of which from the macros' Liberty views      38.77
 of which the stated macro power              37.00
@@ -258,7 +258,8 @@ adds it to what the kit's macro views report, so a bank counts 7.0 mW and the
 link macro 7.8 mW, in the power and in the drop analysis alike. If the stated
 figure was meant to replace the views' own, the macros are counted twice and
 the total is high by 37 mW. Thirty-two slices draw about 3.4 W at full load on
-this estimate.
+this estimate. The shorter clock tree of run15 draws 1.10 mW less than
+run14's (8.73 mW), and the total fell from 107.29 mW.
 
 Supply drop
 ===========
@@ -352,13 +353,18 @@ What the slice expects of the chip
 Open items
 ==========
 
-* Sign-off of run14 leaves setup short by 22.3 ps on 14 endpoints, hold short
-  by 5.3 ps in ``shift`` on ``scan_in[0]``, 69 pins over the slew limit and the
-  ``clk`` port register spread over its limit at TT and FF (see Latency at the
-  port registers). Each stands in the sign-off pending list with its cause. The
-  supply drop, open at run13, is met.
-* The netlist with the flat SDC of ``func`` gives hold -2.0 ps at FF, against
-  +4.5 ps in sign-off. The difference is not yet explained.
-* Every view, and every figure in these notes, will be taken again from the
-  next full pass.
+* The GDS of run15 lacks 14 short M2 pieces of the routed database, and DRC
+  finds markers in six rules that stock blocks do not break, on M2, M3, M4 and
+  V1 all over the die (hand-off notes, Status). run14's GDS had neither. The
+  GDS must not go into the chip's layout until this is fixed.
+* 99 pins are over the slew limit at SS (12 at TT, 11 at FF), worst 353 ps
+  against 320 ps.
+* The ``clk`` port register spread at TT and FF, over its limit in run14
+  (61.0 ps at FF against 47.15 ps), had not yet been reported by run15's
+  sign-off when these notes were written.
+* Setup and hold, open at run14, are met in every mode and corner. The
+  difference between the netlist with the flat SDC and sign-off in hold at FF,
+  seen in run14, does not appear in run15.
 * The power figure may count the stated macro power on top of the macros' own.
+* Every view, and every figure in these notes, will be taken again from the
+  next routed run.

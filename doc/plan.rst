@@ -629,9 +629,9 @@ less current, so the 0.63 V derivation is the tighter one. Full load is about
 specification's, and the macros have typical-only views, so every macro share of
 power or timing is an estimate.
 
-Sign-off measured 107.29 mW (estimate) for the workload on the routed block of
-run14 (107.67 mW in run08), 37 mW of it the macros' stated power, so the logic
-draws about 70 mW, above the 30 to 50 mW estimated here. That is 2.8 W/mm2 over the core, and the grid's budget is
+Sign-off measured 106.10 mW (estimate) for the workload on the routed block of
+run15 (107.29 mW in run14, 107.67 mW in run08), 37 mW of it the macros' stated
+power, so the logic draws about 70 mW, above the 30 to 50 mW estimated here. That is 2.8 W/mm2 over the core, and the grid's budget is
 correspondingly tighter (about 0.09 ohm per rail).
 
 Budgets
@@ -662,8 +662,8 @@ Budgets
      - 53.0% (52.9%); 53.0% of the fixed core in run15
    * - SLVT
      - at most 35% of standard cells
-     - 2 of 60,076 cells after placement (run03); 413 of 67,791 cells
-       (0.6%) in run14's final database
+     - 2 of 60,076 cells after placement (run03); 323 of 66,095 cells
+       (0.5%) in run15's final database
    * - scan
      - 16 chains, longest within 2% of shortest
      - 16 chains of 621 to 622 flops (0.16%), two lockup latches (run15)
