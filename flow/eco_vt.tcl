@@ -11,9 +11,23 @@ file mkdir $report_dir
 set mode $::env(VT_STEP)
 set modes {func mbist capture shift}
 set index [lsearch $modes $mode]
-read_db [expr {$index == 0 ? "$flow_dir/6_eco.odb" : "$flow_dir/6_vt_[lindex $modes [expr {$index - 1}]].odb"}]
+read_db $flow_dir/6_eco.odb
 set block [ord::get_db_block]
 set_thread_count $threads
+
+# Extraction rewrites the routed wires in the database (run15's final block
+# had a fifth of the wire statements of its ECO block, and failed DRC and
+# LVS), so no session that extracts writes a database. Each session starts
+# from the ECO block and takes the flavours that the session before it chose.
+if {$index > 0} {
+  set channel [open $report_dir/vt_[lindex $modes [expr {$index - 1}]]_masters.txt]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 2} {
+      [$block findInst [lindex $line 0]] swapMaster [[ord::get_db] findMaster [lindex $line 1]]
+    }
+  }
+  close $channel
+}
 
 # CORNERS
 define_corners ss ff
@@ -256,4 +270,13 @@ foreach net [$block getNets] {
 if {$unwired > 0} {
   utl::error FLW 93 "$unwired nets lost their wires in the VT stage."
 }
-write_db $flow_dir/6_vt_$mode.odb
+set channel [open $report_dir/vt_${mode}_masters.txt w]
+dict for {name master} [masters] {
+  if {[dict get $start $name] ne $master} {
+    puts $channel [list $name $master]
+  }
+}
+close $channel
+if {$mode eq "shift"} {
+  write_db $flow_dir/6_vt_shift.odb
+}
