@@ -73,3 +73,36 @@ shift hold path is a chain hop from ``g_bank[2].u_bank.wdata_q[75]`` straight
 into the SI pin of ``g_bank[0].u_bank.wdata_in[343]``, with no cell between
 them. Both rest on run14's clock tree, which run15 replaces. The hold loop
 then ran four rounds; it now runs eight, to a 2 ps margin.
+
+Scan flops
+==========
+
+On run15's ECO block the stage as above made 51 cells faster and setup stayed
+at -20.0 ps: the worst path, ``g_bank[0].u_bank.slot[1]`` into
+``g_egress[3].u_egress.data_q[32]``, had only SL gates left. The scan flops
+(SDFHx1) may now change flavour as well. A faster flop shortens the chain hops
+in shift, so the stage keeps the flavours that it started from in a file, and
+the hold loop of every mode takes back any swap of the stage on a path with
+less than 2 ps of hold, whichever mode made it. A trial of the four sessions on
+run15's ``6_eco.odb`` (3 threads) gave the figures below, and run15's own
+stage, run from the same database, gave the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run15's ECO block
+     - without the flops
+     - with the flops
+   * - setup at SS, func, mbist and capture
+     - -19.6 ps, TNS -114.1 ps
+     - -20.0 ps, TNS -43.1 ps
+     - +11.0 ps
+   * - hold, every mode
+     - +4.8 ps
+     - +4.8 ps
+     - +2.9 ps
+   * - cells changed
+     -
+     - 51
+     - 74 (one swap taken back)

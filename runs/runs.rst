@@ -165,3 +165,30 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - 0
      - 22,108
      - hold and slew improve, but routing every net again undoes the setup repair; the round stays out of ``make signoff``
+   * - `run15 tree trial <run15_tree_trial.rst>`_
+     - trial: clock tree, both repairs and global route from run14's scan database
+     - +4.8 (global route)
+     - 0
+     - +10.0
+     - 0
+     - -
+     - not recorded
+     - taps moved to their leaves, a pin buffer and LVT tree buffers take the port registers from 560.1 to 375.5 ps and the delay cells from 3,803 to 2,609; into run15
+   * - `run14 incremental route <run14_incremental_route_trial.rst>`_
+     - trial: the ECO round's nets routed alone, every other wire held as special wiring
+     - -82.2 (own)
+     - -389
+     - +7.8
+     - -
+     - 0
+     - not recorded
+     - routing only the changed nets keeps the other wires but not the setup, so the loss lies in the changed nets' own wires; ``make eco-round`` routes that way
+   * - `run15 VT trial <run15_vt_trial.rst>`_
+     - trial: threshold swaps on run14's ECO block, no wire changed
+     - -9.8 (own)
+     - -14
+     - -0.2 (shift)
+     - -
+     - -
+     - not recorded
+     - swaps through the resizer drop wires, and path pins run back into the clock tree; own swaps of data-path cells only; into run15 as ``make vt``

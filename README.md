@@ -8,31 +8,32 @@ multicast group table and reads the counters, and an IEEE 1149.1 TAP or APB star
 BIST. The block is hardened flat as `isar_sbuf` in ASAP7 at 1.06 GHz (0.943 ns) with our own Yosys
 and OpenROAD scripts, driven by make.
 
-![Routed block, run14, with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run14_final.png)
+![Routed block, run15, with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run15_final.png)
 
-**The block is not signed off.** The last full pass, run14, ran `make signoff` from a fresh
-clone of `9609047` beside the project's folder, with an empty `build/`: synthesis to GDS, the
-routed ECO stage, the full sign-off command, the views and the project's own checks. Its sign-off
-passes DRC, LVS, routing, equivalence, the RTL register match, crossings, gate-level simulation,
-power, the static IR drop, the lock and every function check. It leaves setup short by 22.3 ps
-on 14 endpoints, hold short by 5.3 ps in `shift` on `scan_in[0]`, 69 pins over the slew limit,
-and the port register spread over its limit at TT and FF (a new miss; run13 passed it). Each
-open item stands in `signoff/pending` with its figure and cause. The table gives each target of
-the specification against the figure of the latest pass that measured it, and names the run.
-A further ECO round on run14's routed block met hold in every mode and cut the slew misses to
-48 pins, but routing every net again left setup at -80.3 ps, so it is not part of the flow
-(`runs/run14_eco_round_trial.rst`). Release 1.0 has not been cut: `signoff run --release`
-allows nothing open, and the misses above remain.
+**The block is not signed off.** The last full pass, run15, is release 1.0. It ran `make
+signoff` from a fresh clone beside the project's folder, with an empty `build/`, and ended at
+commit `e028759` (the clone moved forward twice while it ran, each time before the changed stage
+began; `runs/run15_closure.rst`). Its sign-off ends SIGNOFF FAIL. Setup and hold are met in
+every mode at SS and FF, the port register spread, the static IR drop, power, equivalence, the
+RTL register match, crossings, gate-level simulation, the lock and every function check pass.
+It fails DRC and LVS, on wires that the threshold-swap stage lost: that stage wrote the
+database of a session that had extracted parasitics, and extraction rewrites the routed wires.
+The stage was fixed after the run (`69d0973`), and the fixed stage, rerun on run15's ECO block,
+gives a final block whose wiring equals the ECO block's and the same timing. A DRC and LVS run
+of the sign-off command on that block is recorded in the run's record; a full `make signoff` of
+the fixed flow has not been run. The block also leaves 99 pins over the slew limit at SS. Each
+open item stands in `signoff/pending` with its figure and cause. The table gives each target
+of the specification against the figure of the latest pass that measured it, and names the run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | -22.3 ps in func, mbist and capture, 14 endpoints, TNS -93 ps (not met; run13: -56.8 ps) | run14 |
-| hold at SS and FF, every mode | 8 ps uncertainty | -5.3 ps at SS and -4.9 ps at FF in `shift` on `scan_in[0]`; met elsewhere (not met) | run14 |
-| slew | Liberty's 320 ps | 69 pins over at SS (16 at TT and FF) on a few long nets, worst 394 ps; scan enable and ties pass (not met; run13: 257) | run14 |
+| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | met in func, mbist, capture and shift (sign-off); own final report +11.0 ps (run14: -22.3 ps) | run15 |
+| hold at SS and FF, every mode | 8 ps uncertainty | met in every mode (sign-off); own final report +2.9 ps (run14: -5.3 ps in `shift`) | run15 |
+| slew | Liberty's 320 ps | 99 pins over at SS (12 at TT, 11 at FF), worst 353 ps at `place14059/A` (not met; run14: 69) | run15 |
 | clock pin slew | 60 ps at TT | 45.7 ps worst | run14 |
 | clock spread at port registers | 5% of the period (47.15 ps) from the mean | met at SS; 56.9 ps at TT and 61.0 ps at FF (not met; run13: met) | run14 |
-| static IR drop | 2.4% at the workload's power | VDD 1.91%, VSS 1.66% | run14 |
-| DRC, LVS, routing | clean | clean (0 router markers) | run14 |
+| static IR drop | 2.4% at the workload's power | VDD 1.80% (12.6 mV), VSS 1.51% (10.6 mV) | run15 |
+| DRC, LVS, routing | clean | not met: 14 wires, vias or pins missing from the GDS and new spacing classes, from the threshold-swap stage (fixed after the run, see above); router markers 0 | run15 |
 | RTL against the netlist | proved | passed; as in run13, 1 compare point (`u_control.access[41]`) rests on 64 random runs of 20,000 cycles | run14 |
 | global-route overflow | none | 0 | run14 |
 | egress throughput, workload | at least 99% | 99.71% | bench `workload` |
@@ -45,8 +46,8 @@ allows nothing open, and the misses above remain.
 | utilization at the floorplan | 53% | 53.0% of the fixed core; 55.7% placed, 57% after routing | run14 |
 | outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run14 |
 | scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches | run14 |
-| SLVT share | at most 35% of cells | 413 of 67,791 cells (0.6%) | run14 |
-| standard cells | about 50,000 planned | 67,791 in the final database; the plan is corrected to about 71,000 | run14 |
+| SLVT share | at most 35% of cells | 323 of 66,095 cells (0.5%) | run15 |
+| standard cells | about 50,000 planned | 66,095 in the final database; the plan is corrected to about 71,000 | run15 |
 
 The RTL is frozen at commit `71ebbfd`; `doc/plan.rst` (RTL freeze) gives the scan-inserted cell
 area, 8,244.0 um2, that set the outline at 53%. Synthesis that keeps every RTL register as a
