@@ -354,19 +354,20 @@ list, and the other rows were read from the reports and records named.
      - The chip's bump size is not known to the slice.
      - ``scripts/bump_sources.py``
    * - W12
-     - Sign-off items open at run14
-     - Setup -22.3 ps at SS in func, mbist and capture on 14 endpoints (TNS
-       -93 ps), from ``g_egress[5].u_egress.ev_cell_out`` into the counter
-       ``count_q[5][191]``. Hold -5.3 ps at SS and -4.9 ps at FF in
-       ``shift``, on ``scan_in[0]`` into the first flop of chain 0. 69 pins
-       over the 320 ps slew limit at SS, worst 394 ps behind the repair buffer
-       ``wire25264``. The port register spread at TT and FF (W14). The static
-       drop, open at run13, passes (VDD 1.91%, VSS 1.66%).
-     - The setup miss rests on the clock tree's spread between register
-       groups, with the capture clock 83 ps early. The ECO met the shift hold
-       with 5 ps, and the routing after it took the margin. A shorter tree was
-       not tried in run14.
-     - ``signoff/pending``; hand-off notes, Status
+     - Sign-off items open at run15
+     - DRC and LVS fail on 14 wires, vias or pins missing from the GDS and on
+       spacing classes that stock blocks do not have (M2.S.6, M3.S.6 and
+       others). 99 pins over the 320 ps slew limit at SS (12 at TT, 11 at FF),
+       worst 353 ps at ``place14059/A``. Setup and hold, open at run14, are met
+       in every mode, and the static drop passes (VDD 1.80%, VSS 1.51%).
+     - The threshold-swap stage wrote the database of a session that had
+       extracted parasitics, and extraction rewrites the routed wires. The
+       stage now writes only from a session that did not extract (the fixed
+       stage, rerun on run15's ECO block, keeps the wiring byte for byte); no
+       full pass has run with it. The slew misses appear only on the routed
+       wires, and the estimates before routing are about 23% light on wire
+       capacitance.
+     - ``signoff/pending``; ``runs/run15_closure.rst``
    * - W13
      - The timing model has no earliest clock-to-output
      - Each output arc of the model holds the latest clock-to-output alone.

@@ -6,7 +6,7 @@ One row for each run of the flow that decided something. Times are UTC on the
 day of the run. WNS and TNS are setup at the SS corner in ``func``, hold is the
 worst hold slack at SS and FF where it was measured, overflow is the global
 router's total, and area is the standard-cell and macro area. A dash means the
-stage was not reached. For run13 and run14, WNS also gives our own final report's
+stage was not reached. From run13 on, WNS also gives our own final report's
 figure, which from run14 on extracts with the same via resistances as sign-off.
 
 .. list-table::
@@ -192,3 +192,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - -
      - not recorded
      - swaps through the resizer drop wires, and path pins run back into the clock tree; own swaps of data-path cells only; into run15 as ``make vt``
+   * - `run15 <run15_closure.rst>`_
+     - ``make signoff`` from a fresh clone beside the project, ending at ``e028759``
+     - met (own +11.0)
+     - 0
+     - +2.9
+     - 0
+     - fails (wires changed by extraction)
+     - 21,933
+     - the shorter tree and the threshold-swap stage meet setup and hold in every mode; slew stays open on the routed wires; the stage's database lost the wires' patches to extraction, which fails DRC, LVS and routing, fixed in ``69d0973``

@@ -16,7 +16,7 @@ commit `e028759` (the clone moved forward twice while it ran, each time before t
 began; `runs/run15_closure.rst`). Its sign-off ends SIGNOFF FAIL. Setup and hold are met in
 every mode at SS and FF, the port register spread, the static IR drop, power, equivalence, the
 RTL register match, crossings, gate-level simulation, the lock and every function check pass.
-It fails DRC and LVS, on wires that the threshold-swap stage lost: that stage wrote the
+It fails DRC, LVS and the routing rules, on wires that the threshold-swap stage changed: that stage wrote the
 database of a session that had extracted parasitics, and extraction rewrites the routed wires.
 The stage was fixed after the run (`69d0973`), and the fixed stage, rerun on run15's ECO block,
 gives a final block whose wiring equals the ECO block's and the same timing. A DRC and LVS run
@@ -112,3 +112,16 @@ Other targets:
 | `make eco-round` | trial: a further repair round on the routed block, routed again (not part of `make signoff`) |
 
 `build/` is created on first use. Each stage is redone when the content of its inputs changes.
+
+## Release 1.0
+
+Release 1.0 is run15, built by `make signoff` at commit `e028759` from a fresh clone beside
+the project's folder. It holds the routed block (`build/flow/6_final.gds`, `.odb`, `.def`), the
+scan-inserted netlist (`build/flow/6_final.v`) and the hand-off views of `make views` in
+`build/views/` (LEF abstract, Liberty at SS and FF, SPEF, logical and physical netlists, flat SDC
+for each mode), with the pin order, scan chains and MBIST described in `doc/handoff.rst` and the
+chip-level notes in `doc/integration.rst`. None of these files is committed. To rebuild it,
+clone the repository at `e028759` beside the folder that holds the locked limits, link `build/`
+to an empty folder and run `make signoff THREADS=12`; the pass takes about four hours on 15
+cores. `signoff run signoff/isar_sbuf.toml --release` on that build ended RELEASE_VERDICT.
+Release 1.0 is not signed off, and every miss stands in `signoff/pending`.
