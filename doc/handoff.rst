@@ -563,8 +563,8 @@ W11     The bump model is an assumption.
 W12     The sign-off items open at run15 (below).
 W13     The timing model has no earliest clock-to-output, so a chip hold
         check on the egress pins with it is optimistic.
-W14     The port register spread of ``clk`` is over its limit at TT and FF
-        (run14), though it passes at SS.
+W14     The port register spread of ``clk`` was over its limit at TT and FF
+        in run14. run15 meets it at every corner.
 ======  ====================================================================
 
 Figures at the SRAM macros (timing, power, drop) rest on typical-only views
@@ -605,10 +605,12 @@ threshold-swap stage took setup at SS from -19.6 ps after the ECO route to
 +11.0 ps. It changed the flavour of 74 cells (51 gates and buffers and 23 scan
 flops), without moving a wire.
 
-The block is not signed off. When these notes were written, run15's sign-off
-had failed ``lvs``, ``drc`` and ``slack`` and left ``electrical`` open, and its
-``ir`` and ``clocks`` checks had not yet reported. The items open at run15 are
-below.
+The block is not signed off. run15's sign-off ended ``SIGNOFF FAIL`` with 22
+checks passed, ``routing``, ``drc``, ``lvs``, ``slack`` and ``clocks`` failed
+and ``electrical`` open. Both rails of the supply drop pass (VDD 1.80% or
+12.6 mV, VSS 1.51% or 10.6 mV), and the ``clk`` port register spread, over its
+limit at TT and FF in run14, is within it at every corner (31.1 ps at most
+against 47.15 ps). The items open at run15 are below.
 
 .. list-table::
    :header-rows: 1
@@ -617,32 +619,38 @@ below.
    * - Check
      - Limit
      - run15
-   * - GDS against the database (``lvs`` and ``drc``)
+   * - GDS against the database (``lvs``, ``drc``)
      - no shape missing
      - 14 M2 shapes of the database are missing from the GDS, for example
        at (142.494, 29.043) on net ``_001319_``. Those we looked at are
        3 nm end pieces written with no extension. The GDS writer joined 15
        paths with such short ends in the final stage (none in run14).
-   * - DRC rules that stock blocks do not break
+   * - DRC rules that stock blocks do not break (``drc``)
      - none
      - 17,851 V1 enclosures by M2 (V1.M2.EN.2), 2,830 M3 and 679 M2
        corner spacings, 32 V1 corner spacings and 5 M2 and M4 spacings in
        the 85 windows that the deck drew, spread over the whole die. run14
-       had none in these rules. The cause is not yet traced.
+       had none in these rules.
+   * - router's check of the final database (``routing``)
+     - none
+     - 19 of its 24 items fail, among them 20,683 M2 minimum areas and 8,646
+       M3, 3,303 M4 and 1,867 M2 corner spacings. run14 had none.
    * - slew at SS
      - 320 ps
      - 99 pins (12 at TT, 11 at FF), worst 353 ps at ``place14059/A``. The
        ECO's slew round judges nets on the global-route estimate, which
        showed 2 nets over the limit in ``func`` and none in the other modes,
        so most misses appear only once the block is routed.
-   * - ``clk`` port register spread from the mean, TT and FF
-     - 47.15 ps
-     - not yet reported by run15's sign-off. run14 had 56.9 ps at TT and
-       61.0 ps at FF, while SS passed (design review W14).
+
+Sign-off notes that no wire of the final database has a patch, and that
+``extract_parasitics`` drops patches, so a stage must write its database
+before it extracts. The threshold-swap stage extracts the routed block in its
+first session and writes its database afterwards, which is the likely cause
+of the first three rows. This has not yet been confirmed.
 
 The pending list of the sign-off configuration still held run14's rows for
 ``slack``, ``electrical`` and ``clocks`` when run15 ran. A check that passes
-under such a row fails with a request to remove it, and ``slack`` failed that
-way. The list also holds the cell count: 66,095 standard cells in run15's
-final database (67,791 in run14) against the 50,000 first planned, which the
-plan corrects to about 71,000.
+under such a row fails with a request to remove it, and ``slack`` and
+``clocks`` failed only that way. The list also holds the cell count: 66,095
+standard cells in run15's final database (67,791 in run14) against the 50,000
+first planned, which the plan corrects to about 71,000.

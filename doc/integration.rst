@@ -118,25 +118,23 @@ registers. Any difference counts against the 380 ps input and 425 ps output
 budgets.
 
 Mean arrival and the largest offset of a port register from it, from the
-clocks check of run14's sign-off in func (mbist and capture give the same
+clocks check of run15's sign-off in func (mbist and capture give the same
 figures):
 
 ==========  =========  ========================  ===========================
 Clock       Registers  Mean, SS / TT / FF (ps)   Largest offset (ps), limit
 ==========  =========  ========================  ===========================
-clk         1,495      571.2 / 400.2 / 302.7     46.4 / 56.9 / 61.0, 47.15
-apb_pclk    82         537.8 / 376.0 / 283.2     4.5 / 3.3 / 2.7, 500
-tap_tck     11         109.1 / 75.7 / 57.2       18.2 / 11.8 / 8.4, 1,000
+clk         1,495      394.4 / 299.1 / 244.3     31.1 / 26.9 / 24.3, 47.15
+apb_pclk    82         382.9 / 271.9 / 209.5     3.8 / 3.0 / 2.6, 500
+tap_tck     11         90.2 / 64.8 / 51.0        14.5 / 10.1 / 7.7, 1,000
 ==========  =========  ========================  ===========================
 
-The ``clk`` spread is over its limit at TT and FF, with 209 and 234 port
-registers outside it, while SS passes. The worst register is
-``g_ingress[4].u_ingress.hdr_dest[7]`` at every corner, and it arrives late.
-The leaves are balanced at SS on placement estimates. Cell delays shrink at TT
-and FF and wire delays do not, so a branch whose delay is mostly wire (here
-the ingress registers of port 4) ends late at the faster corners. run13's tree
-met the limit at every corner (39.0, 31.2 and 40.6 ps). Until this is closed,
-the chip should allow for port registers up to 61 ps behind the mean at FF.
+The ``clk`` spread is within its limit at every corner. The register furthest
+from the mean is an egress data register (``g_egress[1].u_egress.data_q[60]``
+at SS and TT, ``g_egress[0].u_egress.data_q[60]`` at FF), which arrives early.
+In run14 the spread was over the limit at TT and FF (56.9 and 61.0 ps), where
+wire-heavy branches of the ingress registers of port 4 came out late. The chip
+should allow for port registers up to 31.1 ps from the mean.
 
 The flow's own report of run15 (``final_clocks.rpt``) applies the derates,
 late at SS and early at FF, and counts port registers its own way:
@@ -161,7 +159,8 @@ and the early one from 292.8 to 225.6 ps at FF.
 The Liberty models carry the insertion delay of every register on each clock
 pin. On ``clk`` the clock tree path of the models written from run15's
 database spans 344.7 to 463.9 ps at SS and 200.7 to 292.7 ps at FF. The worst
-clock pin slew was 45.7 ps at TT against a 60 ps limit (run14).
+clock pin slew was 53.5 ps at TT against a 60 ps limit (run15, 45.7 ps in
+run14).
 
 Resets
 ======
@@ -272,19 +271,20 @@ to the bumps adds to the slice's, so the chip's budget must leave the slice
 this 3%.
 
 ======  ======  ===========================================  =====
-Rail    Limit   run14                                        State
+Rail    Limit   run15                                        State
 ======  ======  ===========================================  =====
-VDD     2.4%    1.91% (13.4 mV) at the clock buffer          met
-                ``clock_split_420007`` (120.5, 106.1)
-VSS     2.4%    1.66% (11.6 mV) at the clock buffer          met
-                ``clkbuf_5_0_0_clk_regs`` (53.9, 21.1)
+VDD     2.4%    1.80% (12.6 mV) at the clock buffer          met
+                ``clock_split_420008`` (120.5, 106.1)
+VSS     2.4%    1.51% (10.6 mV) at the descriptor macro      met
+                ``u_qm.u_descriptor.u_regfile`` (78.4, 144.4)
 ======  ======  ===========================================  =====
 
-Both rails meet the limit. In run13 VDD was over it at 2.87% (20.1 mV) at the
-link macro ``u_qm.u_link.u_regfile``, whose own supply path carried about
-8 mV, and the north 37.5 um of the block lies beyond the last row of VDD
-bumps. run14 gave the link, descriptor and group macros a grid of their own,
-and the worst drop has left the macros. Sign-off feeds each bump as a 16 um
+Both rails meet the limit, as in run14 (VDD 1.91%, VSS 1.66%). In run13 VDD
+was over it at 2.87% (20.1 mV) at the link macro ``u_qm.u_link.u_regfile``,
+whose own supply path carried about 8 mV, and the north 37.5 um of the block
+lies beyond the last row of VDD bumps. run14 gave the link, descriptor and
+group macros a grid of their own. The worst VSS point of run15 lies on the
+descriptor macro, 0.89% inside the limit. Sign-off feeds each bump as a 16 um
 landing pad, which is our assumption of the bump size, and draws the current
 of the workload power above, including the link macro's 7.8 mW (see Power).
 
@@ -353,15 +353,15 @@ What the slice expects of the chip
 Open items
 ==========
 
-* The GDS of run15 lacks 14 short M2 pieces of the routed database, and DRC
-  finds markers in six rules that stock blocks do not break, on M2, M3, M4 and
-  V1 all over the die (hand-off notes, Status). run14's GDS had neither. The
-  GDS must not go into the chip's layout until this is fixed.
+* The GDS of run15 lacks 14 short M2 pieces of the routed database, DRC finds
+  markers in six rules that stock blocks do not break, and the router's check
+  of the final database fails on minimum area and corner spacing from M2 to M7,
+  all over the die (hand-off notes, Status). run14 had none of these. The GDS
+  must not go into the chip's layout until this is fixed.
 * 99 pins are over the slew limit at SS (12 at TT, 11 at FF), worst 353 ps
   against 320 ps.
-* The ``clk`` port register spread at TT and FF, over its limit in run14
-  (61.0 ps at FF against 47.15 ps), had not yet been reported by run15's
-  sign-off when these notes were written.
+* The ``clk`` port register spread, over its limit at TT and FF in run14, is
+  within it at every corner in run15 (31.1 ps at most against 47.15 ps).
 * Setup and hold, open at run14, are met in every mode and corner. The
   difference between the netlist with the flat SDC and sign-off in hold at FF,
   seen in run14, does not appear in run15.

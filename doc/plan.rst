@@ -653,7 +653,7 @@ Budgets
    * - flops
      - about 9,700 (estimate)
      - 9,862 at synthesis (10,374); 10,041 once synthesis keeps every RTL
-       register as a flop of its own (run14, as in run13)
+       register as a flop of its own (run15, as in run13 and run14)
    * - cell area
      - about 6,000 um2 scan-inserted (estimate)
      - 8,240 um2 at the floorplan (8,799); 8,291 um2 in run15
