@@ -595,9 +595,9 @@ capture at SS      +11.0        +34.2        +11.0 / +34.2
 func at FF         +209.7       +2.9         +211.3 / +2.9
 =================  ===========  ===========  ===============================
 
-Every SS session matches sign-off, and at FF in ``func`` the hold figures
+Every figure at SS matches sign-off, and at FF in ``func`` the hold figures
 agree. The flat SDC gives 1.6 ps less setup at FF than sign-off. In run14 the
-same session gave hold -2.0 ps at FF against +4.5 ps in sign-off. That
+same check gave hold -2.0 ps at FF against +4.5 ps in sign-off. That
 difference does not appear in run15, and its cause was never traced.
 
 Setup and hold are met in every mode and corner of run15's sign-off. The
@@ -645,7 +645,7 @@ against 47.15 ps). The items open at run15 are below.
 Sign-off notes that no wire of the final database has a patch, and that
 ``extract_parasitics`` drops patches, so a stage must write its database
 before it extracts. The threshold-swap stage extracts the routed block in its
-first session and writes its database afterwards, which is the likely cause
+``func`` step and writes its database afterwards, which is the likely cause
 of the first three rows. This has not yet been confirmed.
 
 The pending list of the sign-off configuration still held run14's rows for

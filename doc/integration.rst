@@ -270,14 +270,14 @@ the typical corner where sign-off analyses it. The chip's drop from its supply
 to the bumps adds to the slice's, so the chip's budget must leave the slice
 this 3%.
 
-======  ======  ===========================================  =====
-Rail    Limit   run15                                        State
-======  ======  ===========================================  =====
-VDD     2.4%    1.80% (12.6 mV) at the clock buffer          met
+======  ======  ==============================================  =====
+Rail    Limit   run15                                           State
+======  ======  ==============================================  =====
+VDD     2.4%    1.80% (12.6 mV) at the clock buffer             met
                 ``clock_split_420008`` (120.5, 106.1)
-VSS     2.4%    1.51% (10.6 mV) at the descriptor macro      met
+VSS     2.4%    1.51% (10.6 mV) at the descriptor macro         met
                 ``u_qm.u_descriptor.u_regfile`` (78.4, 144.4)
-======  ======  ===========================================  =====
+======  ======  ==============================================  =====
 
 Both rails meet the limit, as in run14 (VDD 1.91%, VSS 1.66%). In run13 VDD
 was over it at 2.87% (20.1 mV) at the link macro ``u_qm.u_link.u_regfile``,
