@@ -76,7 +76,54 @@ it was SL already; with the scan flops the two registers' own delays came down.
 Sign-off
 ========
 
-SIGNOFF_RESULT
+The verdict of the third make's sign-off:
+
+.. code-block:: text
+
+   SIGNOFF FAIL isar_sbuf (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks; open: electrical
+   FAIL  slack        90 of 91 items passed
+           fail pending/*: nothing fails under the pending row isar_sbuf:slack: remove the row
+   FAIL  clocks       44 of 45 items passed
+           fail pending/*: nothing fails under the pending row isar_sbuf:clocks: remove the row
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 14 wires, vias or pins of the database are missing from the GDS
+   FAIL  drc          2 of 9 items passed
+           fail rule/M3.S.6: 2830 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+   FAIL  routing      5 of 24 items passed
+           fail rules/Corner_Spacing/M3: 8646
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+Setup and hold are met in every mode and corner (sign-off: setup +11.0 ps at
+SS in func, mbist and capture, hold +2.9 ps at FF), and the port register
+spread passes at every corner (31.1 ps at SS, 26.9 ps at TT, 24.3 ps at FF
+against 47.15 ps). slack and clocks failed only on their run14 rows in
+``signoff/pending``. The static drop passes (VDD 1.80%, VSS 1.51%) at 106.10 mW
+of workload power (an estimate on the typical-only SRAM views). The own checks
+passed (scan shift of all 16 chains and its cut case, MBIST of all eleven
+macros and its fault case, the reset simulation and its bad case, SLVT share
+323 of 66,095 cells, the floorplan rules and their spoiled case), and
+views-check read every view back in 9 sessions. The views step itself failed
+on a race of the two lanes over one stamp file (``mv: cannot stat
+build/flow/final.stamp.new``), fixed in ``c1c7a1b``; views-check built the
+views as its prerequisites.
+
+DRC, LVS and routing fail on wires that the threshold-swap stage changed. Its
+func session extracted parasitics and then wrote the database, and extraction
+drops the wires' patches: the final block's DEF holds 436,802 lines of wiring
+against 2,030,410 in the ECO block. The stage now starts every session from the
+ECO block, takes the flavours of the session before from a file, and writes
+the database only from the shift session, which reads the SPEF and does not
+extract (``69d0973``). Rerun on run15's ECO block, its final DEF's wiring equals
+the ECO block's byte for byte, with the same timing, and the sign-off command
+on that final block gave:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 251 s
+   PASS  drc          3 of 3 items passed, 685 s
+   SIGNOFF PARTIAL isar_sbuf (not signed off): 2 passed; not run: ...
+
+The routing rules and the rest of sign-off were not run on that block.
 
 Slew
 ====
@@ -91,7 +138,18 @@ routing cost 37 ps of setup from global route in run14 and 50 ps in run15. The
 estimates before routing are too light, and calibrating them to the
 extraction is the next step for slew and setup alike.
 
+Release run
+===========
+
+RELEASE_RESULT
+
 Not run or not checked
 ======================
 
-RELEASE_RESULT
+* A full ``make signoff`` with the fixed threshold-swap stage; the fixed stage
+  was checked on run15's ECO block for wiring, timing, DRC and LVS only.
+* The ECO round trial (``make eco-round``) extracts in its repair sessions and
+  then writes the database whose untouched wires the incremental route holds,
+  so those wires had lost their patches too; that trial's figures
+  (``runs/run14_incremental_route_trial.rst``) rest on such wires.
+* The slew misses were not traced net by net.

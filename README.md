@@ -13,36 +13,38 @@ and OpenROAD scripts, driven by make.
 **The block is not signed off.** The last full pass, run15, is release 1.0. It ran `make
 signoff` from a fresh clone beside the project's folder, with an empty `build/`, and ended at
 commit `e028759` (the clone moved forward twice while it ran, each time before the changed stage
-began; `runs/run15_closure.rst`). Its sign-off ends SIGNOFF FAIL. Setup and hold are met in
+began; `runs/run15_closure.rst`). Its sign-off ends `SIGNOFF FAIL isar_sbuf (not signed off): 22
+passed; failed: routing, drc, lvs, slack, clocks; open: electrical`. slack and clocks failed only
+on their pending rows of run14, which the run's own misses no longer had. Setup and hold are met in
 every mode at SS and FF, the port register spread, the static IR drop, power, equivalence, the
 RTL register match, crossings, gate-level simulation, the lock and every function check pass.
 It fails DRC, LVS and the routing rules, on wires that the threshold-swap stage changed: that stage wrote the
 database of a session that had extracted parasitics, and extraction rewrites the routed wires.
 The stage was fixed after the run (`69d0973`), and the fixed stage, rerun on run15's ECO block,
-gives a final block whose wiring equals the ECO block's and the same timing. A DRC and LVS run
-of the sign-off command on that block is recorded in the run's record; a full `make signoff` of
-the fixed flow has not been run. The block also leaves 99 pins over the slew limit at SS. Each
+gives a final block whose wiring equals the ECO block's and the same timing. On that block,
+`signoff run --only drc,lvs` passed both (SIGNOFF PARTIAL, as `--only` gives); the routing
+rules and a full `make signoff` of the fixed flow have not been run. The block also leaves 99 pins over the slew limit at SS. Each
 open item stands in `signoff/pending` with its figure and cause. The table gives each target
 of the specification against the figure of the latest pass that measured it, and names the run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | met in func, mbist, capture and shift (sign-off); own final report +11.0 ps (run14: -22.3 ps) | run15 |
-| hold at SS and FF, every mode | 8 ps uncertainty | met in every mode (sign-off); own final report +2.9 ps (run14: -5.3 ps in `shift`) | run15 |
+| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +11.0 ps in func, mbist and capture, +513.0 ps in shift (run14: -22.3 ps) | run15 |
+| hold at SS and FF, every mode | 8 ps uncertainty | +2.9 ps at FF, +34.2 ps at SS, in every mode (run14: -5.3 ps in `shift`) | run15 |
 | slew | Liberty's 320 ps | 99 pins over at SS (12 at TT, 11 at FF), worst 353 ps at `place14059/A` (not met; run14: 69) | run15 |
-| clock pin slew | 60 ps at TT | 45.7 ps worst | run14 |
-| clock spread at port registers | 5% of the period (47.15 ps) from the mean | met at SS; 56.9 ps at TT and 61.0 ps at FF (not met; run13: met) | run14 |
+| clock pin slew | 60 ps at TT | 53.5 ps worst | run15 |
+| clock spread at port registers | 5% of the period (47.15 ps) from the mean | 31.1 ps at SS, 26.9 ps at TT, 24.3 ps at FF (run14: 61.0 ps at FF) | run15 |
 | static IR drop | 2.4% at the workload's power | VDD 1.80% (12.6 mV), VSS 1.51% (10.6 mV) | run15 |
 | DRC, LVS, routing | clean | not met: 14 wires, vias or pins missing from the GDS and new spacing classes, from the threshold-swap stage (fixed after the run, see above); router markers 0 | run15 |
 | RTL against the netlist | proved | passed; as in run13, 1 compare point (`u_control.access[41]`) rests on 64 random runs of 20,000 cycles | run14 |
-| global-route overflow | none | 0 | run14 |
+| global-route overflow | none | 0 | run15 |
 | egress throughput, workload | at least 99% | 99.71% | bench `workload` |
 | throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
 | zero-load cut-through latency | at most 44 cycles | 40 cycles | bench `latency` |
 | MBIST, all eleven macros | under 5,000 core cycles | 2,752 cycles | bench `tap_mbist` |
 | coverage | 90% of lines and branches | 99.6% of lines, 97.6% of branches | `make ci` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `make ci` |
-| workload power | (input to the IR limit) | 107.29 mW (estimate: typical-only SRAM views) | run14 |
+| workload power | (input to the IR limit) | 106.10 mW, 75.77 mW of it the macros (estimate: typical-only SRAM views) | run15 |
 | utilization at the floorplan | 53% | 53.0% of the fixed core; 55.7% placed, 57% after routing | run14 |
 | outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run14 |
 | scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches | run14 |
