@@ -642,11 +642,14 @@ against 47.15 ps). The items open at run15 are below.
        showed 2 nets over the limit in ``func`` and none in the other modes,
        so most misses appear only once the block is routed.
 
-Sign-off notes that no wire of the final database has a patch, and that
-``extract_parasitics`` drops patches, so a stage must write its database
-before it extracts. The threshold-swap stage extracts the routed block in its
-``func`` step and writes its database afterwards, which is the likely cause
-of the first three rows. This has not yet been confirmed.
+The first three rows have one cause. The threshold-swap stage of run15
+extracted the routed block in its ``func`` step and wrote its database
+afterwards, and extraction rewrites the routed wires in the database (sign-off
+notes that no wire of the final database has a patch). The stage now writes
+its database only from the ``shift`` step, which does not extract
+(``69d0973``). Rerun on run15's ECO block, its final DEF has the wiring of the
+ECO block with the same timing, but no routed run has yet been signed off
+with it, and run15's GDS, DEF and SPEF carry the rewritten wiring.
 
 The pending list of the sign-off configuration still held run14's rows for
 ``slack``, ``electrical`` and ``clocks`` when run15 ran. A check that passes

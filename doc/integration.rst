@@ -356,8 +356,9 @@ Open items
 * The GDS of run15 lacks 14 short M2 pieces of the routed database, DRC finds
   markers in six rules that stock blocks do not break, and the router's check
   of the final database fails on minimum area and corner spacing from M2 to M7,
-  all over the die (hand-off notes, Status). run14 had none of these. The GDS
-  must not go into the chip's layout until this is fixed.
+  all over the die (hand-off notes, Status). run14 had none of these. The
+  threshold-swap stage lost the wiring, and it has been changed since, but the
+  GDS of run15 must not go into the chip's layout.
 * 99 pins are over the slew limit at SS (12 at TT, 11 at FF), worst 353 ps
   against 320 ps.
 * The ``clk`` port register spread, over its limit at TT and FF in run14, is
