@@ -602,8 +602,8 @@ difference does not appear in run15, and its cause was never traced.
 
 Setup and hold are met in every mode and corner of run15's sign-off. The
 threshold-swap stage took setup at SS from -19.6 ps after the ECO route to
-+11.0 ps. It changed the flavour of 74 cells (51 gates and buffers and 23 scan
-flops), without moving a wire.
++11.0 ps. It changed the flavour of 74 cells in place (51 gates and buffers
+and 23 scan flops).
 
 The block is not signed off. run15's sign-off ended ``SIGNOFF FAIL`` with 22
 checks passed, ``routing``, ``drc``, ``lvs``, ``slack`` and ``clocks`` failed
