@@ -141,7 +141,17 @@ extraction is the next step for slew and setup alike.
 Release run
 ===========
 
-RELEASE_RESULT
+``signoff run signoff/isar_sbuf.toml --release`` ran on the same build beside
+the normal sign-off (6 threads) and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL isar_sbuf (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars allow nothing open, so the slew row fails here too. Release
+1.0 is this build: it is not signed off, and its GDS, DEF and SPEF carry the
+wiring that extraction changed, so they must not go into a chip layout. A
+rebuild at a commit with the fixed threshold-swap stage replaces them.
 
 Not run or not checked
 ======================

@@ -125,5 +125,8 @@ for each mode), with the pin order, scan chains and MBIST described in `doc/hand
 chip-level notes in `doc/integration.rst`. None of these files is committed. To rebuild it,
 clone the repository at `e028759` beside the folder that holds the locked limits, link `build/`
 to an empty folder and run `make signoff THREADS=12`; the pass takes about four hours on 15
-cores. `signoff run signoff/isar_sbuf.toml --release` on that build ended RELEASE_VERDICT.
+cores. `signoff run signoff/isar_sbuf.toml --release` on that build ended `SIGNOFF FAIL isar_sbuf (not
+signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical`. The GDS, DEF and SPEF
+of 1.0 carry the wiring that extraction changed in the threshold-swap stage and must not go into
+a chip layout; a rebuild at `69d0973` or later replaces them.
 Release 1.0 is not signed off, and every miss stands in `signoff/pending`.
