@@ -95,6 +95,70 @@ if {$eco_step ne "route"} {
   timing_summary $report_dir/eco_${eco_step}_before.rpt
   set before [instance_states]
 
+  # SLEW ON THE EXTRACTED WIRES
+  # run15's sign-off found 99 pins over the 320 ps limit at SS on 17 nets (up
+  # to 353 ps) that no round repaired. repair_design judges a net on its own
+  # wire estimate, which these sessions do not make before it (EST-0027), and
+  # the global-route estimate puts those pins at 0.70 to 0.93 of their
+  # extracted slew (median 0.81), under the limit. So every pin that reaches
+  # 90% of the limit on the extraction is noted here with its net, and the
+  # slew round at the end of the session repairs each such net with a margin
+  # from that net's own ratio of estimate to extraction, aiming the extracted
+  # slew at 90% of the limit. The repair runs on the placement estimate (about
+  # half the extracted slew on those pins, so margins up to 75%), because the
+  # resizer could not build its tree from the incremental global routes of
+  # nets that the repair round had just touched (RSZ-0074). The limit
+  # is the libraries' 320 ps; pins whose library limit is lower keep theirs,
+  # since STA takes the smaller of the two.
+  set slew_limit_ps 320.0
+  set slew_target 0.9
+  proc extracted_slew_scan {} {
+    set file [file join $::report_dir eco_${::eco_step}_extracted_slew.rpt]
+    set_max_transition [expr {$::slew_target * $::slew_limit_ps}] [current_design]
+    report_check_types -max_slew -violators > $file
+    set_max_transition $::slew_limit_ps [current_design]
+    set scan [dict create]
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        if {$net eq ""} {
+          utl::error FLW 86 "No net found for the extracted slew on $pin."
+        }
+        if {![dict exists $scan $pin] || [lindex [dict get $scan $pin] 1] < $slew} {
+          dict set scan $pin [list [get_full_name $net] $slew]
+        }
+      }
+    }
+    close $channel
+    utl::info FLW 87 "[dict size $scan] pins at or over [expr {$::slew_target * $::slew_limit_ps}] ps on the extracted wires."
+    return $scan
+  }
+  # Net name -> slew margin in percent, for the noted nets that still hold
+  # their pin; a pin that a repair has moved to another net is left out.
+  proc extracted_slew_margins {scan} {
+    set margins [dict create]
+    dict for {pin entry} $scan {
+      lassign $entry name extracted
+      set sta_pin [get_pins -quiet $pin]
+      if {$sta_pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $sta_pin]
+      if {$net eq "" || [get_full_name $net] ne $name} {
+        continue
+      }
+      set estimated [get_property $sta_pin slew_max]
+      set margin [expr {100.0 * (1.0 - $::slew_target * $estimated / $extracted)}]
+      set margin [expr {min(75.0, max(10.0, $margin))}]
+      if {![dict exists $margins $name] || [dict get $margins $name] < $margin} {
+        dict set margins $name $margin
+      }
+    }
+    return $margins
+  }
+  set extracted_slew [extracted_slew_scan]
+
   # Setup is repaired to a margin of 30 ps, since routing the block again from
   # the guides cost up to 27 ps of what the repairs gained (run10). Hold repair
   # keeps 20 ps of setup slack, so that no delay cell goes where its slow-corner
@@ -212,10 +276,16 @@ if {$eco_step ne "route"} {
 
   estimate_parasitics -global_routing
   set slew_nets [slew_violator_nets]
-  if {[dict size $slew_nets] > 0} {
-    estimate_parasitics -placement
+  estimate_parasitics -placement
+  set slew_margins [extracted_slew_margins $extracted_slew]
+  if {[dict size $slew_nets] > 0 || [dict size $slew_margins] > 0} {
     set before [instance_states]
     global_route -start_incremental
+    dict for {name margin} $slew_margins {
+      rsz::repair_net_cmd [get_nets $name] 0 $margin 0
+      set slew_nets [dict remove $slew_nets $name]
+    }
+    utl::info FLW 88 "[dict size $slew_margins] nets near the slew limit on the extracted wires repaired on the placement estimate."
     split_long_nets $slew_nets
     detailed_placement
     reroute_touched $before slew

@@ -169,6 +169,54 @@ if {$mode ne "shift"} {
 }
 utl::info FLW 90 "VT $mode: $faster_swaps swaps to a faster flavour."
 
+# SLEW
+# The driver of every net with a pin over the slew limit on the extraction
+# goes one flavour faster, twice at most. On run15's routed block this took
+# the pins over 320 ps at SS from 99 to 40; the rest sit on wire-dominated
+# nets, which only the ECO's repairs can mend. The hold loop below takes a
+# swap back like any other where hold needs it.
+proc slew_violator_drivers {} {
+  set file [file join $::report_dir vt_${::mode}_slew.rpt]
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set drivers [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+      if {$net eq "NULL"} {
+        utl::error FLW 94 "No net found for the slew miss on $pin."
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+  }
+  close $channel
+  return $drivers
+}
+set slew_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  set count 0
+  dict for {name inst} [slew_violator_drivers] {
+    if {![swappable $inst]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set faster [dict get {R L L SL SL ""} [regsub {^.*_ASAP7_75t_} $master ""]]
+    if {$faster ne "" && [[ord::get_db] findMaster [flavour $master $faster]] ne "NULL"} {
+      $inst swapMaster [[ord::get_db] findMaster [flavour $master $faster]]
+      incr count
+    }
+  }
+  incr slew_swaps $count
+  if {$count == 0} {
+    break
+  }
+}
+utl::info FLW 95 "VT $mode: $slew_swaps swaps to a faster flavour for slew."
+
 # HOLD
 # A swap that leaves less than 2 ps of hold is taken back. Where hold is
 # still short of that, cells on the path go one flavour slower if their setup
