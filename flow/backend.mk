@@ -18,7 +18,9 @@ $(FLOW_DIR)/grt.stamp: STAMP_INPUTS = $(FLOW_DIR)/5_cts.odb $(BACKEND_SDC_FILES)
 $(FLOW_DIR)/route.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_grt.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/route.tcl
 $(FLOW_DIR)/eco.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_route.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/eco.tcl
 $(FLOW_DIR)/vt.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_eco.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/eco_vt.tcl
-$(FLOW_DIR)/final.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_vt_shift.odb $(BACKEND_SDC_FILES) \
+$(FLOW_DIR)/hold.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_vt_shift.odb $(BACKEND_SDC_FILES) flow/config.tcl \
+  flow/eco_hold.tcl flow/eco_route.tcl
+$(FLOW_DIR)/final.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_hold.odb $(BACKEND_SDC_FILES) \
   flow/config.tcl flow/final.tcl flow/layout_picture.tcl scripts/clock_report.tcl
 
 $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/3_place.odb
@@ -27,7 +29,8 @@ $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/6_grt.odb
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_route.odb
 $(FLOW_DIR)/vt.stamp: $(FLOW_DIR)/6_eco.odb
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_vt_shift.odb
+$(FLOW_DIR)/hold.stamp: $(FLOW_DIR)/6_vt_shift.odb
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_hold.odb
 
 # STAGES
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan.stamp
@@ -58,6 +61,13 @@ $(FLOW_DIR)/6_vt_shift.odb: $(FLOW_DIR)/vt.stamp
 	$(FLOW_RUN) VT_STEP=capture $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(FLOW_LOGS)/6_9_vt_capture.log
 	$(FLOW_RUN) VT_STEP=shift $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(FLOW_LOGS)/6_10_vt_shift.log
 
+# Hold buffers before the scan-in pins that the threshold swaps could not
+# mend, and a route of the nets that they touch, which holds every other wire.
+$(FLOW_DIR)/6_hold.odb: $(FLOW_DIR)/hold.stamp
+	$(FLOW_RUN) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(FLOW_LOGS)/6_11_hold.log
+	$(FLOW_RUN) ECO_ROUTE_INPUT=6_hold_place.odb ECO_ROUTE_OUTPUT=6_hold.odb ECO_ROUTE_REPORT=hold \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_LOGS)/6_12_hold_route.log
+
 # The final step runs in an offscreen GUI session, which draws the picture.
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.stamp
 	$(FLOW_RUN) $(OPENROAD_GUI) flow/final.tcl < /dev/null 2>&1 | tee $(FLOW_LOGS)/6_final.log
@@ -68,6 +78,7 @@ grt: $(FLOW_DIR)/6_grt.odb
 route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/6_eco.odb
 vt: $(FLOW_DIR)/6_vt_shift.odb
+hold: $(FLOW_DIR)/6_hold.odb
 final: $(FLOW_DIR)/6_final.gds
 
 # A further repair round on 6_eco.odb, and a route into eco_round/6_eco.odb that
@@ -87,7 +98,7 @@ layout-picture:
 clock-report:
 	ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_report.tcl
 
-.PHONY: scan cts grt route eco vt final clock-report layout-picture eco-round
+.PHONY: scan cts grt route eco vt hold final clock-report layout-picture eco-round
 
 # OWN CHECKS
 # Netlist simulations of the final views, each with a failing case that must fail.

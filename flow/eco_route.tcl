@@ -3,7 +3,12 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $:
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
-read_db $flow_dir/6_eco_capture.odb
+# The ECO round routes 6_eco_capture.odb into 6_eco.odb; the hold stage names
+# its own input, output and report.
+set route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "6_eco_capture.odb"}]
+set route_output [expr {[info exists ::env(ECO_ROUTE_OUTPUT)] ? $::env(ECO_ROUTE_OUTPUT) : "6_eco.odb"}]
+set route_report [expr {[info exists ::env(ECO_ROUTE_REPORT)] ? $::env(ECO_ROUTE_REPORT) : "eco"}]
+read_db $flow_dir/$route_input
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set_thread_count $threads
@@ -198,7 +203,7 @@ foreach inst [$block getInsts] {
 foreach access_point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $access_point
 }
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/${route_report}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # RELEASE
 # A held net must come back with exactly the wire it had.
@@ -242,15 +247,15 @@ foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fillers
-check_placement -verbose -report_file_name $report_dir/eco_check.rpt
+check_placement -verbose -report_file_name $report_dir/${route_report}_check.rpt
 global_connect
 
 set markers 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set channel [open $report_dir/eco_drc.rpt]
+if {[file exists $report_dir/${route_report}_drc.rpt]} {
+  set channel [open $report_dir/${route_report}_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $channel]]
   close $channel
 }
 utl::info FLW 81 "ECO routing left $markers markers."
 report_design_area
-write_db $flow_dir/6_eco.odb
+write_db $flow_dir/$route_output

@@ -4,7 +4,7 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 set backend_sdc [expr {[info exists ::env(BACKEND_SDC)] && $::env(BACKEND_SDC) ne "" ? $::env(BACKEND_SDC) : "flow/sdc/func.sdc"}]
 
-read_db $flow_dir/6_vt_shift.odb
+read_db $flow_dir/6_hold.odb
 set block [ord::get_db_block]
 set_thread_count $threads
 

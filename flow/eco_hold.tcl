@@ -1,0 +1,118 @@
+source flow/config.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : $build_dir}]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# HOLD ON THE SCAN HOPS OF THE ROUTED BLOCK
+# The threshold-swap stage mends hold by making cells on the path slower, but a
+# scan hop from one flop's QN straight into the next flop's SI has no cell
+# between them, and the launching flop is RVT already. run16's block left four
+# such hops under 0 ps at FF in shift (worst -4.1 ps,
+# u_qm.u_allocator.pending_q[102] into pending_q[96], whose clock arrives
+# 55 ps later). Each scan-in pin with less than the margin of hold gets a
+# hold buffer in front of it, placed at the pin, and the nets that this
+# touches get new guides. flow/eco_route.tcl then routes only those nets and
+# holds every other wire as it is. The session reads the stage's SPEF of the
+# same wires and extracts nothing, since extraction rewrites the routed wires
+# of the database that it would then write.
+read_db $flow_dir/6_vt_shift.odb
+set block [ord::get_db_block]
+set_thread_count $threads
+
+define_corners ss ff
+foreach lib $libs_ss {
+  read_liberty -corner ss $lib
+}
+foreach lib $libs_ff {
+  read_liberty -corner ff $lib
+}
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc flow/sdc/shift.sdc
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.15
+read_spef -corner ss $flow_dir/eco_vt.spef
+read_spef -corner ff $flow_dir/eco_vt.spef
+
+set hold_margin_ps 2.0
+set hold_buffer HB1xp67_ASAP7_75t_R
+
+proc hold_summary {file} {
+  report_worst_slack -min -digits 1 > $file
+  report_tns -min -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 10 -digits 1 >> $file
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return $states
+}
+
+hold_summary $report_dir/hold_before.rpt
+
+# Scan-in pins under the margin, each once. A data pin is only reported:
+# its setup is timed in func, which this session does not read.
+set targets [dict create]
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin_ps -group_path_count 1000 -endpoint_path_count 1] {
+  set end [get_property $path_end endpoint]
+  set name [get_full_name $end]
+  if {![regexp {/SI$} $name]} {
+    utl::warn FLW 110 "Hold miss at $name is not on a scan-in pin; left."
+    continue
+  }
+  dict set targets $name [$path_end slack]
+}
+utl::info FLW 111 "[dict size $targets] scan-in pins under $hold_margin_ps ps of hold."
+
+set before [instance_states]
+remove_fillers
+global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+dict for {name slack} $targets {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  insert_buffer -buffer_cell $hold_buffer -net $net -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_eco_$count -net_name hold_eco_net_$count
+  utl::info FLW 112 [format "Hold buffer hold_eco_$count before %s (%.1f ps)." $name [expr {$slack * 1e12}]]
+  incr count
+}
+detailed_placement
+
+# Wires of every net on a new or moved instance are removed, and the
+# incremental global route gives those nets their guides.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/hold_congestion.rpt
+global_connect
+utl::info FLW 113 "Hold stage: $count buffers, [dict size $touched] nets to route again."
+
+# On the global-route estimate for every net; the final stage times the
+# routed block on its extraction.
+estimate_parasitics -global_routing
+hold_summary $report_dir/hold_after.rpt
+write_db $flow_dir/6_hold_place.odb
