@@ -12,9 +12,11 @@ and memory BIST in the Isar-SBUF hand-off notes, and the design in the plan.
 Status
 ======
 
-The block is routed and its views are written, but it is not signed off. The
-figures below come from run15, the release run of release 1.0, and name it. A
-figure that run15 did not measure again keeps the run that did. Figures that rest on
+The block is routed and its views are written, but it is not signed off.
+run16's sign-off ended ``SIGNOFF FAIL`` on the router's check and on DRC, with
+9 and 3 corner spacings on wires that its hold stage routed (Open items). The
+figures below come from run16, the latest release run, and name it. A figure
+that run16 did not measure again keeps the run that did. Figures that rest on
 the SRAM macros (their timing, power and supply drop) come from the kit's
 typical-only views and are estimates.
 
@@ -22,9 +24,9 @@ Hand-off views
 ==============
 
 ``make views`` writes the views from the final database. Those written from
-run15's database were read back by ``make views-check`` in nine sessions
+run16's database were read back by ``make views-check`` in nine sessions
 without an error or a warning, and each timing model agreed with the routed
-block within 5 ps.
+block within 5 ps (1.3 ps at most).
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +79,7 @@ die           242.622 x 162.540       the slice's outline on the chip
 keep-out      49.194 x 41.310         x 0 to 49.194, y 121.230 to 162.540
 ============  ======================  ======================================
 
-The pin edges of run15's abstract, the same as run13's and run14's:
+The pin edges of run16's abstract, the same as those of run13 to run15:
 
 ======  ==============================================  =====  ===================
 Edge    Pins                                            Count  Span (um)
@@ -118,15 +120,15 @@ registers. Any difference counts against the 380 ps input and 425 ps output
 budgets.
 
 Mean arrival and the largest offset of a port register from it, from the
-clocks check of run15's sign-off in func (mbist and capture give the same
+clocks check of run16's sign-off in func (mbist and capture give the same
 figures):
 
 ==========  =========  ========================  ===========================
 Clock       Registers  Mean, SS / TT / FF (ps)   Largest offset (ps), limit
 ==========  =========  ========================  ===========================
-clk         1,495      394.4 / 299.1 / 244.3     31.1 / 26.9 / 24.3, 47.15
-apb_pclk    82         382.9 / 271.9 / 209.5     3.8 / 3.0 / 2.6, 500
-tap_tck     11         90.2 / 64.8 / 51.0        14.5 / 10.1 / 7.7, 1,000
+clk         1,495      395.3 / 299.6 / 244.5     30.1 / 26.1 / 23.5, 47.15
+apb_pclk    82         384.3 / 272.8 / 210.5     3.8 / 3.1 / 2.7, 500
+tap_tck     11         92.8 / 66.5 / 52.1        14.0 / 9.8 / 7.6, 1,000
 ==========  =========  ========================  ===========================
 
 The ``clk`` spread is within its limit at every corner. The register furthest
@@ -134,33 +136,35 @@ from the mean is an egress data register (``g_egress[1].u_egress.data_q[60]``
 at SS and TT, ``g_egress[0].u_egress.data_q[60]`` at FF), which arrives early.
 In run14 the spread was over the limit at TT and FF (56.9 and 61.0 ps), where
 wire-heavy branches of the ingress registers of port 4 came out late. The chip
-should allow for port registers up to 31.1 ps from the mean.
+should allow for port registers up to 30.1 ps from the mean (31.1 ps in
+run15).
 
-The flow's own report of run15 (``final_clocks.rpt``) applies the derates,
+The flow's own report of run16 (``final_clocks.rpt``) applies the derates,
 late at SS and early at FF, and counts port registers its own way:
 
 ========================  =====  =======================  =======================
 Sinks                     Count  Late at SS (ps), min /   Early at FF (ps), min /
                                  mean / max               mean / max
 ========================  =====  =======================  =======================
-clk, port registers       1,481  387.1 / 410.3 / 443.0    206.1 / 225.6 / 243.6
-clk, macro clock pins     13     396.4 / 419.5 / 430.4    214.9 / 225.1 / 227.7
-apb_pclk, port registers  81     401.7 / 405.2 / 408.4    194.8 / 197.1 / 199.3
-tap_tck, port registers   9      93.0 / 97.3 / 113.0      44.3 / 46.5 / 54.0
+clk, port registers       1,481  388.9 / 411.7 / 441.4    207.0 / 226.2 / 243.2
+clk, macro clock pins     13     396.3 / 420.2 / 430.0    214.5 / 225.2 / 227.5
+apb_pclk, port registers  81     403.0 / 406.6 / 409.8    195.7 / 198.0 / 200.2
+tap_tck, port registers   9      96.0 / 100.1 / 115.2     45.5 / 47.7 / 55.0
 ========================  =====  =======================  =======================
 
-The ``clk`` tree of run15 is shorter than run14's. Each of the tree builder's
-last-level buffers is placed in the middle of its own leaves, none drives more
-than 20 of them, and a ``BUFx16f`` drives the wire from the ``clk`` pin. The
-tree's buffers are LVT, while the balancing buffers stay RVT. The mean late
-arrival at the port registers fell from 618.0 ps in run14 to 410.3 ps at SS,
-and the early one from 292.8 to 225.6 ps at FF.
+The ``clk`` tree of run15 and run16 is shorter than run14's. Each of the tree
+builder's last-level buffers is placed in the middle of its own leaves, none
+drives more than 20 of them, and a ``BUFx16f`` drives the wire from the ``clk``
+pin. The tree's buffers are LVT, while the balancing buffers stay RVT. The mean
+late arrival at the port registers fell from 618.0 ps in run14 to 410.3 ps in
+run15 at SS (411.7 ps in run16), and the early one from 292.8 to 225.6 ps at
+FF (226.2 ps in run16).
 
 The Liberty models carry the insertion delay of every register on each clock
-pin. On ``clk`` the clock tree path of the models written from run15's
-database spans 344.7 to 463.9 ps at SS and 200.7 to 292.7 ps at FF. The worst
-clock pin slew was 53.5 ps at TT against a 60 ps limit (run15, 45.7 ps in
-run14).
+pin. On ``clk`` the clock tree path of the models written from run16's
+database spans 342.5 to 462.0 ps at SS and 200.0 to 290.5 ps at FF. The worst
+clock pin slew was 53.4 ps at TT against a 60 ps limit (run16, 53.5 ps in
+run15 and 45.7 ps in run14).
 
 Resets
 ======
@@ -169,7 +173,7 @@ The three resets are active low, may assert asynchronously, and are
 synchronized inside the block. Each acts on its own domain only, so the chip
 can reset one domain without the others. A release is timed against the
 domain's clock with the port budget of that pin, and recovery and removal were
-met at every corner in run15.
+met at every corner in run16.
 
 .. list-table::
    :header-rows: 1
@@ -241,11 +245,11 @@ because the macros have typical-only views, and the activity comes from a run
 without cell delays, which leaves out glitch power.
 
 ===========================================  ================
-Workload power, run15 (estimate)             mW
+Workload power, run16 (estimate)             mW
 ===========================================  ================
 total                                        106.10
 standard cells                               30.33
-of which clock, sequential, combinational    7.63, 13.77, 8.93
+of which clock, sequential, combinational    7.63, 13.76, 8.94
 macros                                       75.77
 of which from the macros' Liberty views      38.77
 of which the stated macro power              37.00
@@ -258,7 +262,8 @@ link macro 7.8 mW, in the power and in the drop analysis alike. If the stated
 figure was meant to replace the views' own, the macros are counted twice and
 the total is high by 37 mW. Thirty-two slices draw about 3.4 W at full load on
 this estimate. The shorter clock tree of run15 draws 1.10 mW less than
-run14's (8.73 mW), and the total fell from 107.29 mW.
+run14's (8.73 mW), and the total fell from 107.29 mW. run16 draws the same
+106.10 mW as run15.
 
 Supply drop
 ===========
@@ -271,19 +276,20 @@ to the bumps adds to the slice's, so the chip's budget must leave the slice
 this 3%.
 
 ======  ======  ==============================================  =====
-Rail    Limit   run15                                           State
+Rail    Limit   run16                                           State
 ======  ======  ==============================================  =====
-VDD     2.4%    1.80% (12.6 mV) at the clock buffer             met
+VDD     2.4%    1.81% (12.7 mV) at the clock buffer             met
                 ``clock_split_420008`` (120.5, 106.1)
 VSS     2.4%    1.51% (10.6 mV) at the descriptor macro         met
                 ``u_qm.u_descriptor.u_regfile`` (78.4, 144.4)
 ======  ======  ==============================================  =====
 
-Both rails meet the limit, as in run14 (VDD 1.91%, VSS 1.66%). In run13 VDD
+Both rails meet the limit, as in run15 (VDD 1.80%, VSS 1.51%) and run14
+(VDD 1.91%, VSS 1.66%). In run13 VDD
 was over it at 2.87% (20.1 mV) at the link macro ``u_qm.u_link.u_regfile``,
 whose own supply path carried about 8 mV, and the north 37.5 um of the block
 lies beyond the last row of VDD bumps. run14 gave the link, descriptor and
-group macros a grid of their own. The worst VSS point of run15 lies on the
+group macros a grid of their own. The worst VSS point of run16 lies on the
 descriptor macro, 0.89% inside the limit. Sign-off feeds each bump as a 16 um
 landing pad, which is our assumption of the bump size, and draws the current
 of the workload power above, including the link macro's 7.8 mW (see Power).
@@ -327,7 +333,7 @@ Keep-out
 
 The north-west corner of each slice, a fifth of the core width by a quarter of
 the core height rounded to sites and rows, is left for the process and
-temperature monitor. In run15 it spans x 0 to 49.194 um and y 121.230 to
+temperature monitor. In run16 it spans x 0 to 49.194 um and y 121.230 to
 162.540 um from the die origin. It runs out to the die edge on the north and
 west, so the chip reaches the monitor from outside the slice. It is blocked for
 placement and for routing on M1 to M7, and the slice's M8 and M9 grid passes
@@ -353,19 +359,21 @@ What the slice expects of the chip
 Open items
 ==========
 
-* The GDS of run15 lacks 14 short M2 pieces of the routed database, DRC finds
-  markers in six rules that stock blocks do not break, and the router's check
-  of the final database fails on minimum area and corner spacing from M2 to M7,
-  all over the die (hand-off notes, Status). run14 had none of these. The
-  threshold-swap stage lost the wiring, and it has been changed since, but the
-  GDS of run15 must not go into the chip's layout.
-* 99 pins are over the slew limit at SS (12 at TT, 11 at FF), worst 353 ps
-  against 320 ps.
+* run16's sign-off fails the router's check of the final database on 8 M3 and
+  1 M4 corner spacings, and DRC on 3 M3 corner-to-corner spacings (M3.S.6) at
+  the places of three of them (hand-off notes, Status). Every one lies on a
+  wire that the hold stage routed again around x 98 to 207 um, y 110 to
+  118 um. The block is not signed off, and its GDS should not go into the
+  chip's layout until a run passes both checks.
+* The GDS of run16 holds every shape of the routed database, so the wiring
+  lost by the threshold-swap stage in run15 is whole again.
+* No pin is over the slew limit at any corner in run16 (worst 319.1 ps at SS
+  against 320 ps), where run15 had 99 over at SS.
 * The ``clk`` port register spread, over its limit at TT and FF in run14, is
-  within it at every corner in run15 (31.1 ps at most against 47.15 ps).
-* Setup and hold, open at run14, are met in every mode and corner. The
-  difference between the netlist with the flat SDC and sign-off in hold at FF,
-  seen in run14, does not appear in run15.
+  within it at every corner in run16 (30.1 ps at most against 47.15 ps).
+* Setup and hold are met in every mode and corner, and hold in ``shift`` at FF
+  by 2.9 ps. The difference between the netlist with the flat SDC and sign-off
+  in hold at FF, seen in run14, does not appear in run16.
 * The power figure may count the stated macro power on top of the macros' own.
 * Every view, and every figure in these notes, will be taken again from the
   next routed run.
