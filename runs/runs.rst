@@ -201,3 +201,21 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - fails (wires changed by extraction)
      - 21,933
      - the shorter tree and the threshold-swap stage meet setup and hold in every mode; slew stays open on the routed wires; the stage's database lost the wires' patches to extraction, which fails DRC, LVS and routing, fixed in ``69d0973``
+   * - `run16 slew trial <run16_slew_trial.rst>`_
+     - trial: faster drivers, and a repair of the nets near the slew limit on the extraction, on run15's blocks
+     - +11.0 (own)
+     - 0
+     - +2.9
+     - -
+     - -
+     - not recorded
+     - repair_design never acts on SPEF-timed nets, and the global-route estimate reads 0.70 to 0.93 of the extracted slew; the ECO repairs every net at 90% of the limit on the extraction with its own margin; into run16
+   * - `run16 <run16_closure.rst>`_
+     - ``make signoff`` from a fresh clone beside the project, ending at ``eef9cda``
+     - met (own +15.6)
+     - 0
+     - +2.9 (shift, FF)
+     - 0
+     - fails (3 markers, 9 router rule markers, hold stage)
+     - 21,956
+     - the ECO's slew repair clears every slew miss; the new hold stage mends four scan hops in shift but its route breaks corner spacing in 12 places; the scan-in hold buffers go into the ECO next

@@ -8,48 +8,45 @@ multicast group table and reads the counters, and an IEEE 1149.1 TAP or APB star
 BIST. The block is hardened flat as `isar_sbuf` in ASAP7 at 1.06 GHz (0.943 ns) with our own Yosys
 and OpenROAD scripts, driven by make.
 
-![Routed block, run15, with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run15_final.png)
+![Routed block, run16, with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run16_final.png)
 
-**The block is not signed off.** The last full pass, run15, is release 1.0. It ran `make
+**The block is not signed off.** The last full pass, run16, is release 1.0.1. It ran `make
 signoff` from a fresh clone beside the project's folder, with an empty `build/`, and ended at
-commit `e028759` (the clone moved forward twice while it ran, each time before the changed stage
-began; `runs/run15_closure.rst`). Its sign-off ends `SIGNOFF FAIL isar_sbuf (not signed off): 22
-passed; failed: routing, drc, lvs, slack, clocks; open: electrical`. slack and clocks failed only
-on their pending rows of run14, which the run's own misses no longer had. Setup and hold are met in
-every mode at SS and FF, the port register spread, the static IR drop, power, equivalence, the
-RTL register match, crossings, gate-level simulation, the lock and every function check pass.
-It fails DRC, LVS and the routing rules, on wires that the threshold-swap stage changed: that stage wrote the
-database of a session that had extracted parasitics, and extraction rewrites the routed wires.
-The stage was fixed after the run (`69d0973`), and the fixed stage, rerun on run15's ECO block,
-gives a final block whose wiring equals the ECO block's and the same timing. On that block,
-`signoff run --only drc,lvs` passed both (SIGNOFF PARTIAL, as `--only` gives); the routing
-rules and a full `make signoff` of the fixed flow have not been run. The block also leaves 99 pins over the slew limit at SS. Each
-open item stands in `signoff/pending` with its figure and cause. The table gives each target
-of the specification against the figure of the latest pass that measured it, and names the run.
+commit `eef9cda` (the clone moved forward once, after its first sign-off had shown the one
+remaining timing miss; `runs/run16_closure.rst`). Its sign-off ends `SIGNOFF FAIL isar_sbuf (not
+signed off): 26 passed; failed: routing, drc`. Setup and hold are met in every mode at SS and
+FF, no pin is over the slew limit, and the port register spread, clock pin slew, static IR drop,
+power, LVS, equivalence, the RTL register match, crossings, gate-level simulation, the lock and
+every function check pass. DRC (3 markers of M3 corner-to-corner spacing in the sampled windows)
+and the routing rules (9 corner spacing markers) fail at the nets that the new hold stage routed
+again beside held wires. The same pass without that stage passed DRC, LVS and the electrical
+checks and missed hold at FF in `shift` by 4.1 ps on four scan hops instead. Each open item
+stands in `signoff/pending` with its figure and cause. The table gives each target of the
+specification against the figure of the latest pass that measured it, and names the run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +11.0 ps in func, mbist and capture, +513.0 ps in shift (run14: -22.3 ps) | run15 |
-| hold at SS and FF, every mode | 8 ps uncertainty | +2.9 ps at FF, +34.2 ps at SS, in every mode (run14: -5.3 ps in `shift`) | run15 |
-| slew | Liberty's 320 ps | 99 pins over at SS (12 at TT, 11 at FF), worst 353 ps at `place14059/A` (not met; run14: 69) | run15 |
-| clock pin slew | 60 ps at TT | 53.5 ps worst | run15 |
-| clock spread at port registers | 5% of the period (47.15 ps) from the mean | 31.1 ps at SS, 26.9 ps at TT, 24.3 ps at FF (run14: 61.0 ps at FF) | run15 |
-| static IR drop | 2.4% at the workload's power | VDD 1.80% (12.6 mV), VSS 1.51% (10.6 mV) | run15 |
-| DRC, LVS, routing | clean | not met: 14 wires, vias or pins missing from the GDS and new spacing classes, from the threshold-swap stage (fixed after the run, see above); router markers 0 | run15 |
-| RTL against the netlist | proved | passed; as in run13, 1 compare point (`u_control.access[41]`) rests on 64 random runs of 20,000 cycles | run14 |
-| global-route overflow | none | 0 | run15 |
+| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +15.6 ps in func, mbist and capture, +517.0 ps in shift (run15: +11.0 ps) | run16 |
+| hold at SS and FF, every mode | 8 ps uncertainty | +2.9 ps at FF in `shift`, +5.0 ps at FF in the other modes, +25.8 ps at SS | run16 |
+| slew | Liberty's 320 ps | no pin over at any corner (run15: 99 at SS, worst 353 ps) | run16 |
+| clock pin slew | 60 ps at TT | 53.4 ps worst | run16 |
+| clock spread at port registers | 5% of the period (47.15 ps) from the mean | 30.1 ps at SS, 26.1 ps at TT, 23.5 ps at FF | run16 |
+| static IR drop | 2.4% at the workload's power | VDD 1.81% (12.7 mV), VSS 1.51% (10.6 mV) | run16 |
+| DRC, LVS, routing | clean | LVS passes; DRC 3 markers (M3.S.6) and the routing rules 9 markers (Corner_Spacing), all at nets of the hold stage's route; router markers 0 | run16 |
+| RTL against the netlist | proved | passed; 1 of 32,542 compare points (`u_control.access[41]`) rests on 20,000 random cycles, as since run13 | run16 |
+| global-route overflow | none | 0 | run16 |
 | egress throughput, workload | at least 99% | 99.71% | bench `workload` |
 | throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
 | zero-load cut-through latency | at most 44 cycles | 40 cycles | bench `latency` |
 | MBIST, all eleven macros | under 5,000 core cycles | 2,752 cycles | bench `tap_mbist` |
 | coverage | 90% of lines and branches | 99.6% of lines, 97.6% of branches | `make ci` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `make ci` |
-| workload power | (input to the IR limit) | 106.10 mW, 75.77 mW of it the macros (estimate: typical-only SRAM views) | run15 |
+| workload power | (input to the IR limit) | 106.10 mW, 75.77 mW of it the macros (estimate: typical-only SRAM views) | run16 |
 | utilization at the floorplan | 53% | 53.0% of the fixed core; 55.7% placed, 57% after routing | run14 |
 | outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run14 |
-| scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches | run14 |
-| SLVT share | at most 35% of cells | 323 of 66,095 cells (0.5%) | run15 |
-| standard cells | about 50,000 planned | 66,095 in the final database; the plan is corrected to about 71,000 | run15 |
+| scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches; netlist shift passes on all 16 | run16 |
+| SLVT share | at most 35% of cells | 372 of 66,280 cells (0.6%) | run16 |
+| standard cells | about 50,000 planned | 66,280 in the final database; the plan is corrected to about 71,000 | run16 |
 
 The RTL is frozen at commit `71ebbfd`; `doc/plan.rst` (RTL freeze) gives the scan-inserted cell
 area, 8,244.0 um2, that set the outline at 53%. Synthesis that keeps every RTL register as a
@@ -105,7 +102,7 @@ Other targets:
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs the twelve cases |
 | `make model` | runs both Murphi models (outside CI) |
-| `make place`, `scan`, `cts`, `route`, `eco`, `vt`, `final` | the flow stage by stage into `build/flow/` (`vt`: threshold swaps on the routed block) |
+| `make place`, `scan`, `cts`, `route`, `eco`, `vt`, `hold`, `final` | the flow stage by stage into `build/flow/` (`vt`: threshold swaps on the routed block; `hold`: hold buffers before scan-in pins, with a route of only the nets that they touch) |
 | `make views` | hand-off views into `build/views/` (LEF, Liberty per corner, SPEF, netlist, flat SDC per mode) |
 | `make signoff` | rebuilds everything, runs `signoff run signoff/isar_sbuf.toml` and the project's own checks |
 | `make views-check` | reads every view back and sets the timing models beside the routed block at SS and FF |
@@ -115,18 +112,21 @@ Other targets:
 
 `build/` is created on first use. Each stage is redone when the content of its inputs changes.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is run15, built by `make signoff` at commit `e028759` from a fresh clone beside
+Release 1.0.1 is run16, built by `make signoff` at commit `eef9cda` from a fresh clone beside
 the project's folder. It holds the routed block (`build/flow/6_final.gds`, `.odb`, `.def`), the
 scan-inserted netlist (`build/flow/6_final.v`) and the hand-off views of `make views` in
 `build/views/` (LEF abstract, Liberty at SS and FF, SPEF, logical and physical netlists, flat SDC
 for each mode), with the pin order, scan chains and MBIST described in `doc/handoff.rst` and the
 chip-level notes in `doc/integration.rst`. None of these files is committed. To rebuild it,
-clone the repository at `e028759` beside the folder that holds the locked limits, link `build/`
+clone the repository at `eef9cda` beside the folder that holds the locked limits, link `build/`
 to an empty folder and run `make signoff THREADS=12`; the pass takes about four hours on 15
-cores. `signoff run signoff/isar_sbuf.toml --release` on that build ended `SIGNOFF FAIL isar_sbuf (not
-signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical`. The GDS, DEF and SPEF
-of 1.0 carry the wiring that extraction changed in the threshold-swap stage and must not go into
-a chip layout; a rebuild at `69d0973` or later replaces them.
-Release 1.0 is not signed off, and every miss stands in `signoff/pending`.
+cores. Its sign-off ended `SIGNOFF FAIL isar_sbuf (not signed off): 26 passed; failed: routing,
+drc`. `signoff run signoff/isar_sbuf.toml --release` on that build had not ended when this was written. Release 1.0.1 is not signed off. Its 12 spacing markers sit on a few nets
+near six hold buffers; a chip team must clear them (or take the block without the hold stage,
+which is DRC clean and misses hold in `shift` by 4.1 ps) before the GDS goes into a chip layout.
+Every miss stands in `signoff/pending`.
+
+Release 1.0 was run15 at `e028759` (`runs/run15_closure.rst`). Its GDS, DEF and SPEF carry wiring
+that extraction changed in the threshold-swap stage and must not be used; 1.0.1 replaces it.
