@@ -79,9 +79,9 @@ the case or report that shows it.
        without a working latch fails hold at FF by about 130 ps unseen.
      - serious
      - ``clk`` and ``apb_pclk`` are one synchronous pair in shift.
-     - shift mode in sign-off (run14: lockup latches timed and met; hold
-       -5.3 ps at SS from ``scan_in[0]`` into the first flop of chain 0,
-       open)
+     - shift mode in sign-off (run16: lockup latches timed and met, hold
+       met at every corner with +2.9 ps at FF, where run14 missed by 5.3 ps
+       at SS from ``scan_in[0]`` into the first flop of chain 0)
    * - 8
      - Scanned flops reset synchronously, so ``in_ready`` stays high for one
        edge after ``rst_n`` asserts. A beat moves on that edge while the port
@@ -98,7 +98,7 @@ the case or report that shows it.
        buffers, repeaters and clock tree included). If the parameter cannot
        reach it, the planned size is corrected, never padded.
      - first synthesis and placement counts in the run records, size check in
-       sign-off (run14: passes)
+       sign-off (run16: passes)
    * - 10
      - The outline was sized from pre-scan cell area. Scan replacement adds
        about 700 um2, and the floorplan reads 55.1%, not 53%.
@@ -131,7 +131,7 @@ the case or report that shows it.
      - Pairs are R180 and MX, so writes enter from the south and reads leave
        north. The group, link and descriptor macros sit at the west end of
        the north strip.
-     - ``scripts/check_floorplan.tcl``, congestion map at global route (run14:
+     - ``scripts/check_floorplan.tcl``, congestion map at global route (run16:
        no overflow)
    * - 14
      - A core reset shorter than the crossing's round trip is never seen by
@@ -275,19 +275,19 @@ list, and the other rows were read from the reports and records named.
    * - W3
      - SS and FF parasitics are the same
      - The kit has one set of extraction rules (``rcx_patterns.rules``), so
-       setup at SS and hold at FF see the same wires. run14 reports 164.30 pF
+       setup at SS and hold at FF see the same wires. run16 reports 164.56 pF
        of wire capacitance at SS, TT and FF alike.
      - No other rule set exists for the kit.
-     - run14 sign-off, parasitics figures
+     - run16 sign-off, parasitics figures
    * - W4
      - One RTL compare point rests on random cycles
-     - In run14's RTL check, as in run13's, 1 of 32,542 compare points
-       (``u_control.access[41]``) is not proved and rests on 64 random runs
-       of 20,000 cycles without a difference. The comparison holds
-       ``scan_en`` and ``test_mode`` low and leaves ``scan_out`` out, so the
-       scan paths rest on the zero-delay shift simulation alone.
+     - In run16's RTL check, as in those of run13 to run15, 1 of 32,542
+       compare points (``u_control.access[41]``) is not proved and rests on
+       64 random runs of 20,000 cycles without a difference. The comparison
+       holds ``scan_en`` and ``test_mode`` low and leaves ``scan_out`` out, so
+       the scan paths rest on the zero-delay shift simulation alone.
      - The prover did not close that point.
-     - run14 sign-off, ``rtl`` check notes; ``make scan-sim``
+     - run16 sign-off, ``rtl`` check notes; ``make scan-sim``
    * - W5
      - ``apb_penable`` is not read
      - The APB slave takes a transfer when ``apb_psel`` is high and it is
@@ -298,7 +298,8 @@ list, and the other rows were read from the reports and records named.
        and timing checks will report.
      - The slave needs no more than ``apb_psel`` to take a transfer, and the
        RTL is frozen (``rtl/apb_slave.sv``).
-     - the views of run14
+     - the views of run16 (``make views-check`` lists ``apb_penable`` as the
+       one driver without parasitics)
    * - W6
      - Fixed: CI took longer than it aims to
      - ``make ci`` took 45 minutes with 4 threads against an aim of 20, most
@@ -312,9 +313,9 @@ list, and the other rows were read from the reports and records named.
      - run13's ``isar_sbuf.lef`` has one obstruction from (0, 0) to
        (242.622, 162.540) on every layer M1 to M9, while the layout leaves
        x 0 to 49.194, y 121.230 to 162.540 free on M1 to M7 for the monitor.
-       The abstracts written from run13's and run14's databases with the
-       current views script leave the keep-out free on M1 to M7 and obstruct
-       the rest of the outline on M1 to M9.
+       The abstracts written from the databases of run13, run14 and run16
+       with the current views script leave the keep-out free on M1 to M7 and
+       obstruct the rest of the outline on M1 to M9.
      - ``write_abstract_lef -bloat_occupied_layers`` covers the outline.
        ``flow/views.tcl`` now cuts the keep-out out of M1 to M7, taking it
        from the final database.
@@ -323,14 +324,14 @@ list, and the other rows were read from the reports and records named.
        passes on the new ones.
    * - W8
      - The macro power may be counted twice
-     - run14's workload power of 107.29 mW holds 75.77 mW at the macros:
+     - run16's workload power of 106.10 mW holds 75.77 mW at the macros:
        38.77 mW from the kit's macro views and 37.00 mW of stated power added
        on top. The drop analysis takes the same figures (7.8 mW at the link
-       macro, 7.0 mW at a bank). Both rails pass with them at run14, so the
+       macro, 7.0 mW at a bank). Both rails pass with them at run16, so the
        drop limit does not rest on the question.
      - The sign-off configuration adds the stated figure, and the macro
        views are typical only. Either way the figure is an estimate.
-     - run14 sign-off, power and ir reports
+     - run16 sign-off, power and ir reports
    * - W9
      - Only the group table fault is run on the netlist
      - ``make mbist-sim-fault`` fails macro 10 alone on the routed netlist.
@@ -348,33 +349,36 @@ list, and the other rows were read from the reports and records named.
    * - W11
      - The bump model is an assumption
      - Sign-off feeds each bump as a 16 um landing pad, on 15 VDD and 12 VSS
-       sites. run14 placed them on its own die width (242.622 um). run13 had
-       run with the die width of run07 in ``scripts/bump_sources.py``
-       (242.028 um), which gives the same sites, so its drop was unaffected.
+       sites. run14 to run16 placed them on their own die width
+       (242.622 um). run13 had run with the die width of run07 in
+       ``scripts/bump_sources.py`` (242.028 um), which gives the same sites,
+       so its drop was unaffected.
      - The chip's bump size is not known to the slice.
      - ``scripts/bump_sources.py``
    * - W12
-     - Sign-off items open at run15
-     - DRC and LVS fail on 14 wires, vias or pins missing from the GDS and on
-       spacing classes that stock blocks do not have (M2.S.6, M3.S.6 and
-       others). 99 pins over the 320 ps slew limit at SS (12 at TT, 11 at FF),
-       worst 353 ps at ``place14059/A``. Setup and hold, open at run14, are met
-       in every mode, and the static drop passes (VDD 1.80%, VSS 1.51%).
-     - The threshold-swap stage wrote the database of a session that had
-       extracted parasitics, and extraction rewrites the routed wires. The
-       stage now writes only from a session that did not extract (the fixed
-       stage, rerun on run15's ECO block, keeps the wiring byte for byte); no
-       full pass has run with it. The slew misses appear only on the routed
-       wires, and the estimates before routing are about 23% light on wire
-       capacitance.
-     - ``signoff/pending``; ``runs/run15_closure.rst``
+     - Sign-off items open at run16
+     - The router's check of the final database finds 8 M3 and 1 M4 corner
+       spacings, and DRC finds 3 M3 corner-to-corner spacings (M3.S.6) at
+       the places of three of them. All lie on wires that the hold stage
+       routed again, seven on ``net18310``. Everything else passes: setup and
+       hold in every mode (hold in ``shift`` +2.9 ps at FF), slew (no pin
+       over, worst 319.1 ps at SS, where run15 had 99 over), LVS with every
+       shape of the database in the GDS, and the static drop (VDD 1.81%,
+       VSS 1.51%).
+     - The hold stage routes its 25 nets while every other wire is held, and
+       its own check of that route reported no marker. No run has yet passed
+       routing and DRC with the hold stage in the flow. The failures of
+       run15, wiring that the threshold-swap stage lost by writing its
+       database after extraction, do not appear in run16.
+     - run16 sign-off, ``routing`` and ``drc`` checks
    * - W13
      - The timing model has no earliest clock-to-output
      - Each output arc of the model holds the latest clock-to-output alone.
-       On run14's database ``out_err[7]`` has its earliest path at 602.2 ps
-       in the block against 882.3 ps in the model at SS, and 329.4 ps against
-       524.4 ps at FF, so a chip hold check on the egress pins with the model
-       is optimistic (run13: 655.2 against 964.4 ps at ``out_data[0]``).
+       On run16's database ``out_data[0]`` has its earliest path at 521.8 ps
+       in the block against 795.2 ps in the model at SS, and ``out_err[7]``
+       300.5 ps against 483.9 ps at FF, so a chip hold check on the egress
+       pins with the model is optimistic (run14: 602.2 against 882.3 ps at
+       ``out_err[7]`` at SS).
      - ``write_timing_model`` writes one clock-to-output table per arc.
      - ``make views-check``, model sessions, which list the earliest path of
        each output group
@@ -384,12 +388,12 @@ list, and the other rows were read from the reports and records named.
        from their mean at TT and 61.0 ps at FF, against 47.15 ps (5% of the
        period). 209 of 1,495 registers are over at TT and 234 at FF, the worst
        ``g_ingress[4].u_ingress.hdr_dest[7]``. SS passes at 46.4 ps. run13's
-       tree passed at every corner.
+       tree passed at every corner, and so do those of run15 and run16
+       (run16: 30.1 ps at SS, 26.1 ps at TT, 23.5 ps at FF).
      - The leaves are balanced at SS on placement estimates. Cell delays
        shrink at TT and FF and wire delays do not, so a branch whose delay is
        mostly wire ends late at the faster corners. The worst register hangs
        on ``clkbuf_leaf_77_clk_regs`` at the end of a long wire, a stage of
        142.6 ps at SS and 128.2 ps at FF. run13 passed with the same method
        on a small margin, so the balance has to be judged at every corner.
-     - sign-off ``clocks`` check, port spread at TT and FF;
-       ``signoff/pending``
+     - sign-off ``clocks`` check, port spread at TT and FF
