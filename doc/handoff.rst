@@ -619,7 +619,8 @@ wires that the hold stage routed. Every other check that applies passes. No
 pin is over the slew limit (worst 319.1 ps at SS), LVS passes and the GDS
 holds every shape of the database, the supply drop is within its limit on both
 rails (VDD 1.81% or 12.7 mV, VSS 1.51% or 10.6 mV), and the ``clk`` port
-register spread is 30.1 ps at most against 47.15 ps. The items open at run16 are below.
+register spread is 30.1 ps at most against 47.15 ps. The items open at run16
+are below.
 
 .. list-table::
    :header-rows: 1
