@@ -135,8 +135,14 @@ the hold stage routed: seven on ``net18310``, which runs past the hold buffers
 at y 111 to 114 um, two on nets into the buffers, and the three DRC markers at
 the same sites. The router ended the stage with 0 markers, so it did not see
 these spacings. The stage gives the router every held wire as a copy in
-special wiring, and the router's corner spacing to those copies is the likely
-gap; it was not traced further.
+special wiring, made by ``wire_shapes`` in ``flow/eco_route.tcl``, which reads
+the wire with ``dbWirePathItr``. A session on the final database compared that
+copy with the DEF: none of the 22 RECT patches of ``net17504`` and
+``net18310`` is in it. The marker at 199.72, 110.76 um touches the patch of
+``net18310`` at 199.692 to 199.710, 110.762 to 110.779 um, and the one at
+165.05, 112.25 um the patch of ``_006482_``. So the router could not see the
+held wires' patches, and the fix is to copy them too (the wire decoder gives
+them as RECT entries).
 
 The better fix is to leave the route to the ECO: the ECO's shift session
 can put the hold buffers before the scan-in pins with a larger margin (the
