@@ -154,8 +154,14 @@ Release run
 ===========
 
 ``signoff run signoff/isar_sbuf.toml --release`` ran on the same build beside
-the normal sign-off (4 threads) and had not ended when this record was
-written.
+the normal sign-off (4 threads) and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL isar_sbuf (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It failed on the same 3 DRC and 9 routing markers. Release 1.0.1 is this
+build, not signed off, with both misses listed in ``signoff/pending``.
 
 Not run or not checked
 ======================

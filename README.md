@@ -123,7 +123,7 @@ chip-level notes in `doc/integration.rst`. None of these files is committed. To 
 clone the repository at `eef9cda` beside the folder that holds the locked limits, link `build/`
 to an empty folder and run `make signoff THREADS=12`; the pass takes about four hours on 15
 cores. Its sign-off ended `SIGNOFF FAIL isar_sbuf (not signed off): 26 passed; failed: routing,
-drc`. `signoff run signoff/isar_sbuf.toml --release` on that build had not ended when this was written. Release 1.0.1 is not signed off. Its 12 spacing markers sit on a few nets
+drc`. `signoff run signoff/isar_sbuf.toml --release` on that build ended `SIGNOFF FAIL isar_sbuf (not signed off): 27 passed; failed: routing, drc`, with the same markers. Release 1.0.1 is not signed off. Its 12 spacing markers sit on a few nets
 near six hold buffers; a chip team must clear them (or take the block without the hold stage,
 which is DRC clean and misses hold in `shift` by 4.1 ps) before the GDS goes into a chip layout.
 Every miss stands in `signoff/pending`.
