@@ -140,9 +140,11 @@ the wire with ``dbWirePathItr``. A session on the final database compared that
 copy with the DEF: none of the 22 RECT patches of ``net17504`` and
 ``net18310`` is in it. The marker at 199.72, 110.76 um touches the patch of
 ``net18310`` at 199.692 to 199.710, 110.762 to 110.779 um, and the one at
-165.05, 112.25 um the patch of ``_006482_``. So the router could not see the
-held wires' patches, and the fix is to copy them too (the wire decoder gives
-them as RECT entries).
+165.05, 112.25 um the patch of ``_006482_``. A trial that added the patches to
+the copy still left two of the three DRC markers and made one new one on M2
+(``runs/run16_patch_trial.rst``), so the router does not keep corner spacing
+to special wiring as the deck measures it, and the missing patches are not the
+whole cause.
 
 The better fix is to leave the route to the ECO: the ECO's shift session
 can put the hold buffers before the scan-in pins with a larger margin (the

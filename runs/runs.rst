@@ -219,3 +219,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - fails (3 markers, 9 router rule markers, hold stage)
      - 21,956
      - the ECO's slew repair clears every slew miss; the new hold stage mends four scan hops in shift but its route breaks corner spacing in 12 places; the scan-in hold buffers go into the ECO next
+   * - `run16 patch trial <run16_patch_trial.rst>`_
+     - trial: the hold stage's route with the held wires' patches in the router's copy, on run16's block
+     - met (own +15.6)
+     - 0
+     - -
+     - -
+     - 3 markers (2 M3.S.6 at run16's sites, 1 new M2.S.6)
+     - 21,956
+     - the patches are not the whole cause; the router keeps no corner spacing to special wiring, so the scan-in hold buffers go into the ECO ahead of its full route; change not kept
