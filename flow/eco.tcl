@@ -86,6 +86,36 @@ proc reroute_touched {before round} {
 # corner, since extraction alone annotates only the first. Wires of every net on a new, resized or moved instance
 # are removed, and the incremental global route gives those nets new guides.
 if {$eco_step ne "route"} {
+  # CLOCK TREE HELD IN PLACE
+  # The legalization after the repairs may move any placed cell, and a moved
+  # cell's nets lose their wires. In run16 the func session moved one clock
+  # balance buffer by a row, so the clock net clknet_5_25_0_clk_regs (a
+  # 5th-level tree net) lost its wire: the shift and capture sessions then
+  # timed it with no wire, 18.6 fF and about 27 ps too early at FF, and
+  # shift's hold repair left the scan hops that it clocks short of the
+  # margin. After the ECO route, which routed that net again, four of them
+  # missed hold at FF by up to 4.1 ps (u_qm.u_allocator.pending_q[102] into
+  # pending_q[96]: 16.0 ps in the shift session, -4.1 ps at sign-off). So
+  # every cell with a pin on a clock net (tree buffers, flops, macros) is made
+  # FIRM before any repair: the repairs and the legalizer leave them where the
+  # tree stage put them, and every clock net keeps its extracted wire through
+  # all three sessions.
+  set clock_cells 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus FIRM
+        incr clock_cells
+        break
+      }
+    }
+  }
+  utl::info FLW 114 "ECO $eco_step: $clock_cells cells on clock nets held in place."
+
   set_via_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -291,6 +321,17 @@ if {$eco_step ne "route"} {
     reroute_touched $before slew
     global_connect
     estimate_parasitics -global_routing
+  }
+  set unwired_clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL"} {
+      lappend unwired_clock_nets [$net getName]
+    }
+  }
+  if {[llength $unwired_clock_nets] > 0} {
+    utl::warn FLW 115 "ECO $eco_step: [llength $unwired_clock_nets] clock nets lost their wires ([lrange $unwired_clock_nets 0 9]); the next sessions time them without wire."
+  } else {
+    utl::info FLW 115 "ECO $eco_step: every clock net keeps its wire."
   }
   timing_summary $report_dir/eco_${eco_step}_after.rpt
   write_db $flow_dir/6_eco_$eco_step.odb

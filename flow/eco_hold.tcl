@@ -70,6 +70,14 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin_ps -
 }
 utl::info FLW 111 "[dict size $targets] scan-in pins under $hold_margin_ps ps of hold."
 
+# With no pin to mend, the database goes on as it is, fillers and all, and
+# flow/eco_route.tcl finds nothing to route.
+if {[dict size $targets] == 0} {
+  utl::info FLW 113 "Hold stage: 0 buffers, 0 nets to route again."
+  write_db $flow_dir/6_hold_place.odb
+  exit
+}
+
 set before [instance_states]
 remove_fillers
 global_route -start_incremental

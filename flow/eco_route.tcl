@@ -60,6 +60,22 @@ proc net_guides {net} {
   return $guides
 }
 
+# A database with a wire on every signal net that has more than one pin has
+# nothing to route (the hold stage when it added no buffer), and is written
+# on as it is.
+set to_route 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr to_route
+  }
+}
+if {$to_route == 0} {
+  utl::info FLW 106 "No net to route; $route_input is written on unchanged."
+  write_db $flow_dir/$route_output
+  exit
+}
+
 # PINS OF CHANGED CELLS
 # A cell whose signal nets have all lost their wires was added, resized or
 # moved by the repair. A held wire on M1 or M2 that crosses one of its pins
