@@ -101,20 +101,21 @@ if {$eco_step ne "route"} {
   # tree stage put them, and every clock net keeps its extracted wire through
   # all three sessions.
   set clock_cells 0
+  set newly_held 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        $inst setPlacementStatus FIRM
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus FIRM
+          incr newly_held
+        }
         incr clock_cells
         break
       }
     }
   }
-  utl::info FLW 114 "ECO $eco_step: $clock_cells cells on clock nets held in place."
+  utl::info FLW 114 "ECO $eco_step: $clock_cells cells on clock nets held in place ($newly_held made FIRM here)."
 
   set_via_resistance
   define_process_corner -ext_model_index 0 X
