@@ -200,6 +200,40 @@ if {$eco_step ne "route"} {
   set setup_margin_ps 30
   set hold_setup_margin_ps 20
 
+  # SCAN-IN PINS
+  # The ECO route routes every wire again, the clock nets too, and their
+  # delays move. run17 (clock cells held in place) moved the scan-in pins'
+  # hold at FF by up to 12.4 ps between this session and the threshold-swap
+  # stage (up to 9.4 ps on the pins under 15 ps here), so grp_cfg_rdata[1]/SI
+  # went from +8.0 ps to -1.4 ps, and the hold stage then had to route four
+  # buffers beside held wires, which is where run16's spacing markers came
+  # from. So every scan-in pin under 15 ps of hold after the repair gets an
+  # HB1xp67 at the pin. A scan-in pin is read only in shift, where the hops
+  # have over 500 ps of setup, and the buffer takes the pin's load off the
+  # flop output that also feeds the functional logic.
+  set scan_in_margin_ps 15.0
+  proc scan_in_hold_buffers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set targets [dict create]
+    foreach path_end [find_timing_paths -path_delay min -slack_max $::scan_in_margin_ps -group_path_count 10000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      if {[regexp {/SI$} $name]} {
+        dict set targets $name [$path_end slack]
+      }
+    }
+    set count 0
+    dict for {name slack} $targets {
+      set pin [get_pins $name]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name scan_in_hold_$count -net_name scan_in_hold_net_$count
+      incr count
+    }
+    utl::info FLW 116 "$count scan-in pins under $::scan_in_margin_ps ps of hold given a hold buffer."
+  }
+
   # LONG NETS OVER THE SLEW LIMIT
   # The resizer judges the nets that it adds on its own wire estimate, and
   # with none made it takes wire-load models (EST-0027), which count no wire.
@@ -292,6 +326,7 @@ if {$eco_step ne "route"} {
       repair_design
       set_false_path -hold -from [get_clocks clk] -to [scan_data_pins]
       repair_hold -hold_margin 5 -max_utilization 80
+      scan_in_hold_buffers
       unset_path_exceptions -hold -from [get_clocks clk] -to [scan_data_pins]
       repair_design
     }
