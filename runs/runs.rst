@@ -228,3 +228,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - 3 markers (2 M3.S.6 at run16's sites, 1 new M2.S.6)
      - 21,956
      - the patches are not the whole cause; the router keeps no corner spacing to special wiring, so the scan-in hold buffers go into the ECO ahead of its full route; change not kept
+   * - `run17 <run17_closure.rst>`_
+     - ``make signoff`` from a fresh clone beside the project, ECO onward at ``f258484``
+     - met (own +9.5)
+     - 0
+     - +0.5 (shift, FF)
+     - 0
+     - fails (1 marker, 1 router rule marker, both on a net of the hold stage's route)
+     - 21,956
+     - clock cells held in place keep every clock net wired through the ECO (run16's four hold misses came from a clock net timed with no wire); the ECO route still moves scan-in hold by up to 12.4 ps, so the hold stage ran again and its route left one spacing marker; the shift session's 15 ps scan-in margin goes into run18
