@@ -45,7 +45,7 @@ specification against the figure of the latest pass that measured it, and names 
 | workload power | (input to the IR limit) | 106.1 mW (estimate: typical-only SRAM views; run16: 106.10 mW, 75.77 mW of it the macros) | run17 |
 | utilization at the floorplan | 53% | 53.0% of the fixed core; 55.7% placed, 57% after routing | run14 |
 | outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run14 |
-| scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches; netlist shift passes on all 16 | run16 |
+| scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches; netlist shift passes on all 16 | run17 |
 | SLVT share | at most 35% of cells | 375 of 66,280 cells (0.6%) | run17 |
 | standard cells | about 50,000 planned | 66,280 in the final database; the plan is corrected to about 71,000 | run17 |
 
