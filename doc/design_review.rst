@@ -79,8 +79,8 @@ the case or report that shows it.
        without a working latch fails hold at FF by about 130 ps unseen.
      - serious
      - ``clk`` and ``apb_pclk`` are one synchronous pair in shift.
-     - shift mode in sign-off (run16: lockup latches timed and met, hold
-       met at every corner with +2.9 ps at FF, where run14 missed by 5.3 ps
+     - shift mode in sign-off (run18: lockup latches timed and met, hold
+       met at every corner with +0.9 ps at FF, where run14 missed by 5.3 ps
        at SS from ``scan_in[0]`` into the first flop of chain 0)
    * - 8
      - Scanned flops reset synchronously, so ``in_ready`` stays high for one
@@ -98,7 +98,7 @@ the case or report that shows it.
        buffers, repeaters and clock tree included). If the parameter cannot
        reach it, the planned size is corrected, never padded.
      - first synthesis and placement counts in the run records, size check in
-       sign-off (run16: passes)
+       sign-off (run18: passes)
    * - 10
      - The outline was sized from pre-scan cell area. Scan replacement adds
        about 700 um2, and the floorplan reads 55.1%, not 53%.
@@ -275,19 +275,19 @@ list, and the other rows were read from the reports and records named.
    * - W3
      - SS and FF parasitics are the same
      - The kit has one set of extraction rules (``rcx_patterns.rules``), so
-       setup at SS and hold at FF see the same wires. run16 reports 164.56 pF
+       setup at SS and hold at FF see the same wires. run18 reports 164.49 pF
        of wire capacitance at SS, TT and FF alike.
      - No other rule set exists for the kit.
-     - run16 sign-off, parasitics figures
+     - run18 sign-off, parasitics figures
    * - W4
      - One RTL compare point rests on random cycles
-     - In run16's RTL check, as in those of run13 to run15, 1 of 32,542
+     - In run18's RTL check, as in those of run13 to run16, 1 of 32,542
        compare points (``u_control.access[41]``) is not proved and rests on
        64 random runs of 20,000 cycles without a difference. The comparison
        holds ``scan_en`` and ``test_mode`` low and leaves ``scan_out`` out, so
        the scan paths rest on the zero-delay shift simulation alone.
      - The prover did not close that point.
-     - run16 sign-off, ``rtl`` check notes; ``make scan-sim``
+     - run18 sign-off, ``rtl`` check notes; ``make scan-sim``
    * - W5
      - ``apb_penable`` is not read
      - The APB slave takes a transfer when ``apb_psel`` is high and it is
@@ -298,7 +298,7 @@ list, and the other rows were read from the reports and records named.
        and timing checks will report.
      - The slave needs no more than ``apb_psel`` to take a transfer, and the
        RTL is frozen (``rtl/apb_slave.sv``).
-     - the views of run16 (``make views-check`` lists ``apb_penable`` as the
+     - the views of run18 (``make views-check`` lists ``apb_penable`` as the
        one driver without parasitics)
    * - W6
      - Fixed: CI took longer than it aims to
@@ -313,9 +313,9 @@ list, and the other rows were read from the reports and records named.
      - run13's ``isar_sbuf.lef`` has one obstruction from (0, 0) to
        (242.622, 162.540) on every layer M1 to M9, while the layout leaves
        x 0 to 49.194, y 121.230 to 162.540 free on M1 to M7 for the monitor.
-       The abstracts written from the databases of run13, run14 and run16
-       with the current views script leave the keep-out free on M1 to M7 and
-       obstruct the rest of the outline on M1 to M9.
+       The abstracts written from the databases of run13, run14, run16 and
+       run18 with the current views script leave the keep-out free on M1 to
+       M7 and obstruct the rest of the outline on M1 to M9.
      - ``write_abstract_lef -bloat_occupied_layers`` covers the outline.
        ``flow/views.tcl`` now cuts the keep-out out of M1 to M7, taking it
        from the final database.
@@ -324,14 +324,14 @@ list, and the other rows were read from the reports and records named.
        passes on the new ones.
    * - W8
      - The macro power may be counted twice
-     - run16's workload power of 106.10 mW holds 75.77 mW at the macros:
+     - run18's workload power of 106.11 mW holds 75.77 mW at the macros:
        38.77 mW from the kit's macro views and 37.00 mW of stated power added
        on top. The drop analysis takes the same figures (7.8 mW at the link
-       macro, 7.0 mW at a bank). Both rails pass with them at run16, so the
+       macro, 7.0 mW at a bank). Both rails pass with them at run18, so the
        drop limit does not rest on the question.
      - The sign-off configuration adds the stated figure, and the macro
        views are typical only. Either way the figure is an estimate.
-     - run16 sign-off, power and ir reports
+     - run18 sign-off, power and ir reports
    * - W9
      - Only the group table fault is run on the netlist
      - ``make mbist-sim-fault`` fails macro 10 alone on the routed netlist.
@@ -349,35 +349,34 @@ list, and the other rows were read from the reports and records named.
    * - W11
      - The bump model is an assumption
      - Sign-off feeds each bump as a 16 um landing pad, on 15 VDD and 12 VSS
-       sites. run14 to run16 placed them on their own die width
+       sites. run14 to run18 placed them on their own die width
        (242.622 um). run13 had run with the die width of run07 in
        ``scripts/bump_sources.py`` (242.028 um), which gives the same sites,
        so its drop was unaffected.
      - The chip's bump size is not known to the slice.
      - ``scripts/bump_sources.py``
    * - W12
-     - Sign-off items open at run16
-     - The router's check of the final database finds 8 M3 and 1 M4 corner
-       spacings, and DRC finds 3 M3 corner-to-corner spacings (M3.S.6) at
-       the places of three of them. All lie on wires that the hold stage
-       routed again, seven on ``net18310``. Everything else passes: setup and
-       hold in every mode (hold in ``shift`` +2.9 ps at FF), slew (no pin
-       over, worst 319.1 ps at SS, where run15 had 99 over), LVS with every
-       shape of the database in the GDS, and the static drop (VDD 1.81%,
-       VSS 1.51%).
-     - The hold stage routes its 25 nets while every other wire is held, and
-       its own check of that route reported no marker. No run has yet passed
-       routing and DRC with the hold stage in the flow. The failures of
-       run15, wiring that the threshold-swap stage lost by writing its
-       database after extraction, do not appear in run16.
-     - run16 sign-off, ``routing`` and ``drc`` checks
+     - Sign-off items open at run16 (fixed)
+     - run16's router check of the final database found 8 M3 and 1 M4 corner
+       spacings, and DRC 3 M3 corner-to-corner spacings (M3.S.6) at the
+       places of three of them, all on wires that its hold stage routed again
+       beside held wires, seven on ``net18310``. run17 kept the clock cells in
+       place through the ECO and was left with one such spot. In run18 the
+       ECO buffers every scan-in pin under 15 ps of hold in ``shift``, the
+       hold stage found no pin under its 2 ps margin and routed nothing, and
+       sign-off passes ``routing`` and ``drc`` with every other check
+       (``SIGNOFF PASS``, 28 passed).
+     - The hold stage still routes beside held wires whenever it has a pin to
+       mend, so a later run in which it does can bring the markers back.
+     - run18 sign-off, ``routing`` and ``drc`` checks; the hold stage's log
+       (0 buffers, nothing routed)
    * - W13
      - The timing model has no earliest clock-to-output
      - Each output arc of the model holds the latest clock-to-output alone.
-       On run16's database ``out_data[0]`` has its earliest path at 521.8 ps
-       in the block against 795.2 ps in the model at SS, and ``out_err[7]``
-       300.5 ps against 483.9 ps at FF, so a chip hold check on the egress
-       pins with the model is optimistic (run14: 602.2 against 882.3 ps at
+       On run18's database ``out_err[7]`` has its earliest path at 514.2 ps
+       in the block against 787.4 ps in the model at SS, and 301.8 ps
+       against 484.5 ps at FF, so a chip hold check on the egress pins with
+       the model is optimistic (run14: 602.2 against 882.3 ps at
        ``out_err[7]`` at SS).
      - ``write_timing_model`` writes one clock-to-output table per arc.
      - ``make views-check``, model sessions, which list the earliest path of
@@ -388,8 +387,8 @@ list, and the other rows were read from the reports and records named.
        from their mean at TT and 61.0 ps at FF, against 47.15 ps (5% of the
        period). 209 of 1,495 registers are over at TT and 234 at FF, the worst
        ``g_ingress[4].u_ingress.hdr_dest[7]``. SS passes at 46.4 ps. run13's
-       tree passed at every corner, and so do those of run15 and run16
-       (run16: 30.1 ps at SS, 26.1 ps at TT, 23.5 ps at FF).
+       tree passed at every corner, and so do those of run15 to run18
+       (run18: 29.8 ps at SS, 25.8 ps at TT, 23.4 ps at FF).
      - The leaves are balanced at SS on placement estimates. Cell delays
        shrink at TT and FF and wire delays do not, so a branch whose delay is
        mostly wire ends late at the faster corners. The worst register hangs

@@ -13,9 +13,9 @@ the content of its inputs changes. Ports and registers are specified in the
 Isar-SBUF interface notes, and clocks, power, bumps and the keep-out in the
 Isar-SBUF integration notes.
 
-Every figure here names the run that measured it. Most come from run16, the
-latest release run, and a figure that run16 did not measure again keeps the
-run that did.
+Every figure here names the run that measured it. Most come from run18,
+which is release 1.0.2, and a figure that run18 did not measure again keeps
+the run that did.
 
 Views
 =====
@@ -108,11 +108,11 @@ The model has two limits that the chip must allow for:
 
 * It carries the latest clock-to-output of each output and not the earliest.
   A hold check at the chip on the egress pins with this model is therefore
-  optimistic. On run16's database the earliest egress output at SS,
-  ``out_data[0]``, has its earliest path at 521.8 ps in the block against
-  795.2 ps in the model, and the earliest at FF, ``out_err[7]``, 300.5 ps
-  against 483.9 ps. The chip should time hold on these pins with the netlist
-  and SPEF (design review W13).
+  optimistic. On run18's database the earliest egress output is
+  ``out_err[7]`` at both corners. Its earliest path takes 514.2 ps in the
+  block against 787.4 ps in the model at SS, and 301.8 ps against 484.5 ps at
+  FF. The chip should time hold on these pins with the netlist and SPEF
+  (design review W13).
 * It was written with ideal edges at the input and clock pins, and its arcs do
   not follow the slew that the chip drives there. On run13's database a 175 ps
   edge at ``clk`` gave a minimum clock latency of 519.4 ps at SS, against
@@ -181,7 +181,7 @@ them:
   obstructs, the obstructions must cover the outline outside the keep-out,
   and on M1 to M7 they and the pins must leave the keep-out free. run13's
   abstract, written before the cut, fails this check (design review W7), and
-  run16's abstract passes.
+  run18's abstract passes.
 * Physical netlist (one session). It is linked against the kit and macro LEFs
   and must hold every component of the DEF.
 * Logical netlist (five sessions). It is linked against the kit, takes the
@@ -218,19 +218,20 @@ two-flop synchronizers, which are not scanned.
   a chain of n flops leaves ``scan_out`` inverted when n - i is odd. A flush
   through a chain of odd length comes out inverted.
 
-Chains of run16
+Chains of run18
 ---------------
 
-The table is taken from run16's ``scan_chains.txt``. We traced every chain on
-run16's ``6_final.v`` from ``scan_in[k]`` through the SI pins, the buffers
+The table is taken from run18's ``scan_chains.txt``. We traced every chain on
+run18's ``6_final.v`` from ``scan_in[k]`` through the SI pins, the buffers
 that the repairs put between them and the two latches to ``scan_out[k]``, and
 the trace agrees with the file flop by flop. Positions count from 0 next to
 ``scan_in``, and a latch sits between the position given and the next. In all,
 9,941 flops and 2 latches, with the ``apb_pclk`` run of 83 flops in chain 1.
-run16 placed the same netlist as run14 and run15 in the same way, so its
-``scan_chains.txt`` is identical to theirs. The hold stage of run16 put an
-``HB1xp67`` in front of six SI pins (chain 3 at position 83, chain 7 at 215,
-chain 8 at 571 and chain 9 at 237, 296 and 341), which changes no order.
+run18 routes the placed netlist of run14 to run17, so its ``scan_chains.txt``
+is identical to theirs. The ECO of run18 put an ``HB1xp67`` in front of 126 SI
+pins, every one that had less than 15 ps of hold in ``shift`` after the hold
+repair (2 to 16 a chain), and its hold stage added none. The buffers change
+no order.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +387,7 @@ Pin                             Shift, capture
                                 TAP is not scanned
 ==============================  ==============================================
 
-``make scan-sim`` shifted random bits through all 16 chains of run16's netlist
+``make scan-sim`` shifted random bits through all 16 chains of run18's netlist
 at 10 ns with the pins held so, and measured each length and inversion as in
 the table (``SCAN SHIFT PASS``). ``make scan-sim-broken`` cuts chain 3 in the
 netlist, and the same simulation failed on that chain alone. Both are
@@ -486,7 +487,7 @@ cycles of the requesting clock and a few core cycles before the start pulse.
      - RTL, derived
    * - APB start write to the status read that saw done
      - 2,752
-     - bench ``tap_mbist`` (run16 sign-off)
+     - bench ``tap_mbist`` (run18 sign-off)
    * - limit
      - 5,000
      - specification
@@ -503,7 +504,7 @@ APB the same results read 0x0000_0001 and 0x0400_0001.
 routed netlist and read MBIST_STATUS through the TAP, with the core clock at
 1 ns and no cell delays. The fault case replaces the group table model with
 ``tests/cases/fakeram7_256x32_stuck.v``, whose read data bit 8 is stuck at 1,
-and expects macro 10 alone to fail. Both passed on run16's netlist. The
+and expects macro 10 alone to fail. Both passed on run18's netlist. The
 simulations print the status and not the cycle count:
 
 .. list-table::
@@ -511,7 +512,7 @@ simulations print the status and not the cycle count:
    :widths: 22 56 22
 
    * - Check
-     - run16
+     - run18
      - Expected fail bits
    * - ``mbist-sim``
      - done 1, fail 000, macros 0 to 10 pass
@@ -562,11 +563,11 @@ W8      The workload power may count the macros twice.
 W9      Only the group table fault is run on the netlist.
 W10     The netlist simulations carry no delays.
 W11     The bump model is an assumption.
-W12     The sign-off items open at run16 (below).
+W12     Fixed: the routing and DRC items open at run16 pass in run18.
 W13     The timing model has no earliest clock-to-output, so a chip hold
         check on the egress pins with it is optimistic.
 W14     The port register spread of ``clk`` was over its limit at TT and FF
-        in run14. run15 and run16 meet it at every corner.
+        in run14. run15 to run18 meet it at every corner.
 ======  ====================================================================
 
 Figures at the SRAM macros (timing, power, drop) rest on typical-only views
@@ -575,79 +576,95 @@ and are estimates.
 Status
 ======
 
-The views were written from the final database of run16, the routed block
-after its hold stage, and ``make views-check`` read them back in nine sessions
-without an error or a warning. The abstract left the keep-out open, and each
-model agreed with the block within 5 ps in all of its 93 figures at SS and FF
-(1.3 ps at most, at ``apb_pready``).
+run18 is release 1.0.2, and the block is signed off. run18 took run17's
+routed block and ran the ECO and every stage after it at commit ``25ed815``.
+Its sign-off of the final database, at commit ``d7b1365``, passed every check
+that applies, and so did the ``--release`` run on the same database, whose
+``record`` check found every recorded figure of the first run again within
+its tolerance:
+
+.. code-block:: text
+
+   SIGNOFF PASS isar_sbuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS isar_sbuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The views were written from the final database of run18, to which its hold
+stage made no change, and ``make views-check`` read them back in nine
+sessions without an error or a warning. The abstract left the keep-out open,
+and each model agreed with the block within 5 ps in all of its 93 figures at
+SS and in all 93 at FF (1.3 ps at most, at ``apb_pready`` at FF).
 
 The netlist with its SPEF gave these worst slacks, with sign-off's figures of
-run16 beside them:
+run18 beside them:
 
 =================  ===========  ===========  ===============================
 Session            Setup (ps)   Hold (ps)    Sign-off, setup / hold (ps)
 =================  ===========  ===========  ===============================
-func at SS         +15.6        +34.6        +15.6 / +34.6
-mbist at SS        +15.6        +34.6        +15.6 / +34.6
-shift at SS        +517.0       +25.8        +517.0 / +25.8
-capture at SS      +15.6        +34.6        +15.6 / +34.6
-func at FF         +208.1       +5.0         +208.8 / +5.0
+func at SS         +17.1        +35.1        +17.1 / +35.1
+mbist at SS        +17.1        +35.1        +17.1 / +35.1
+shift at SS        +516.6       +32.3        +516.6 / +32.3
+capture at SS      +17.1        +35.1        +17.1 / +35.1
+func at FF         +205.0       +6.5         +208.3 / +6.5
 =================  ===========  ===========  ===============================
 
 Every figure at SS matches sign-off, and at FF in ``func`` the hold figures
-agree. The flat SDC gives 0.7 ps less setup at FF than sign-off (1.6 ps in
-run15). In run14 the same check gave hold -2.0 ps at FF against +4.5 ps in
-sign-off. That difference has not appeared since, and its cause was never
-traced.
+agree. The flat SDC gives 3.3 ps less setup at FF than sign-off (0.7 ps in
+run16, 1.6 ps in run15). In run14 the same check gave hold -2.0 ps at FF
+against +4.5 ps in sign-off. That difference has not appeared since, and its
+cause was never traced.
 
-Setup and hold are met in every mode and corner of run16's sign-off, with
-+2.9 ps of hold in ``shift`` at FF, where run16's database before the
-hold stage missed by 4.1 ps on four scan hops. The threshold-swap stage took
-setup at SS from -11.0 ps after the ECO route to +15.6 ps. It made 72 cells
-one flavour faster in ``func`` (48 LVT to SLVT, 24 RVT to LVT, 23 of them scan
-flops) and 4 slower for hold in ``shift``, so 76 cells changed flavour in
-place. It swapped no driver for slew, because the ECO had already repaired the
-nets near the limit on the extracted wires (166 nets, 239 buffers). The
-hold stage then put an ``HB1xp67`` in front of each of the six scan-in pins
-with less than 2 ps of hold in ``shift`` and routed 25 nets, holding every
-other wire. The final stage's own extraction gives +15.6 ps of setup and
-+5.0 ps of hold in ``func``.
+Setup and hold are met in every mode and corner of run18's sign-off. The worst
+setup is +17.1 ps at SS in ``func``, ``mbist`` and ``capture``, and the worst
+hold +0.9 ps at FF in ``shift``, on the D pin of ``u_control.access[41]``
+(run16: +2.9 ps after its hold stage). The ECO of run18 held every cell on a
+clock net in place (11,049 cells), so every clock net kept its wire through
+its three sessions. After its hold repair the shift session put an
+``HB1xp67`` in front of each of the 126 scan-in pins with less than 15 ps of
+hold. The threshold-swap stage took setup at SS from -8.9 ps after the ECO
+route to +17.1 ps. It made 68 cells one flavour faster in ``func`` (46 LVT to
+SLVT, 22 RVT to LVT, 21 of them scan flops) and 3 slower for hold in
+``shift``, so 71 cells changed flavour in place. It swapped no driver for
+slew, because the ECO had already repaired the nets near the limit on the
+extracted wires (166 nets, 239 buffers). No scan-in pin was then under the
+hold stage's 2 ps margin, so the hold stage added no buffer and routed
+nothing, and every wire of the final database comes from the full ECO route.
+The final stage's own extraction gives +17.1 ps of setup and +5.2 ps of hold
+in ``func``.
 
-The block is not signed off. run16's sign-off ended ``SIGNOFF FAIL`` with 26
-checks passed and ``routing`` and ``drc`` failed, both on corner spacings of
-wires that the hold stage routed. Every other check that applies passes. No
-pin is over the slew limit (worst 319.1 ps at SS), LVS passes and the GDS
-holds every shape of the database, the supply drop is within its limit on both
-rails (VDD 1.81% or 12.7 mV, VSS 1.51% or 10.6 mV), and the ``clk`` port
-register spread is 30.1 ps at most against 47.15 ps. The items open at run16
-are below.
+The checks that run16 failed, and the limits that the chip relies on, stand
+so in run18's sign-off:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 24 52
+   :widths: 34 22 44
 
    * - Check
      - Limit
-     - run16
+     - run18
    * - router's check of the final database (``routing``)
      - none
-     - 8 M3 corner spacings and 1 on M4. Seven lie on ``net18310``, a
-       placement buffer's net that the hold stage routed again, one on
-       ``_006482_`` at (165.051, 112.255) and one on ``_003322_`` at
-       (98.703, 117.588), the inputs of ``hold_eco_0`` and ``hold_eco_4``.
+     - no marker, no open in 68,363 signal nets, no short (run16: 9
+       corner spacings on wires of its hold stage's route)
    * - DRC rules that stock blocks do not break (``drc``)
      - none
-     - 3 M3 corner-to-corner spacings (M3.S.6) in the 85 windows that the
-       deck drew, at (199.72, 110.76), (206.34, 112.80) and
-       (165.05, 112.25), where three of the router's markers lie.
+     - no marker in the 85 windows that the deck drew (run16: 3 M3.S.6)
+   * - LVS
+     - clean
+     - passes, and the GDS holds every shape of the database
+   * - slew
+     - 320 ps
+     - no pin over, worst 318.3 ps at SS
+   * - clock pin slew at TT
+     - 60 ps
+     - 53.4 ps
+   * - ``clk`` port register spread from the mean
+     - 47.15 ps
+     - 29.8 ps at SS, 25.8 ps at TT, 23.4 ps at FF
+   * - static drop at the workload's power
+     - 2.4%
+     - VDD 1.81% (12.7 mV), VSS 1.51% (10.6 mV)
 
-Both rows come from the hold stage. It routed its 25 nets while holding every
-other wire, and its own check of that route reported no marker. Sign-off of
-run16's database before the hold stage, in the first make, found nothing in
-these DRC rules, and its routing check did not finish before that make was
-stopped. The wiring that the threshold-swap stage lost in run15 is whole in
-run16: no shape of the database is missing from the GDS.
-
-The pending list of the sign-off configuration also holds the cell count:
-66,280 standard cells in run16's final database (66,095 in run15) against the
-50,000 first planned, which the plan corrects to about 71,000.
+The pending list of the sign-off configuration still holds the cell count,
+which is the project's own row and no check of sign-off. run18's final
+database has 66,402 standard cells (66,280 in run16) against the 50,000 first
+planned, which the plan corrects to about 71,000.

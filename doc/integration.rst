@@ -12,21 +12,21 @@ and memory BIST in the Isar-SBUF hand-off notes, and the design in the plan.
 Status
 ======
 
-The block is routed and its views are written, but it is not signed off.
-run16's sign-off ended ``SIGNOFF FAIL`` on the router's check and on DRC, with
-9 and 3 corner spacings on wires that its hold stage routed (Open items). The
-figures below come from run16, the latest release run, and name it. A figure
-that run16 did not measure again keeps the run that did. Figures that rest on
-the SRAM macros (their timing, power and supply drop) come from the kit's
-typical-only views and are estimates.
+The block is routed, its views are written, and it is signed off. run18 is
+release 1.0.2, and its sign-off ended ``SIGNOFF PASS`` with 28 checks passed
+and none failed. The ``--release`` run on the same database ended
+``SIGNOFF PASS`` as well, with 29 checks passed. The figures below come from
+run18 and name it. A figure that run18 did not measure again keeps the run
+that did. Figures that rest on the SRAM macros (their timing, power and supply
+drop) come from the kit's typical-only views and are estimates.
 
 Hand-off views
 ==============
 
 ``make views`` writes the views from the final database. Those written from
-run16's database were read back by ``make views-check`` in nine sessions
+run18's database were read back by ``make views-check`` in nine sessions
 without an error or a warning, and each timing model agreed with the routed
-block within 5 ps (1.3 ps at most).
+block within 5 ps in all of its 93 figures (1.3 ps at most).
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ die           242.622 x 162.540       the slice's outline on the chip
 keep-out      49.194 x 41.310         x 0 to 49.194, y 121.230 to 162.540
 ============  ======================  ======================================
 
-The pin edges of run16's abstract, the same as those of run13 to run15:
+The pin edges of run18's abstract, the same as those of run13 to run16:
 
 ======  ==============================================  =====  ===================
 Edge    Pins                                            Count  Span (um)
@@ -120,15 +120,15 @@ registers. Any difference counts against the 380 ps input and 425 ps output
 budgets.
 
 Mean arrival and the largest offset of a port register from it, from the
-clocks check of run16's sign-off in func (mbist and capture give the same
+clocks check of run18's sign-off in func (mbist and capture give the same
 figures):
 
 ==========  =========  ========================  ===========================
 Clock       Registers  Mean, SS / TT / FF (ps)   Largest offset (ps), limit
 ==========  =========  ========================  ===========================
-clk         1,495      395.3 / 299.6 / 244.5     30.1 / 26.1 / 23.5, 47.15
-apb_pclk    82         384.3 / 272.8 / 210.5     3.8 / 3.1 / 2.7, 500
-tap_tck     11         92.8 / 66.5 / 52.1        14.0 / 9.8 / 7.6, 1,000
+clk         1,495      397.0 / 301.0 / 245.8     29.8 / 25.8 / 23.4, 47.15
+apb_pclk    82         384.6 / 273.1 / 210.6     3.9 / 3.2 / 2.8, 500
+tap_tck     11         92.8 / 66.5 / 52.0        14.5 / 10.2 / 8.0, 1,000
 ==========  =========  ========================  ===========================
 
 The ``clk`` spread is within its limit at every corner. The register furthest
@@ -136,35 +136,35 @@ from the mean is an egress data register (``g_egress[1].u_egress.data_q[60]``
 at SS and TT, ``g_egress[0].u_egress.data_q[60]`` at FF), which arrives early.
 In run14 the spread was over the limit at TT and FF (56.9 and 61.0 ps), where
 wire-heavy branches of the ingress registers of port 4 came out late. The chip
-should allow for port registers up to 30.1 ps from the mean (31.1 ps in
-run15).
+should allow for port registers up to 29.8 ps from the mean (30.1 ps in
+run16, 31.1 ps in run15).
 
-The flow's own report of run16 (``final_clocks.rpt``) applies the derates,
+The flow's own report of run18 (``final_clocks.rpt``) applies the derates,
 late at SS and early at FF, and counts port registers its own way:
 
 ========================  =====  =======================  =======================
 Sinks                     Count  Late at SS (ps), min /   Early at FF (ps), min /
                                  mean / max               mean / max
 ========================  =====  =======================  =======================
-clk, port registers       1,481  388.9 / 411.7 / 441.4    207.0 / 226.2 / 243.2
-clk, macro clock pins     13     396.3 / 420.2 / 430.0    214.5 / 225.2 / 227.5
-apb_pclk, port registers  81     403.0 / 406.6 / 409.8    195.7 / 198.0 / 200.2
-tap_tck, port registers   9      96.0 / 100.1 / 115.2     45.5 / 47.7 / 55.0
+clk, port registers       1,481  391.0 / 413.8 / 445.9    208.4 / 227.7 / 245.1
+clk, macro clock pins     13     398.2 / 422.7 / 433.3    215.7 / 226.9 / 229.3
+apb_pclk, port registers  81     403.2 / 407.0 / 410.0    195.8 / 198.2 / 200.3
+tap_tck, port registers   9      96.0 / 100.3 / 115.7     45.5 / 47.8 / 55.4
 ========================  =====  =======================  =======================
 
-The ``clk`` tree of run15 and run16 is shorter than run14's. Each of the tree
+The ``clk`` tree of run15 to run18 is shorter than run14's. Each of the tree
 builder's last-level buffers is placed in the middle of its own leaves, none
 drives more than 20 of them, and a ``BUFx16f`` drives the wire from the ``clk``
 pin. The tree's buffers are LVT, while the balancing buffers stay RVT. The mean
 late arrival at the port registers fell from 618.0 ps in run14 to 410.3 ps in
-run15 at SS (411.7 ps in run16), and the early one from 292.8 to 225.6 ps at
-FF (226.2 ps in run16).
+run15 at SS (413.8 ps in run18), and the early one from 292.8 to 225.6 ps at
+FF (227.7 ps in run18).
 
 The Liberty models carry the insertion delay of every register on each clock
-pin. On ``clk`` the clock tree path of the models written from run16's
-database spans 342.5 to 462.0 ps at SS and 200.0 to 290.5 ps at FF. The worst
-clock pin slew was 53.4 ps at TT against a 60 ps limit (run16, 53.5 ps in
-run15 and 45.7 ps in run14).
+pin. On ``clk`` the clock tree path of the models written from run18's
+database spans 344.6 to 464.3 ps at SS and 200.9 to 292.1 ps at FF. The worst
+clock pin slew was 53.4 ps at TT against a 60 ps limit (run18, as in run16,
+53.5 ps in run15 and 45.7 ps in run14).
 
 Resets
 ======
@@ -173,7 +173,7 @@ The three resets are active low, may assert asynchronously, and are
 synchronized inside the block. Each acts on its own domain only, so the chip
 can reset one domain without the others. A release is timed against the
 domain's clock with the port budget of that pin, and recovery and removal were
-met at every corner in run16.
+met at every corner in run18.
 
 .. list-table::
    :header-rows: 1
@@ -245,11 +245,11 @@ because the macros have typical-only views, and the activity comes from a run
 without cell delays, which leaves out glitch power.
 
 ===========================================  ================
-Workload power, run16 (estimate)             mW
+Workload power, run18 (estimate)             mW
 ===========================================  ================
-total                                        106.10
-standard cells                               30.33
-of which clock, sequential, combinational    7.63, 13.76, 8.94
+total                                        106.11
+standard cells                               30.34
+of which clock, sequential, combinational    7.63, 13.76, 8.95
 macros                                       75.77
 of which from the macros' Liberty views      38.77
 of which the stated macro power              37.00
@@ -263,7 +263,7 @@ figure was meant to replace the views' own, the macros are counted twice and
 the total is high by 37 mW. Thirty-two slices draw about 3.4 W at full load on
 this estimate. The shorter clock tree of run15 draws 1.10 mW less than
 run14's (8.73 mW), and the total fell from 107.29 mW. run16 draws the same
-106.10 mW as run15.
+106.10 mW as run15, and run18 106.11 mW.
 
 Supply drop
 ===========
@@ -276,7 +276,7 @@ to the bumps adds to the slice's, so the chip's budget must leave the slice
 this 3%.
 
 ======  ======  ==============================================  =====
-Rail    Limit   run16                                           State
+Rail    Limit   run18                                           State
 ======  ======  ==============================================  =====
 VDD     2.4%    1.81% (12.7 mV) at the clock buffer             met
                 ``clock_split_420008`` (120.5, 106.1)
@@ -284,12 +284,12 @@ VSS     2.4%    1.51% (10.6 mV) at the descriptor macro         met
                 ``u_qm.u_descriptor.u_regfile`` (78.4, 144.4)
 ======  ======  ==============================================  =====
 
-Both rails meet the limit, as in run15 (VDD 1.80%, VSS 1.51%) and run14
-(VDD 1.91%, VSS 1.66%). In run13 VDD
+Both rails meet the limit with the same figures as in run16, as they did in
+run15 (VDD 1.80%, VSS 1.51%) and run14 (VDD 1.91%, VSS 1.66%). In run13 VDD
 was over it at 2.87% (20.1 mV) at the link macro ``u_qm.u_link.u_regfile``,
 whose own supply path carried about 8 mV, and the north 37.5 um of the block
 lies beyond the last row of VDD bumps. run14 gave the link, descriptor and
-group macros a grid of their own. The worst VSS point of run16 lies on the
+group macros a grid of their own. The worst VSS point of run18 lies on the
 descriptor macro, 0.89% inside the limit. Sign-off feeds each bump as a 16 um
 landing pad, which is our assumption of the bump size, and draws the current
 of the workload power above, including the link macro's 7.8 mW (see Power).
@@ -333,7 +333,7 @@ Keep-out
 
 The north-west corner of each slice, a fifth of the core width by a quarter of
 the core height rounded to sites and rows, is left for the process and
-temperature monitor. In run16 it spans x 0 to 49.194 um and y 121.230 to
+temperature monitor. In run18 it spans x 0 to 49.194 um and y 121.230 to
 162.540 um from the die origin. It runs out to the die edge on the north and
 west, so the chip reaches the monitor from outside the slice. It is blocked for
 placement and for routing on M1 to M7, and the slice's M8 and M9 grid passes
@@ -359,21 +359,18 @@ What the slice expects of the chip
 Open items
 ==========
 
-* run16's sign-off fails the router's check of the final database on 8 M3 and
-  1 M4 corner spacings, and DRC on 3 M3 corner-to-corner spacings (M3.S.6) at
-  the places of three of them (hand-off notes, Status). Every one lies on a
-  wire that the hold stage routed again around x 98 to 207 um, y 110 to
-  118 um. The block is not signed off, and its GDS should not go into the
-  chip's layout until a run passes both checks.
-* The GDS of run16 holds every shape of the routed database, so the wiring
-  lost by the threshold-swap stage in run15 is whole again.
-* No pin is over the slew limit at any corner in run16 (worst 319.1 ps at SS
+* Sign-off has no open item. run16's sign-off failed the router's check and
+  DRC on corner spacings of wires that its hold stage routed beside held
+  wires. In run18 no scan-in pin needed the hold stage, which routed nothing,
+  and both checks pass. The GDS of run18 holds every shape of the routed
+  database.
+* No pin is over the slew limit at any corner in run18 (worst 318.3 ps at SS
   against 320 ps), where run15 had 99 over at SS.
 * The ``clk`` port register spread, over its limit at TT and FF in run14, is
-  within it at every corner in run16 (30.1 ps at most against 47.15 ps).
+  within it at every corner in run18 (29.8 ps at most against 47.15 ps).
 * Setup and hold are met in every mode and corner, and hold in ``shift`` at FF
-  by 2.9 ps. The difference between the netlist with the flat SDC and sign-off
-  in hold at FF, seen in run14, does not appear in run16.
+  by 0.9 ps. The difference between the netlist with the flat SDC and sign-off
+  in hold at FF, seen in run14, does not appear in run18.
 * The power figure may count the stated macro power on top of the macros' own.
-* Every view, and every figure in these notes, will be taken again from the
-  next routed run.
+* Every view, and every figure in these notes, will be taken again from any
+  later routed run.

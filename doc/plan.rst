@@ -419,7 +419,7 @@ Scan
 ----
 
 There are 16 chains, ordered by placement, with the longest within 2% of the
-shortest. run16's netlist has 9,941 flops to scan, about 621 a chain, so
+shortest. run18's netlist has 9,941 flops to scan, about 621 a chain, so
 the chains may differ by at most 12. A lockup latch sits wherever a
 chain passes between ``clk`` and ``apb_pclk`` flops. The TAP flops (reset
 asynchronously by ``tap_trst_n``), the reset synchronizers and the two-flop
@@ -629,11 +629,11 @@ less current, so the 0.63 V derivation is the tighter one. Full load is about
 specification's, and the macros have typical-only views, so every macro share of
 power or timing is an estimate.
 
-Sign-off measured 106.10 mW (estimate) for the workload on the routed block of
-run16, as in run15 (107.29 mW in run14, 107.67 mW in run08), 37 mW of it the
-macros' stated power, so the logic draws about 70 mW, above the 30 to 50 mW
-estimated here. That is 2.8 W/mm2 over the core, and the grid's budget is
-correspondingly tighter (about 0.09 ohm per rail).
+Sign-off measured 106.11 mW (estimate) for the workload on the routed block of
+run18 (106.10 mW in run15 and run16, 107.29 mW in run14, 107.67 mW in run08),
+37 mW of it the macros' stated power, so the logic draws about 70 mW, above
+the 30 to 50 mW estimated here. That is 2.8 W/mm2 over the core, and the
+grid's budget is correspondingly tighter (about 0.09 ohm per rail).
 
 Budgets
 =======
@@ -649,12 +649,12 @@ Budgets
        decap), hold buffers, repeaters and clock tree included
      - 61,151 at synthesis with the fanout buffers that placement removes
        (65,936), 60,076 after placement (64,406), 70,572 after the clock
-       tree and hold repair (run06); 66,280 in run16's final database (66,095
-       in run15, 67,791 in run14)
+       tree and hold repair (run06); 66,402 in run18's final database (66,280
+       in run16, 66,095 in run15, 67,791 in run14)
    * - flops
      - about 9,700 (estimate)
      - 9,862 at synthesis (10,374); 10,041 once synthesis keeps every RTL
-       register as a flop of its own (run16, as in run13 to run15)
+       register as a flop of its own (run18, as in run13 to run16)
    * - cell area
      - about 6,000 um2 scan-inserted (estimate)
      - 8,240 um2 at the floorplan (8,799); 8,291 um2 in run16
@@ -663,23 +663,23 @@ Budgets
      - 53.0% (52.9%); 53.0% of the fixed core in run16
    * - SLVT
      - at most 35% of standard cells
-     - 2 of 60,076 cells after placement (run03); 372 of 66,280 cells
-       (0.6%) in run16's final database
+     - 2 of 60,076 cells after placement (run03); 370 of 66,402 cells
+       (0.6%) in run18's final database
    * - scan
      - 16 chains, longest within 2% of shortest
-     - 16 chains of 621 to 622 flops (0.16%), two lockup latches (run16)
+     - 16 chains of 621 to 622 flops (0.16%), two lockup latches (run18)
    * - MBIST
      - under 5,000 core cycles
      - 2,634 derived from the start pulse, 2,752 measured by ``tap_mbist``
-       from the APB start write (run16 sign-off)
+       from the APB start write (run18 sign-off)
    * - cut-through latency
      - at most 44 cycles
-     - 40 derived, 40 measured by ``latency`` (run16 sign-off)
+     - 40 derived, 40 measured by ``latency`` (run18 sign-off)
    * - throughput
      - 99% of egress beats in the workload, 100% with no drop under unicast
        permutation
      - 99.71% in ``workload``, 100% with no drop in
-       ``permutation`` (run16 sign-off)
+       ``permutation`` (run18 sign-off)
 
 The plan put the cost of a multicast queue entry at about 65 cells. The two
 syntheses measure about 150 (65,936 cells at a depth of 64 against 61,151 at
@@ -698,6 +698,10 @@ architecture brings this near 50,000, so the planned size is corrected to about
 clock cells and needs 1,032 fewer hold buffers. run16's holds 66,280, 185 more
 than run15's: the ECO's repair of the nets near the slew limit added 239
 buffers, hold repair needed 60 fewer buffers, and the hold stage added 6.
+run18's holds 66,402, 122 more than run16's. Its ECO put a hold buffer in
+front of the 126 scan-in pins under 15 ps of hold in ``shift`` and 2 more
+hold buffers in that mode (79 against 77), and its hold stage added none
+where run16's added 6.
 Nothing was removed or added to move the count.
 
 Macro-to-register paths carry the kit's 218 ps access and 50 ps setup and hold,
