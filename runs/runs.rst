@@ -237,3 +237,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - fails (1 marker, 1 router rule marker, both on a net of the hold stage's route)
      - 21,956
      - clock cells held in place keep every clock net wired through the ECO (run16's four hold misses came from a clock net timed with no wire); the ECO route still moves scan-in hold by up to 12.4 ps, so the hold stage ran again and its route left one spacing marker; the shift session's 15 ps scan-in margin goes into run18
+   * - `run18 <run18_closure.rst>`_
+     - ``make signoff`` in a fresh clone, ECO onward at ``25ed815`` on run17's routed block, sign-off at ``d7b1365``
+     - +17.1 (own +17.1)
+     - 0
+     - +0.9 (shift, FF)
+     - 0
+     - clean
+     - 21,964
+     - SIGNOFF PASS (28 passed) and ``--release`` PASS (29 passed): with 126 scan-in pins buffered in the ECO's shift session the hold stage has nothing to route, and no spacing marker is left; release 1.0.2

@@ -8,33 +8,29 @@ multicast group table and reads the counters, and an IEEE 1149.1 TAP or APB star
 BIST. The block is hardened flat as `isar_sbuf` in ASAP7 at 1.06 GHz (0.943 ns) with our own Yosys
 and OpenROAD scripts, driven by make.
 
-![Routed block, run16, with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run16_final.png)
+![Routed block, run18, with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run18_final.png)
 
-**The block is not signed off.** The last full pass is run17 (`runs/run17_closure.rst`):
-`make signoff` from a fresh clone beside the project's folder with an empty `build/`, which
-ran the ECO and every stage after it at commit `f258484`. Its sign-off ends `SIGNOFF OPEN
-isar_sbuf (not signed off): 26 passed; open: routing, drc`: one M3 corner spacing marker, found
-by both checks, on a net that the hold stage routed again beside held wires. Setup (+9.5 ps at
-SS) and hold (+0.5 ps at FF in `shift`, +5.0 ps elsewhere) are met in every mode, no pin is over
-the slew limit, and IR, power, clocks, LVS, equivalence, the RTL register match, crossings,
-gate-level simulation, the lock, every function check and every own check pass. run17 keeps the
-clock cells in place through the ECO, which removed three of run16's four hold misses at their
-cause; the ECO's shift session now also buffers every scan-in pin under 15 ps of hold, so that
-the hold stage should find nothing to route, and that pass (run18) was started from run17's
-routed block. Release 1.0.1 (run16, below) stays the release. Each open item stands in
-`signoff/pending` with its figure and cause. The table gives each target of the
+**The block is signed off as release 1.0.2 (run18).** `make signoff` at commit `d7b1365` ended
+`SIGNOFF PASS isar_sbuf: 28 passed`, and `signoff run signoff/isar_sbuf.toml --release` on the
+same build ended `SIGNOFF PASS isar_sbuf: 29 passed` (`runs/run18_closure.rst`). Every own check
+and the views lane passed. run18 ran in a fresh clone beside the project's folder whose `build/`
+held run17's databases up to the detailed route, made from an empty `build/` with the same
+inputs (run16 and run17 gave byte-identical routed databases), so make redid the ECO and every
+stage after it. A pass from an empty `build/` at `d7b1365` has not been run yet. The one item in
+`signoff/pending` is the planned cell count (`cells_planned`), a known miss of the plan and not
+of the specification's targets. The table gives each target of the
 specification against the figure of the latest pass that measured it, and names the run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +9.5 ps in func, mbist and capture, +517.6 ps in shift (run16: +15.6 ps) | run17 |
-| hold at SS and FF, every mode | 8 ps uncertainty | +0.5 ps at FF in `shift`, +5.0 ps at FF in the other modes | run17 |
-| slew | Liberty's 320 ps | no pin over at any corner (run15: 99 at SS, worst 353 ps) | run17 |
-| clock pin slew | 60 ps at TT | 53.3 ps worst | run17 |
-| clock spread at port registers | 5% of the period (47.15 ps) from the mean | 29.4 ps at SS, 25.6 ps at TT, 23.1 ps at FF | run17 |
-| static IR drop | 2.4% at the workload's power | VDD 1.81% (12.7 mV), VSS 1.51% (10.6 mV) | run17 |
-| DRC, LVS, routing | clean | LVS passes; DRC 1 marker (M3.S.6) and the routing rules 1 marker (Corner_Spacing), one spot on a net of the hold stage's route (run16: 3 and 9); router markers 0 | run17 |
-| RTL against the netlist | proved | passed; 1 of 32,542 compare points (`u_control.access[41]`) rests on 20,000 random cycles, as since run13 | run17 |
+| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +17.1 ps in func, mbist and capture, +516.6 ps in shift | run18 |
+| hold at SS and FF, every mode | 8 ps uncertainty | +0.9 ps at FF in `shift`, +6.5 ps at FF in func | run18 |
+| slew | Liberty's 320 ps | no pin over at any corner, worst 318.3 ps at SS (run15: 99 over) | run18 |
+| clock pin slew | 60 ps at TT | 53.4 ps worst | run18 |
+| clock spread at port registers | 5% of the period (47.15 ps) from the mean | 29.8 ps at SS, 25.8 ps at TT, 23.4 ps at FF | run18 |
+| static IR drop | 2.4% at the workload's power | VDD 1.81% (12.7 mV), VSS 1.51% (10.6 mV) | run18 |
+| DRC, LVS, routing | clean | clean (run16: 3 DRC and 9 routing markers, run17: 1 and 1, all on the hold stage's route); router markers 0 | run18 |
+| RTL against the netlist | proved | passed; 1 of 32,542 compare points (`u_control.access[41]`) rests on 20,000 random cycles, as since run13 | run18 |
 | global-route overflow | none | 0 | run17 |
 | egress throughput, workload | at least 99% | 99.71% | bench `workload` |
 | throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
@@ -42,12 +38,12 @@ specification against the figure of the latest pass that measured it, and names 
 | MBIST, all eleven macros | under 5,000 core cycles | 2,752 cycles | bench `tap_mbist` |
 | coverage | 90% of lines and branches | 99.6% of lines, 97.6% of branches | `make ci` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `make ci` |
-| workload power | (input to the IR limit) | 106.1 mW (estimate: typical-only SRAM views; run16: 106.10 mW, 75.77 mW of it the macros) | run17 |
+| workload power | (input to the IR limit) | 106.11 mW (estimate: typical-only SRAM views) | run18 |
 | utilization at the floorplan | 53% | 53.0% of the fixed core; 55.7% placed, 57% after routing | run14 |
 | outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run14 |
-| scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches; netlist shift passes on all 16 | run17 |
-| SLVT share | at most 35% of cells | 375 of 66,280 cells (0.6%) | run17 |
-| standard cells | about 50,000 planned | 66,280 in the final database; the plan is corrected to about 71,000 | run17 |
+| scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches; netlist shift passes on all 16 | run18 |
+| SLVT share | at most 35% of cells | 370 of 66,402 cells (0.6%) | run18 |
+| standard cells | about 50,000 planned | 66,402 in the final database; the plan is corrected to about 71,000 | run18 |
 
 The RTL is frozen at commit `71ebbfd`; `doc/plan.rst` (RTL freeze) gives the scan-inserted cell
 area, 8,244.0 um2, that set the outline at 53%. Synthesis that keeps every RTL register as a
@@ -113,9 +109,23 @@ Other targets:
 
 `build/` is created on first use. Each stage is redone when the content of its inputs changes.
 
+## Release 1.0.2
+
+Release 1.0.2 is run18 at commit `d7b1365`, signed off: `make signoff` ended `SIGNOFF PASS
+isar_sbuf: 28 passed` and `signoff run signoff/isar_sbuf.toml --release` ended `SIGNOFF PASS
+isar_sbuf: 29 passed`. It holds the routed block (`build/flow/6_final.gds`, `.odb`, `.def`), the
+scan-inserted netlist (`build/flow/6_final.v`) and the hand-off views of `make views` in
+`build/views/` (LEF abstract, Liberty at SS and FF, SPEF, logical and physical netlists, flat SDC
+for each mode), with the pin order, scan chains and MBIST described in `doc/handoff.rst` and the
+chip-level notes in `doc/integration.rst`. None of these files is committed. To rebuild it,
+clone the repository at `d7b1365` beside the folder that holds the locked limits, link `build/`
+to an empty folder and run `make signoff THREADS=12`, about five hours on 15 cores. The stages up
+to the detailed route of run18 came from run17's empty-`build/` pass with the same inputs; a
+rebuild of the whole release from an empty `build/` has not been run yet.
+
 ## Release 1.0.1
 
-Release 1.0.1 is run16, built by `make signoff` at commit `eef9cda` from a fresh clone beside
+Release 1.0.1 (replaced by 1.0.2) is run16, built by `make signoff` at commit `eef9cda` from a fresh clone beside
 the project's folder. It holds the routed block (`build/flow/6_final.gds`, `.odb`, `.def`), the
 scan-inserted netlist (`build/flow/6_final.v`) and the hand-off views of `make views` in
 `build/views/` (LEF abstract, Liberty at SS and FF, SPEF, logical and physical netlists, flat SDC
