@@ -609,9 +609,19 @@ func at FF         +205.0       +6.5         +208.3 / +6.5
 
 Every figure at SS matches sign-off, and at FF in ``func`` the hold figures
 agree. The flat SDC gives 3.3 ps less setup at FF than sign-off (0.7 ps in
-run16, 1.6 ps in run15). In run14 the same check gave hold -2.0 ps at FF
-against +4.5 ps in sign-off. That difference has not appeared since, and its
-cause was never traced.
+run16, 1.6 ps in run15). The cause was traced on run18's views with
+``report_checks`` on the FF netlist and SPEF: the worst FF setup path in both
+is ``u_core_reset.u_async_second`` to ``out_data[427]``, with the same data
+arrival (543.8 ps). The mode SDC names as ``-reference_pin`` the register
+nearest the mean clock arrival of the corner that is loaded. The flat SDC is
+written at SS and keeps the SS choice,
+``u_qm.u_multicast.bitmap_q[26][2]`` (258.8 ps at FF). Sign-off reads the
+mode SDC at FF and chooses ``u_control.u_counters.count_q[2][65]``, whose clock
+arrives 3.3 ps later. So the flat SDC's FF output budgets can differ from
+sign-off's by the spread of the registers near the mean, which is a few
+picoseconds. In run14 the same check gave hold -2.0 ps at FF against +4.5 ps in
+sign-off. That difference has not appeared since, and its cause was not
+traced.
 
 Setup and hold are met in every mode and corner of run18's sign-off. The worst
 setup is +17.1 ps at SS in ``func``, ``mbist`` and ``capture``, and the worst
