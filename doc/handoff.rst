@@ -15,7 +15,11 @@ Isar-SBUF integration notes.
 
 Every figure here names the run that measured it. Most come from run18,
 which is release 1.0.2, and a figure that run18 did not measure again keeps
-the run that did.
+the run that did. run19, release 1.0.3, is ``make signoff`` from an empty
+``build/`` at ``e93f162``. Its databases, netlists, Liberty, LEF and flat SDC
+are byte-identical to run18's, and its SPEF differ only in the date line. Its
+sign-off gave the same verdicts and figures (``runs/run19_closure.rst``), so
+run18's figures here are the release's.
 
 Views
 =====

@@ -15,8 +15,11 @@ Status
 The block is routed, its views are written, and it is signed off. run18 is
 release 1.0.2, and its sign-off ended ``SIGNOFF PASS`` with 28 checks passed
 and none failed. The ``--release`` run on the same database ended
-``SIGNOFF PASS`` as well, with 29 checks passed. The figures below come from
-run18 and name it. A figure that run18 did not measure again keeps the run
+``SIGNOFF PASS`` as well, with 29 checks passed. run19, release 1.0.3, rebuilt
+the block by ``make signoff`` from an empty ``build/`` at ``e93f162`` with the
+same two verdicts. Its databases and views are byte-identical to run18's
+(``runs/run19_closure.rst``). The figures below come from run18 and name it,
+and they are also run19's. A figure that run18 did not measure again keeps the run
 that did. Figures that rest on the SRAM macros (their timing, power and supply
 drop) come from the kit's typical-only views and are estimates.
 

@@ -638,6 +638,10 @@ grid's budget is correspondingly tighter (about 0.09 ohm per rail).
 Budgets
 =======
 
+The routed figures below name run18. run19, release 1.0.3, is ``make
+signoff`` from an empty ``build/`` at commit ``e93f162``. It ended ``SIGNOFF
+PASS`` and gave byte-identical databases, so its figures are the same.
+
 .. list-table::
    :header-rows: 1
 

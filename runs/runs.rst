@@ -246,3 +246,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - clean
      - 21,964
      - SIGNOFF PASS (28 passed) and ``--release`` PASS (29 passed): with 126 scan-in pins buffered in the ECO's shift session the hold stage has nothing to route, and no spacing marker is left; release 1.0.2
+   * - `run19 <run19_closure.rst>`_
+     - ``make signoff`` from a fresh clone beside the project at ``e93f162``, empty ``build/``, every stage
+     - +17.1 (own +17.1)
+     - 0
+     - +0.9 (shift, FF)
+     - 0
+     - clean
+     - 21,964
+     - SIGNOFF PASS (28 passed) and ``--release`` PASS (29 passed) from an empty ``build/`` in 2 h 38 min; every database byte-identical to run18's, so the flow repeats exactly at 12 threads; release 1.0.3

@@ -8,42 +8,42 @@ multicast group table and reads the counters, and an IEEE 1149.1 TAP or APB star
 BIST. The block is hardened flat as `isar_sbuf` in ASAP7 at 1.06 GHz (0.943 ns) with our own Yosys
 and OpenROAD scripts, driven by make.
 
-![Routed block, run18, with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run18_final.png)
+![Routed block, run19, with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run19_final.png)
 
-**The block is signed off as release 1.0.2 (run18).** `make signoff` at commit `d7b1365` ended
-`SIGNOFF PASS isar_sbuf: 28 passed`, and `signoff run signoff/isar_sbuf.toml --release` on the
-same build ended `SIGNOFF PASS isar_sbuf: 29 passed` (`runs/run18_closure.rst`). Every own check
-and the views lane passed. run18 ran in a fresh clone beside the project's folder whose `build/`
-held run17's databases up to the detailed route, made from an empty `build/` with the same
-inputs (run16 and run17 gave byte-identical routed databases), so make redid the ECO and every
-stage after it. A pass from an empty `build/` at `d7b1365` has not been run yet. The one item in
-`signoff/pending` is the planned cell count (`cells_planned`), a known miss of the plan and not
-of the specification's targets. The table gives each target of the
+**The block is signed off as release 1.0.3 (run19).** `make signoff THREADS=12` at commit
+`e93f162`, in a fresh clone beside the project's folder with an empty `build/`, ran every stage
+from synthesis to sign-off in 2 h 38 min and ended `SIGNOFF PASS isar_sbuf: 28 passed`, and
+`signoff run signoff/isar_sbuf.toml --release` on the same build ended `SIGNOFF PASS isar_sbuf:
+29 passed` (`runs/run19_closure.rst`). Every own check and the views lane passed. Each database
+of run19 is byte-identical to run18's, whose stages up to the detailed route had been taken from
+an earlier pass, so the flow repeats exactly at a pinned thread count and run18's figures are the
+release's. The one item in `signoff/pending` is the planned cell count (`cells_planned`), a known
+miss of the plan and not of the specification's targets. The table gives each target of the
 specification against the figure of the latest pass that measured it, and names the run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +17.1 ps in func, mbist and capture, +516.6 ps in shift | run18 |
-| hold at SS and FF, every mode | 8 ps uncertainty | +0.9 ps at FF in `shift`, +6.5 ps at FF in func | run18 |
-| slew | Liberty's 320 ps | no pin over at any corner, worst 318.3 ps at SS (run15: 99 over) | run18 |
-| clock pin slew | 60 ps at TT | 53.4 ps worst | run18 |
-| clock spread at port registers | 5% of the period (47.15 ps) from the mean | 29.8 ps at SS, 25.8 ps at TT, 23.4 ps at FF | run18 |
-| static IR drop | 2.4% at the workload's power | VDD 1.81% (12.7 mV), VSS 1.51% (10.6 mV) | run18 |
-| DRC, LVS, routing | clean | clean (run16: 3 DRC and 9 routing markers, run17: 1 and 1, all on the hold stage's route); router markers 0 | run18 |
-| RTL against the netlist | proved | passed; 1 of 32,542 compare points (`u_control.access[41]`) rests on 20,000 random cycles, as since run13 | run18 |
-| global-route overflow | none | 0 | run17 |
+| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +17.1 ps in func, mbist and capture, +516.6 ps in shift | run19 |
+| hold at SS and FF, every mode | 8 ps uncertainty | +0.9 ps at FF in `shift`, +6.5 ps at FF in func | run19 |
+| slew | Liberty's 320 ps | no pin over at any corner, worst 318.3 ps at SS (run15: 99 over) | run19 |
+| clock pin slew | 60 ps at TT | 53.4 ps worst | run19 |
+| clock spread at port registers | 5% of the period (47.15 ps) from the mean | 29.8 ps at SS, 25.8 ps at TT, 23.4 ps at FF | run19 |
+| static IR drop | 2.4% at the workload's power | VDD 1.81% (12.7 mV), VSS 1.51% (10.6 mV) | run19 |
+| DRC, LVS, routing | clean | clean (run16: 3 DRC and 9 routing markers, run17: 1 and 1, all on the hold stage's route); router markers 0 | run19 |
+| RTL against the netlist | proved | passed; 1 of 32,542 compare points (`u_control.access[41]`) rests on 20,000 random cycles, as since run13 | run19 |
+| global-route overflow | none | 0 | run19 |
 | egress throughput, workload | at least 99% | 99.71% | bench `workload` |
 | throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
 | zero-load cut-through latency | at most 44 cycles | 40 cycles | bench `latency` |
 | MBIST, all eleven macros | under 5,000 core cycles | 2,752 cycles | bench `tap_mbist` |
 | coverage | 90% of lines and branches | 99.6% of lines, 97.6% of branches | `make ci` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `make ci` |
-| workload power | (input to the IR limit) | 106.11 mW (estimate: typical-only SRAM views) | run18 |
-| utilization at the floorplan | 53% | 53.0% of the fixed core; 55.7% placed, 57% after routing | run14 |
-| outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run14 |
-| scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches; netlist shift passes on all 16 | run18 |
-| SLVT share | at most 35% of cells | 370 of 66,402 cells (0.6%) | run18 |
-| standard cells | about 50,000 planned | 66,402 in the final database; the plan is corrected to about 71,000 | run18 |
+| workload power | (input to the IR limit) | 106.11 mW (estimate: typical-only SRAM views) | run19 |
+| utilization at the floorplan | 53% | 53.0% of the fixed core; 55.7% placed, 57% after routing | run19 |
+| outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run19 |
+| scan chains | 16, longest within 2% of shortest | 16 of 621 to 622 flops (0.16%), 2 lockup latches; netlist shift passes on all 16 | run19 |
+| SLVT share | at most 35% of cells | 370 of 66,402 cells (0.6%) | run19 |
+| standard cells | about 50,000 planned | 66,402 in the final database; the plan is corrected to about 71,000 | run19 |
 
 The RTL is frozen at commit `71ebbfd`; `doc/plan.rst` (RTL freeze) gives the scan-inserted cell
 area, 8,244.0 um2, that set the outline at 53%. Synthesis that keeps every RTL register as a
@@ -109,9 +109,26 @@ Other targets:
 
 `build/` is created on first use. Each stage is redone when the content of its inputs changes.
 
+## Release 1.0.3
+
+Release 1.0.3 is run19 at commit `e93f162`, signed off: `make signoff THREADS=12` from a fresh
+clone beside the folder that holds the locked limits, with an empty `build/`, ended `SIGNOFF
+PASS isar_sbuf: 28 passed`, and `signoff run signoff/isar_sbuf.toml --release` ended `SIGNOFF
+PASS isar_sbuf: 29 passed`. It holds the routed block (`build/flow/6_final.gds`, `.odb`,
+`.def`), the scan-inserted netlist (`build/flow/6_final.v`) and the hand-off views of `make
+views` in `build/views/` (LEF abstract, Liberty at SS and FF, SPEF, logical and physical
+netlists, flat SDC for each mode), with the pin order, scan chains and MBIST described in
+`doc/handoff.rst` and the chip-level notes in `doc/integration.rst`. None of these files is
+committed. To rebuild it, clone the repository at `e93f162` beside the folder that holds the
+locked limits, link `build/` to an empty folder and run `make signoff THREADS=12`: about 2 h
+40 min on 15 cores, and the `--release` run about 45 minutes more. The design is that of
+release 1.0.2: run19's databases, netlist and views are byte-identical to run18's, and its GDS
+differs only in the date records. doc/ gives run18's figures, which are therefore the
+release's.
+
 ## Release 1.0.2
 
-Release 1.0.2 is run18 at commit `d7b1365`, signed off: `make signoff` ended `SIGNOFF PASS
+Release 1.0.2 (the same design, rebuilt from an empty `build/` as 1.0.3) is run18 at commit `d7b1365`, signed off: `make signoff` ended `SIGNOFF PASS
 isar_sbuf: 28 passed` and `signoff run signoff/isar_sbuf.toml --release` ended `SIGNOFF PASS
 isar_sbuf: 29 passed`. It holds the routed block (`build/flow/6_final.gds`, `.odb`, `.def`), the
 scan-inserted netlist (`build/flow/6_final.v`) and the hand-off views of `make views` in
@@ -119,13 +136,13 @@ scan-inserted netlist (`build/flow/6_final.v`) and the hand-off views of `make v
 for each mode), with the pin order, scan chains and MBIST described in `doc/handoff.rst` and the
 chip-level notes in `doc/integration.rst`. None of these files is committed. To rebuild it,
 clone the repository at `d7b1365` beside the folder that holds the locked limits, link `build/`
-to an empty folder and run `make signoff THREADS=12`, about five hours on 15 cores. The stages up
-to the detailed route of run18 came from run17's empty-`build/` pass with the same inputs; a
-rebuild of the whole release from an empty `build/` has not been run yet.
+to an empty folder and run `make signoff THREADS=12`. The stages up to the detailed route of
+run18 came from run17's empty-`build/` pass with the same inputs; run19 then rebuilt the whole
+design from an empty `build/` at `e93f162` (release 1.0.3) with byte-identical databases.
 
 ## Release 1.0.1
 
-Release 1.0.1 (replaced by 1.0.2) is run16, built by `make signoff` at commit `eef9cda` from a fresh clone beside
+Release 1.0.1 (replaced by 1.0.2 and 1.0.3) is run16, built by `make signoff` at commit `eef9cda` from a fresh clone beside
 the project's folder. It holds the routed block (`build/flow/6_final.gds`, `.odb`, `.def`), the
 scan-inserted netlist (`build/flow/6_final.v`) and the hand-off views of `make views` in
 `build/views/` (LEF abstract, Liberty at SS and FF, SPEF, logical and physical netlists, flat SDC
