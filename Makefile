@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include signoff/checks.mk
+include eco/eco.mk
 
 # STEP RUNNER
 # Runs every step even after a failure, then prints one closing count.

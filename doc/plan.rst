@@ -785,3 +785,85 @@ core at 38,470 um2, 239.868 by 160.380 um (3:2), and the die at 242.028 by
 162.540 um. From now on an RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit, and the outline follows it only if the scan-inserted area moves.
+
+Release 1.1: multicast queue room
+=================================
+
+Release 1.0.3 hands the entries that a release frees to the pushes that follow
+in phase order, so input 6 is always first (design review, W1). Release 1.1
+changes that rule alone, as a functional ECO on release 1.0.3's routed
+database. Unicast and buffer-full behaviour, order within each kind, the
+cut-through latency and the throughput stay as released.
+
+Rule
+----
+
+The multicast queue is full for input p, at its push in cycle 2p+4, when it
+holds 32 - k cells or more, where k = (p - r) mod 8 and r is the allocator's
+index of the frame (Allocation). Input r may fill the queue, input r+1 may
+take all but one entry, and input r+7 stops with seven entries free. r
+advances at every point, so under sustained overload every input is first
+once in eight frames and the drops for a full queue are shared out like the
+drops for no buffer.
+
+* A release frees entries at the point. In the frame after it, an entry that
+  brings the count below 32 - k is open to the inputs of place k or lower, in
+  whatever order their pushes fall. With one entry freed and every input
+  pushing, only input r pushes.
+* Several inputs that find the queue full in one frame are each dropped and
+  counted at their own input, and their addresses return at the next point.
+* A zero bitmap is still counted as such, whatever the count.
+* A core reset and MBIST clear r and the queue together, so the first frame
+  after either has r = 0 and an empty queue.
+
+The queue still holds up to 32 cells. Below 25 cells no push is refused, so
+the rule changes nothing at light load, and the window, the release and the
+scheduler are untouched.
+
+Logic
+-----
+
+The change is in ``queue_manager``. The allocator's index ``rotate_q`` (three
+flops) leaves ``cell_allocator`` as a new output, ``first_input``. The place
+is ``push_src_q - first_input`` (three bits), and ``queue_full`` becomes
+``count + place >= 32`` on the queue's 7-bit count, in place of the queue's
+own ``count == 32``. ``push_valid`` and ``drop_full`` read ``queue_full`` as
+before. No register is added or removed, so the scan chains and the clock
+tree stay as released.
+
+The new cone reads ten flops, all in the queue manager: ``push_src_q[2:0]``,
+``u_allocator.rotate_q[2:0]`` and ``u_multicast.count_q[6:0]`` (of which
+``count_q[6:5]`` decide alone). It feeds the same loads as the old
+``count == 32`` term: the enables of the 32 queue entries, the count and the
+multicast drop counters. In the release the latest data into those loads is
+the group table's bitmap, which leaves the macro 218 ps after the clock at
+SS, while the new cone starts at flop outputs and adds about four gates
+(a 3-bit subtract, the carry of a 3-bit add and a 3-input OR) to the old
+compare. It is therefore expected to stay off the critical path.
+
+Gate change
+-----------
+
+The ECO stage starts from release 1.0.3's final database. It finds the net of
+the old ``count == 32`` compare by its function (the gate that reads
+``count_q`` and drives the loads of ``push_valid`` and ``drop_full``), builds
+the new compare from kit cells next to ``u_multicast.count_q``, moves those
+loads onto it and deletes the gates that drove only the old compare. The new
+cells are placed legally beside the logic they join, with detailed placement
+confined to a window around them. Only the nets that the change touched are
+routed again, every other wire is held, and fill is put back. Setup, hold and
+slew repair is confined to the new and touched nets. There is no new global
+placement, clock tree or full route.
+
+The ECO's sign-off configuration keeps ports, pins, pin order, outline and
+the clock tree frozen against the release's final database. Its goals bound
+the change from above:
+
+=================  =====  ===============================================
+Figure             Bound  Derivation
+=================  =====  ===============================================
+``cells_added``    TBD
+``cells_removed``  TBD
+``cells_moved``    TBD
+``nets_rerouted``  TBD
+=================  =====  ===============================================
