@@ -196,6 +196,20 @@ dropped and counted, at input p, for one of three reasons:
   first push after every release is therefore input 6's. Under sustained
   multicast overload input 6 never drops for a full queue, and the other
   inputs share those drops, input 7 least. These drops are not shared evenly.
+  Release 1.1 changes this rule as given below.
+
+In release 1.1 a multicast cell from input p finds the queue full at its push
+(cycle 2p+4) when the queue holds 32 - k cells or more, where k = (p - r) mod 8
+and r is the allocator's index of the frame, the same r at which returned
+buffer addresses join. Input r may fill the queue, and each place after it
+leaves one entry more free, so input r+7 stops at 25 cells. Entries freed by a
+release are thus offered first to input r, then to r+1 and so on, whatever the
+order of the pushes in the frame. r is cleared by a core reset and while MBIST
+holds the queue manager and advances by one at every point, so under sustained
+multicast overload each input is first once in eight frames and the drops for
+a full queue are shared evenly. Every input that finds the queue full in a
+frame is dropped and counted at its own input. A queue of fewer than 25 cells
+refuses no push.
 
 Egress
 ======
