@@ -51,3 +51,50 @@ eco-function: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function
 
 .PHONY: eco-model eco-function
+
+# GATE CHANGE ON THE ROUTED DATABASE
+# The change is found by query on the release's routed netlist, against the
+# room logic mapped alone with the release's cells. The new cells are placed in
+# a window cleared of fill, with every cell of the release locked, and only the
+# nets that the change touched are routed again, every other wire held. The
+# final stage of the release then writes the database, views and picture.
+ECO_START := $(FLOW_DIR)/6_final.odb
+ECO_FLOW = $(ECO_RUN) FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) THREADS=$(THREADS)
+
+$(ECO_DIR)/room.stamp: STAMP_INPUTS = eco/queue_room.sv eco/queue_room.tcl flow/config.tcl
+$(ECO_DIR)/find.stamp: STAMP_INPUTS = $(FLOW_DIR)/final.stamp $(ECO_DIR)/queue_room.v eco/find_change.py eco/netlist_query.py
+$(ECO_DIR)/change.stamp: STAMP_INPUTS = $(ECO_DIR)/change.txt eco/change.tcl flow/config.tcl flow/sdc/func.sdc
+$(ECO_DIR)/route.stamp: STAMP_INPUTS = $(ECO_DIR)/change.stamp flow/eco_route.tcl
+$(ECO_DIR)/final.stamp: STAMP_INPUTS = $(ECO_DIR)/route.stamp flow/final.tcl flow/layout_picture.tcl \
+  scripts/clock_report.tcl $(BACKEND_SDC_FILES)
+
+$(ECO_DIR)/room.stamp: eco/queue_room.sv
+$(ECO_DIR)/find.stamp: $(ECO_START) $(ECO_DIR)/queue_room.v
+$(ECO_DIR)/change.stamp: $(ECO_DIR)/change.txt
+$(ECO_DIR)/route.stamp: $(ECO_DIR)/7_change.odb
+$(ECO_DIR)/final.stamp: $(ECO_DIR)/6_hold.odb
+
+$(ECO_DIR)/queue_room.v: $(ECO_DIR)/room.stamp
+	$(ECO_RUN) FLOW_DIR=$(ECO_DIR) yosys -q -l $(ECO_LOGS)/7_0_room.log -c eco/queue_room.tcl
+
+$(ECO_DIR)/change.txt: $(ECO_DIR)/find.stamp
+	$(ECO_RUN) python3 eco/find_change.py $(FLOW_DIR)/6_final.v $(ECO_DIR)/queue_room.v $@.new \
+	  | tee $(ECO_LOGS)/7_1_find.log && mv $@.new $@
+
+$(ECO_DIR)/7_change.odb: $(ECO_DIR)/change.stamp
+	$(ECO_FLOW) $(OPENROAD) eco/change.tcl 2>&1 | tee $(ECO_LOGS)/7_2_change.log
+
+# The route holds every wire that the change left, and fills the window again.
+$(ECO_DIR)/6_hold.odb: $(ECO_DIR)/route.stamp
+	$(ECO_FLOW) ECO_ROUTE_INPUT=7_change.odb ECO_ROUTE_OUTPUT=6_hold.odb ECO_ROUTE_REPORT=change \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/7_3_route.log
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/final.stamp
+	$(ECO_FLOW) $(OPENROAD_GUI) flow/final.tcl < /dev/null 2>&1 | tee $(ECO_LOGS)/7_4_final.log
+	cp $(FLOW_DIR)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
+
+eco-change: $(ECO_DIR)/6_final.gds
+
+.PHONY: eco-change
+
+include eco/checks.mk
