@@ -32,17 +32,22 @@ define run_steps
 endef
 
 # CONTINUOUS INTEGRATION
-# Two lanes run side by side in their own build folder: the function checks on the RTL,
-# and the flow to a placed and stitched database with the checks that read it. Each lane
-# takes CI_THREADS cores.
+# Three lanes run side by side in their own build folder: the function checks on the RTL,
+# the same checks on release 1.1's patched copy, and the flow to a placed and stitched
+# database with the checks that read it. Each lane takes CI_THREADS cores.
 CI_THREADS := 4
 CI_BUILD := $(BUILD)/ci
 CI_LOGS := $(CI_BUILD)/logs
 CI_FUNCTION_STEPS := ci-function
+CI_ECO_STEPS := ci-eco-function
 CI_FLOW_STEPS := synth floorplan place scan check-floorplan check-floorplan-bad early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# The ECO's configuration names its patched copy under build/eco/src, whatever BUILD is.
+ci-eco-function: eco-src
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function
 
 # Once a step of the flow lane fails, the steps after it cannot run and count as failed,
 # rather than rebuilding the failed stage for each of them. PLACE_STEP=check asks the
@@ -69,11 +74,12 @@ ci-lane:
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); start=$$(date +%s); \
 	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_FUNCTION_STEPS)" & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_ECO_STEPS)" & \
 	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_FLOW_STEPS)"; \
 	wait; \
 	took=$$(( $$(date +%s) - start )); \
 	pass=0; fail=0; failed=""; \
-	for step in $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS); do \
+	for step in $(CI_FUNCTION_STEPS) $(CI_ECO_STEPS) $(CI_FLOW_STEPS); do \
 	  if grep -q "^$$step passed " $(CI_LOGS)/steps.txt 2>/dev/null; then \
 	    pass=$$((pass+1)); else fail=$$((fail+1)); failed="$$failed $$step"; fi; \
 	done; \
@@ -115,4 +121,4 @@ signoff: final
 	echo "signoff-run exit $$run, views and own checks exit $$checks"; \
 	test "$$run" = 0 && test "$$checks" = 0
 
-.PHONY: help ci ci-function signoff signoff-run signoff-checks own-checks
+.PHONY: help ci ci-function ci-eco-function signoff signoff-run signoff-checks own-checks

@@ -2,6 +2,7 @@ source flow/config.tcl
 set eco_dir $::env(ECO_DIR)
 set start_db $::env(ECO_START)
 set change_file $eco_dir/change.txt
+set eco_source_buffer BUFx2_ASAP7_75t_L
 set report_dir $eco_dir/reports
 file mkdir $report_dir
 
@@ -124,10 +125,47 @@ foreach name $old_nets {
 }
 global_connect
 
+# SOURCE BUFFERS
+# Each flop output that the new compare reads gets a buffer at its pin for the
+# new loads, so that the flop's own paths keep their load and the long wire
+# between the allocator's index and the queue's count has a driver of its own.
+set places [dict create]
+set source_nets {}
+foreach pin $pins {
+  set net_name [lindex $pin 2]
+  if {![string match eco_room* $net_name] && $net_name ni $source_nets} {
+    lappend source_nets $net_name
+  }
+}
+set count 0
+foreach net_name $source_nets {
+  set net [$block findNet $net_name]
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[dict exists $states [[$iterm getInst] getName]]} {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    } else {
+      set load_iterm $iterm
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [$driver getAvgXY] ok x y
+  insert_buffer -buffer_cell $eco_source_buffer -net [get_nets [$net getName]] -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_room_source_$count -net_name eco_room_source_net_$count
+  # The command appends a number to the names that it is given.
+  set buffer_net [$load_iterm getNet]
+  dict set places [[[$buffer_net getFirstOutput] getInst] getName] [list $x $y 1]
+  dict set touched [$buffer_net getName] 1
+  incr count
+}
+
 # PLACES OF THE NEW CELLS
 # Each new cell goes to the mean of the pins that it joins, the pins of other
 # new cells taken at their last estimate, for a few rounds.
-set places [dict create]
 foreach cell $new_cells {
   set x 0.0
   set y 0.0
@@ -304,7 +342,8 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 utl::info FLW 207 "[llength $kept] cells and nets of the release marked dont_touch for the repair."
 global_route -start_incremental
 set eco_setup_margin_ps 25
-repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap -verbose
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal -verbose
 place_new
 set touched [dict merge $touched [new_cell_nets]]
 unwire [dict keys $touched]
