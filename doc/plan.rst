@@ -835,11 +835,16 @@ The new cone reads ten flops, all in the queue manager: ``push_src_q[2:0]``,
 ``u_allocator.rotate_q[2:0]`` and ``u_multicast.count_q[6:0]`` (of which
 ``count_q[6:5]`` decide alone). It feeds the same loads as the old
 ``count == 32`` term: the enables of the 32 queue entries, the count and the
-multicast drop counters. In the release the latest data into those loads is
-the group table's bitmap, which leaves the macro 218 ps after the clock at
-SS, while the new cone starts at flop outputs and adds about four gates
-(a 3-bit subtract, the carry of a 3-bit add and a 3-input OR) to the old
-compare. It is therefore expected to stay off the critical path.
+multicast drop counters. In the release the count's path into those loads had 39.5 ps of setup slack
+at SS on the release's extraction. The new cone adds a 3-bit subtract, the
+carry of a 3-bit add and a 3-input OR in front of the old loads, and its
+inputs lie up to 70 um apart (the allocator's index beside the allocator,
+the count beside the queue). Placed as mapped, with x1 drives on the flops'
+own outputs, the touched paths read -46.1 ps at SS on the global-route
+estimate, so the first estimate, that the cone stays off the critical path,
+was wrong. The ECO stage therefore buffers each of the 13 flop outputs at
+the flop for the new loads, and sizes and swaps the threshold of new cells
+only, which read +27.0 ps on the same estimate.
 
 Gate change
 -----------
@@ -857,13 +862,18 @@ placement, clock tree or full route.
 
 The ECO's sign-off configuration keeps ports, pins, pin order, outline and
 the clock tree frozen against the release's final database. Its goals bound
-the change from above:
+the change from above. The stage's own count is 31 cells added (18 of the
+compare, 13 source buffers), 2 removed, 15 loads moved and 48 nets routed
+again, with 118 fill cells under the new cells. How sign-off counts the fill
+that the route puts back in the gaps is read from the ECO's first sign-off
+run, and the bounds are set from it:
 
 =================  =====  ===============================================
 Figure             Bound  Derivation
 =================  =====  ===============================================
-``cells_added``    TBD
-``cells_removed``  TBD
-``cells_moved``    TBD
-``nets_rerouted``  TBD
+``cells_added``    open   31 logic cells, plus fill if counted
+``cells_removed``  open   2 logic cells, plus 118 fill cells if counted
+``cells_moved``    0      every cell of the release is locked
+``nets_rerouted``  open   48 nets touched, plus nets whose wires crossed
+                          a new cell's pin on M1 or M2
 =================  =====  ===============================================

@@ -255,3 +255,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - clean
      - 21,964
      - SIGNOFF PASS (28 passed) and ``--release`` PASS (29 passed) from an empty ``build/`` in 2 h 38 min; every database byte-identical to run18's, so the flow repeats exactly at 12 threads; release 1.0.3
+   * - `run20 <run20_eco.rst>`_
+     - release 1.1 gate change, routed and extracted
+     - -42.4 (own)
+     - -1,136.2
+     - +5.1
+     - -
+     - clean
+     - 21,966
+     - the change routes with every other wire held and no release cell moved; the new compare misses setup as placed, so the ECO does not go to sign-off yet

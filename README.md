@@ -82,8 +82,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs two lanes side by side in `build/ci/`, each on four threads. One runs
-`signoff run --only lock,design,bench,coverage,mutants` on the RTL. The other runs synthesis, the
+It runs three lanes side by side in `build/ci/`, each on four threads. One runs
+`signoff run --only lock,design,bench,coverage,mutants` on the RTL, and one runs the same checks
+with `signoff/isar_sbuf_eco.toml` on release 1.1's patched copy under `build/eco/src`. The third runs synthesis, the
 floorplan and a placement for the checks alone (`PLACE_STEP=check`: global placement and
 legalization, with no repair or congestion estimate), which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply. It then stitches the
@@ -105,9 +106,22 @@ Other targets:
 | `make views-check` | reads every view back and sets the timing models beside the routed block at SS and FF |
 | `make pin-table RUN=runN` | writes `doc/pin_table.rst` from the final database |
 | `make layout-picture` | draws the final database with every net hidden into `build/flow/6_final.png` |
+| `make eco-src`, `eco-synth`, `eco-model` | release 1.1: the patches in `eco/` applied to a copy of the RTL, bench and models, its synthesis and its models |
+| `make eco-change` | release 1.1's gate change on release 1.0.3's final database into `build/eco/` |
+| `make eco-own-checks`, `eco-views`, `eco-views-check` | the own checks and the views on `build/eco/` |
 | `make eco-round` | trial: a further repair round on the routed block, routed again (not part of `make signoff`) |
 
 `build/` is created on first use. Each stage is redone when the content of its inputs changes.
+
+## Release 1.1 (in work, not signed off)
+
+Release 1.1 changes one rule: entries that a release frees in the multicast queue are offered
+first to the allocator's first input of the frame, which rotates, so drops for a full queue are
+shared over the inputs (`doc/interface.rst`, Drops; `doc/plan.rst`, Release 1.1). It is a
+functional ECO on release 1.0.3's routed database, with the RTL change as a patch in `eco/`.
+`make eco-model` passes. The gate change routed clean in run20 (`runs/run20_eco.rst`), but setup
+at SS in func is -42.4 ps on its extraction, on the new compare, so the ECO has not been taken to
+its sign-off run yet. Release 1.0.3 below is the signed-off design.
 
 ## Release 1.0.3
 
