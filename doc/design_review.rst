@@ -396,3 +396,77 @@ list, and the other rows were read from the reports and records named.
        142.6 ps at SS and 128.2 ps at FF. run13 passed with the same method
        on a small margin, so the balance has to be judged at every corner.
      - sign-off ``clocks`` check, port spread at TT and FF
+
+Release 1.1 review
+==================
+
+The release 1.1 rule (Isar-SBUF interface, Drops, and the plan's section
+Release 1.1) was reviewed from the requirements, the plan section and the
+RTL patch, by working cases through them with short simulations on the
+patched copy. Each finding below was shown by a failing case. Findings 1
+and 2 are fixed; the others are open and keep release 1.1 from sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 20 16
+
+   * - #
+     - Finding and failing case
+     - Fix
+     - Status
+     - Covered by
+   * - E1
+     - The reference model still refused a push only at 32 cells, so 8 of
+       the 12 bench runs failed on the patched copy (first difference in
+       ``apb``: input 6's push at cycle 4387 with r = 7 and 25 cells is
+       dropped by the RTL and queued by the model).
+     - The model refuses at count + ((p - r) mod 8) >= MCQ_DEPTH, with the
+       phase of r branched while it is open and pinned after a core reset
+       (``eco/tb.patch``).
+     - fixed
+     - the ECO configuration's bench, all 12 runs pass
+   * - E2
+     - The documents say "r of the frame", which for inputs 6 and 7 reads
+       as the frame of allocation. Their pushes fall in the next frame, where
+       the RTL uses the next r; a model built on the other reading fails 4
+       runs.
+     - State that r is the index in force at the push cycle, one more than
+       at allocation for inputs 6 and 7.
+     - open (documents)
+     - E1's model
+   * - E3
+     - Freed entries are not offered in place order: in ``mcast_order``, in
+       the frame from cycle 1987 (r = 1), input 6 at place 5 is accepted at
+       26 cells and input 4 at place 3 is then refused at 29. Over 512 frames
+       of overload on groups of 2 to 4 outputs input 6 gets 159 cells in and
+       input 5 gets 70. The share bench's 64 frames pass.
+     - Hold entries back only for lower places whose push still comes later
+       in the frame (a function of six bits, no register). Not yet run
+       through the bench or timed.
+     - open
+     - share bench at 512 frames with a 20% bar (to be written)
+   * - E4
+     - With only some inputs overloaded, r steps past idle inputs: inputs
+       2, 3 and 4 on group {3} drop 120, 150 and 213 in 256 frames, and
+       inputs 0 and 1 on groups of 2 to 4 pass 1,001 cells against 1,052 in
+       release 1.0.3.
+     - A queue pointer past the last input that took an entry at the limit
+       and a mask of inputs refused in the previous frame (11 flops), or a
+       narrower claim in the documents.
+     - open
+     - share runs on input subsets (to be written)
+   * - E5
+     - The plan's timing argument took the bitmap from the macro; it comes
+       from a flop, and the count's path had 39.5 ps at SS. The new cone
+       maps to about 118 ps more than the old compare.
+     - Register the place one cycle earlier, or map the compare for depth
+       and resize the touched release cells; run20 read -42.4 ps on
+       extraction.
+     - open
+     - run20 (``runs/run20_eco.rst``)
+   * - E6
+     - The interface's Meeting-requests row still gives input 6 first, and
+       the documents give 32 - k where the RTL uses MCQ_DEPTH - k.
+     - Write MCQ_DEPTH - k (32 in this release) and update the row and W1.
+     - open (documents)
+     - reading
