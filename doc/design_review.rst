@@ -403,8 +403,8 @@ Release 1.1 review
 The release 1.1 rule (Isar-SBUF interface, Drops, and the plan's section
 Release 1.1) was reviewed from the requirements, the plan section and the
 RTL patch, by working cases through them with short simulations on the
-patched copy. Each finding below was shown by a failing case. Findings 1
-and 2 are fixed; the others are open and keep release 1.1 from sign-off.
+patched copy. Each finding below was shown by a failing case. The status
+column gives what was done about each.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +432,7 @@ and 2 are fixed; the others are open and keep release 1.1 from sign-off.
        runs.
      - State that r is the index in force at the push cycle, one more than
        at allocation for inputs 6 and 7.
-     - open (documents)
+     - fixed: the interface's Drops and the plan's Rule say so
      - E1's model
    * - E3
      - Freed entries are not offered in place order: in ``mcast_order``, in
@@ -441,10 +441,15 @@ and 2 are fixed; the others are open and keep release 1.1 from sign-off.
        of overload on groups of 2 to 4 outputs input 6 gets 159 cells in and
        input 5 gets 70. The share bench's 64 frames pass.
      - Hold entries back only for lower places whose push still comes later
-       in the frame (a function of six bits, no register). Not yet run
-       through the bench or timed.
-     - open
-     - share bench at 512 frames with a 20% bar (to be written)
+       under the same r (a function of six bits, no register): input p finds
+       the queue full at MCQ_DEPTH - h(p, r) cells. The reference model takes
+       the same rule.
+     - fixed (``eco/rtl.patch``, ``eco/tb.patch``)
+     - the share bench over 512 frames (``+test=mcast_share_long``, an
+       extra bench of the ECO configuration), which also bars any input under
+       80% of an even share of the cells taken in: on the E3 rule input 5
+       took 72 of 816 and input 6 164, and it fails; on the fixed rule the
+       fewest is 91 of 808 and it passes
    * - E4
      - With only some inputs overloaded, r steps past idle inputs: inputs
        2, 3 and 4 on group {3} drop 120, 150 and 213 in 256 frames, and
@@ -452,9 +457,12 @@ and 2 are fixed; the others are open and keep release 1.1 from sign-off.
        release 1.0.3.
      - A queue pointer past the last input that took an entry at the limit
        and a mask of inputs refused in the previous frame (11 flops), or a
-       narrower claim in the documents.
-     - open
-     - share runs on input subsets (to be written)
+       narrower claim in the documents. Release 1.1 takes the narrower claim:
+       the interface's Drops and the plan's Rule claim an even share for
+       overload on every input only. Registers would change the clock tree
+       and the scan chains of the routed block, which this ECO keeps.
+     - open as a weakness (documents narrowed)
+     - none: no bench run overloads a subset of the inputs
    * - E5
      - The plan's timing argument took the bitmap from the macro; it comes
        from a flop, and the count's path had 39.5 ps at SS. The new cone
@@ -467,6 +475,6 @@ and 2 are fixed; the others are open and keep release 1.1 from sign-off.
    * - E6
      - The interface's Meeting-requests row still gives input 6 first, and
        the documents give 32 - k where the RTL uses MCQ_DEPTH - k.
-     - Write MCQ_DEPTH - k (32 in this release) and update the row and W1.
-     - open (documents)
+     - Write MCQ_DEPTH - h (32 in this release) and update the row and W1.
+     - fixed: Drops, the Meeting-requests row and the plan say MCQ_DEPTH
      - reading

@@ -198,18 +198,30 @@ dropped and counted, at input p, for one of three reasons:
   inputs share those drops, input 7 least. These drops are not shared evenly.
   Release 1.1 changes this rule as given below.
 
-In release 1.1 a multicast cell from input p finds the queue full at its push
-(cycle 2p+4) when the queue holds 32 - k cells or more, where k = (p - r) mod 8
-and r is the allocator's index of the frame, the same r at which returned
-buffer addresses join. Input r may fill the queue, and each place after it
-leaves one entry more free, so input r+7 stops at 25 cells. Entries freed by a
-release are thus offered first to input r, then to r+1 and so on, whatever the
-order of the pushes in the frame. r is cleared by a core reset and while MBIST
-holds the queue manager and advances by one at every point, so under sustained
-multicast overload each input is first once in eight frames and the drops for
-a full queue are shared evenly. Every input that finds the queue full in a
-frame is dropped and counted at its own input. A queue of fewer than 25 cells
-refuses no push.
+In release 1.1 the entries that a release frees are offered in place order.
+The place of input p is k = (p - r) mod 8, where r is the allocator's index in
+force at p's push (cycle 2p+4 of the frame of allocation, so for inputs 6 and
+7 the index of the next frame, one more than at their allocation); it is the
+same r at which returned buffer addresses join. Pushes come in the fixed order
+of the lookup, inputs 6, 7, then 0 to 5, so input p holds back one entry for
+each input at a lower place whose push still comes after its own under the
+same r, h(p, r) of them, and finds the queue full when it holds MCQ_DEPTH - h
+cells or more (MCQ_DEPTH is 32 in this release). With r from 0 to 5, inputs 6
+and 7 and the inputs below r push first and hold back 6 - r entries, and inputs
+r to 5 hold back none; with r = 6 the push order is the place order and nobody
+holds back; with r = 7 input 6 holds back 7 and the others none. Input r holds
+back none and may fill the queue. No input at a higher place thus takes an
+entry that an input at a lower place pushes for later under the same r. r is
+cleared by a core reset and while MBIST holds the queue manager, and advances
+by one at every point, so under sustained multicast overload of every input
+each input is first once in eight frames and the drops for a full queue are
+shared evenly. Every input that finds the queue full is dropped and counted at
+its own input. A queue of fewer than 25 cells refuses no push.
+
+The place advances whether or not an input sends, so when only some inputs
+are overloaded the input after a run of idle ones is first more often, and the
+drops among the overloaded inputs follow their positions: the evenness above
+holds for overload on every input, not for a subset.
 
 Egress
 ======
@@ -381,9 +393,12 @@ Meeting requests
        allocates in the same cycle, cannot take them. They join the free set
        in the next frame at input r's allocation, before input r picks.
    * - multicast queue full and the release that frees entries
-     - The freed entries go to the next pushes in phase order from slot 0,
-       input 6's first. Under multicast overload input 6 never drops for a
-       full queue, and the other inputs take those drops.
+     - Release 1.0.3: the freed entries go to the next pushes in phase order
+       from slot 0, input 6's first. Under multicast overload input 6 never
+       drops for a full queue, and the other inputs take those drops.
+       Release 1.1: the freed entries are offered in place order from input
+       r, each push holding back an entry for each lower place still to push
+       under the same r (Drops), so each input is first once in eight frames.
    * - multicast release and unicast fill on one output
      - The released multicast cell is sent. The output's unicast head waits
        for a later frame.

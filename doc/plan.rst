@@ -798,23 +798,41 @@ cut-through latency and the throughput stay as released.
 Rule
 ----
 
-The multicast queue is full for input p, at its push in cycle 2p+4, when it
-holds 32 - k cells or more, where k = (p - r) mod 8 and r is the allocator's
-index of the frame (Allocation). Input r may fill the queue, input r+1 may
-take all but one entry, and input r+7 stops with seven entries free. r
-advances at every point, so under sustained overload every input is first
+The entries that a release frees are offered in place order. Input p has
+place k = (p - r) mod 8, where r is the allocator's index (Allocation) in
+force at p's push in cycle 2p+4 of its frame of allocation; for inputs 6 and
+7 that push falls in the next frame, under the next r. Under one r the pushes
+come in the lookup's order 6, 7, 0, 1 to 5, so input p holds back one entry
+for each input at a lower place whose push still comes later under that r,
+h(p, r) of them, and the multicast queue is full for it when it holds
+MCQ_DEPTH - h cells or more (MCQ_DEPTH is 32):
+
+===========  ==============================================================
+r            h(p, r)
+===========  ==============================================================
+0 to 5       6 - r for inputs 6, 7 and those below r (they push before
+             input r); 0 for inputs r to 5
+6            0 for every input (push order is place order)
+7            7 for input 6; 0 for the others
+===========  ==============================================================
+
+h is at most k, and 0 for input r, which may fill the queue. r advances at
+every point, so under sustained overload of every input each input is first
 once in eight frames and the drops for a full queue are shared out like the
 drops for no buffer.
 
-* A release frees entries at the point. In the frame after it, an entry that
-  brings the count below 32 - k is open to the inputs of place k or lower, in
-  whatever order their pushes fall. With one entry freed and every input
-  pushing, only input r pushes.
-* Several inputs that find the queue full in one frame are each dropped and
+* A release frees entries at the point. Under the next r, no input at a
+  higher place takes an entry that an input at a lower place pushes for
+  later. With one entry freed and every input pushing, only input r takes it.
+* Several inputs that find the queue full under one r are each dropped and
   counted at their own input, and their addresses return at the next point.
 * A zero bitmap is still counted as such, whatever the count.
 * A core reset and MBIST clear r and the queue together, so the first frame
   after either has r = 0 and an empty queue.
+* r advances whether or not an input sends. With only some inputs
+  overloaded, the input after a run of idle ones is first more often, so the
+  even share is claimed for overload on every input only (release 1.1
+  review, E4).
 
 The queue still holds up to 32 cells. Below 25 cells no push is refused, so
 the rule changes nothing at light load, and the window, the release and the

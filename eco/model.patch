@@ -5,9 +5,9 @@
  -- smallest reuse margin, with three cells, and input 0 sends unicast cells only. Raise MAX_PLACE to 2
  -- and CELLS to 4, and allow every choice on input 0, for the full model (it ran past five minutes).
 +--
-+-- The multicast queue refuses input p's push when it holds 32 - k cells or more, k = (p - r) mod 8.
-+-- A queue of two entries has no faithful scaled form of that threshold (2 - k refuses every push of
-+-- input 5, a threshold scaled by 2/32 refuses none early), so the rule is over-approximated. A push
++-- The multicast queue refuses input p's push when it holds 32 - h cells or more, h at most k =
++-- (p - r) mod 8 (one for each input at a lower place whose push comes later in the frame). A queue
++-- of two entries has no faithful scaled form of that threshold, so the rule is over-approximated. A push
 +-- that may sit at a place k above 0 under the frame's join place can be refused at any count, by a
 +-- choice taken with the cell's arrival, and every push is refused when the queue is full. Both
 +-- outcomes the rule can give at a place above 0 are thus among the model's choices, together with

@@ -1,5 +1,5 @@
---- a/rtl/cell_allocator.sv	2026-12-22 07:32:42.631967635 +0000
-+++ b/rtl/cell_allocator.sv	2026-12-22 07:32:42.797329842 +0000
+--- a/rtl/cell_allocator.sv
++++ b/rtl/cell_allocator.sv
 @@ -12,7 +12,10 @@
  
    // RETURNS AT THE SCHEDULING POINT
@@ -20,8 +20,8 @@
  
    // SEARCH, FIRST LEVEL
    // Runs in the even cycle before each allocation. The pending set joins the search for the
---- a/rtl/queue_manager.sv	2026-12-22 07:32:42.632513577 +0000
-+++ b/rtl/queue_manager.sv	2026-12-22 07:33:55.298619674 +0000
+--- a/rtl/queue_manager.sv
++++ b/rtl/queue_manager.sv
 @@ -96,6 +96,7 @@
    logic [7:0]   grant_addr;
    logic [15:0]  return_valid;
@@ -40,7 +40,7 @@
    );
  
    always_ff @(posedge clk) begin
-@@ -277,9 +279,20 @@
+@@ -277,9 +279,33 @@
      .head_bitmap  (window_bitmap),
      .head_present (window_present),
      .count        (queue_count),
@@ -49,15 +49,28 @@
    );
  
 +  // MULTICAST QUEUE ROOM
-+  // The input that allocates first in this frame (r) is also first to the entries that the
-+  // last release freed: input p, at place k = (p - r) mod 8 of the frame's order, finds the
-+  // queue full when it holds 32 - k cells or more. Input r can fill the queue, the input
-+  // after it all but one entry, and so on to the last, which leaves seven free. r advances
-+  // at every point, so under overload each input is first once in eight frames.
-+  logic [2:0] push_place;
++  // The input that allocates first in the frame of r is also first to the entries that the
++  // last release freed, and the others follow in place order, k = (p - r) mod 8. Pushes come
++  // in the fixed order of the lookup, inputs 6, 7, 0, 1 to 5 (cycle 2p+4 of the frame of
++  // allocation), so input p holds back one entry for each input at a lower place whose push
++  // still comes after its own in this r: it finds the queue full when it holds MCQ_DEPTH - h
++  // cells or more, h = held(p, r), at most k. Input r holds back none and can fill the queue.
++  // r is the index in force at the push cycle, which for inputs 6 and 7 is one more than at
++  // their allocation. r advances at every point, so under overload each input is first once
++  // in eight frames.
++  function automatic logic [2:0] held(input logic [2:0] p, input logic [2:0] r);
++    logic [2:0] n;
++    n = '0;
++    for (int q = 0; q < 8; q++)
++      if (3'(3'(q) - r) < 3'(p - r) && 3'(3'(q) + 3'd2) > 3'(p + 3'd2))
++        n = n + 3'd1;
++    return n;
++  endfunction
 +
-+  assign push_place = push_src_q - first_input;
-+  assign queue_full = (8'(queue_count) + 8'(push_place)) >= 8'(MCQ_DEPTH);
++  logic [2:0] push_held;
++
++  assign push_held  = held(push_src_q, first_input);
++  assign queue_full = (8'(queue_count) + 8'(push_held)) >= 8'(MCQ_DEPTH);
 +
    // SCHEDULER
    scheduler u_scheduler (

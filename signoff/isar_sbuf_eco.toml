@@ -16,3 +16,11 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 top = "mcast_share_tb"
 files = ["build/eco/src/tb/mcast_share_tb.sv"]
 plusargs = ["+test=mcast_share"]
+
+# The same bench over 512 frames of each multicast overload, which also judges the cells
+# taken in (each input at least 80% of an even share), so that entries freed out of place
+# order show.
+[[extra_bench]]
+top = "mcast_share_tb"
+files = ["build/eco/src/tb/mcast_share_tb.sv"]
+plusargs = ["+test=mcast_share_long", "+frames=512"]
