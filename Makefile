@@ -96,12 +96,18 @@ ci:
 # Rebuilds every result from the sources, runs the sign-off command with every check,
 # then the project's own checks of what the command does not measure. The run writes its
 # figures to runs/signoff.csv, which is committed, so that the next run is compared with it.
+# Release 1.0.3 and release 1.1 (the ECO on its routed database) are signed off side by side
+# once the release's final stage has run: one lane signs off the release and runs its views
+# and own checks, the other runs the ECO stage, its sign-off, views and own checks. Each
+# sign-off run takes SIGNOFF_THREADS cores and the ECO stage its own pinned ECO_THREADS
+# (eco/eco.mk), so that the ECO repeats exactly.
 OWN_CHECKS := check-floorplan check-floorplan-bad slvt-share clock-report \
   scan-sim scan-sim-broken mbist-sim mbist-sim-fault reset-x-sim reset-x-sim-bad
+SIGNOFF_THREADS ?= 6
 
 signoff-run: final
 	mkdir -p $(BUILD)/signoff
-	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/isar_sbuf 2>&1 | tee $(BUILD)/signoff/isar_sbuf.log
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/isar_sbuf 2>&1 | tee $(BUILD)/signoff/isar_sbuf.log
 
 own-checks:
 	$(call run_steps,$(OWN_CHECKS),own checks)
@@ -109,16 +115,36 @@ own-checks:
 signoff-checks:
 	$(call run_steps,views views-check own-checks,views and own checks)
 
-# The sign-off command and the views with the own checks read the final
-# database in two lanes side by side. The command's lane keeps its output in
-# a file, which is shown once both lanes have ended.
+# ECO lane: the stage, then its sign-off run, views and own checks.
+eco-signoff-run: eco-change eco-synth
+	mkdir -p $(BUILD)/signoff
+	set -o pipefail; signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/isar_sbuf_eco 2>&1 | tee $(BUILD)/signoff/isar_sbuf_eco.log
+
+eco-signoff-checks:
+	$(call run_steps,eco-views eco-views-check eco-own-checks,ECO views and own checks)
+
+eco-lane:
+	$(call run_steps,eco-signoff-run eco-signoff-checks,ECO lane)
+
+release-lane:
+	$(call run_steps,signoff-run signoff-checks,release lane)
+
+# Each lane keeps its output in a file, shown once both have ended.
 signoff: final
 	@mkdir -p $(BUILD)/signoff
-	@{ $(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff/lane.out 2>&1; \
-	  echo $$? > $(BUILD)/signoff/lane.rc; } & \
-	$(MAKE) --no-print-directory signoff-checks; checks=$$?; wait; \
-	cat $(BUILD)/signoff/lane.out; run=$$(cat $(BUILD)/signoff/lane.rc); \
-	echo "signoff-run exit $$run, views and own checks exit $$checks"; \
-	test "$$run" = 0 && test "$$checks" = 0
+	@{ $(MAKE) --no-print-directory release-lane > $(BUILD)/signoff/release_lane.out 2>&1; \
+	  echo $$? > $(BUILD)/signoff/release_lane.rc; } & \
+	{ $(MAKE) --no-print-directory eco-lane > $(BUILD)/signoff/eco_lane.out 2>&1; \
+	  echo $$? > $(BUILD)/signoff/eco_lane.rc; } & \
+	wait; \
+	cat $(BUILD)/signoff/release_lane.out $(BUILD)/signoff/eco_lane.out; \
+	release=$$(cat $(BUILD)/signoff/release_lane.rc); eco=$$(cat $(BUILD)/signoff/eco_lane.rc); \
+	echo "release lane exit $$release, ECO lane exit $$eco"; \
+	test "$$release" = 0 && test "$$eco" = 0
 
-.PHONY: help ci ci-function ci-eco-function signoff signoff-run signoff-checks own-checks
+# The release bars on the ECO's configuration, once its lane has run.
+eco-signoff-release: eco-change eco-synth
+	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/isar_sbuf_eco_release
+
+.PHONY: help ci ci-function ci-eco-function signoff signoff-run signoff-checks own-checks \
+  eco-signoff-run eco-signoff-checks eco-lane release-lane eco-signoff-release

@@ -842,27 +842,39 @@ Logic
 -----
 
 The change is in ``queue_manager``. The allocator's index ``rotate_q`` (three
-flops) leaves ``cell_allocator`` as a new output, ``first_input``. The place
-is ``push_src_q - first_input`` (three bits), and ``queue_full`` becomes
-``count + place >= 32`` on the queue's 7-bit count, in place of the queue's
-own ``count == 32``. ``push_valid`` and ``drop_full`` read ``queue_full`` as
-before. No register is added or removed, so the scan chains and the clock
-tree stay as released.
+flops) leaves ``cell_allocator`` as a new output, ``first_input``. The RTL
+states the rule as written above, ``queue_count + h(push_src_q,
+first_input) >= MCQ_DEPTH`` with h a function of six bits, in place of the
+queue's own ``count == 32``. ``push_valid`` and ``drop_full`` read
+``queue_full`` as before. No register is added or removed, so the scan chains
+and the clock tree stay as released.
+
+With t(x) = (x + 2) mod 8, an input's turn in the lookup's order, the rule is
+the same as
+
+    full = count[6] | count[5] | (count[4] & count[3] & count[2:0] >= t(r) & t(p) < t(r))
+
+over every count from 0 to 127 and every p and r (enumerated, and proved by
+sign-off's equiv between the ECO's netlist and the patched RTL's synthesis).
+The ECO maps this form (``eco/queue_room.sv``), which is two 3-bit compares
+and an AND-OR: 24 cells on the release's LVT cells against the period,
+against 71 for the sum as written.
 
 The new cone reads ten flops, all in the queue manager: ``push_src_q[2:0]``,
-``u_allocator.rotate_q[2:0]`` and ``u_multicast.count_q[6:0]`` (of which
-``count_q[6:5]`` decide alone). It feeds the same loads as the old
-``count == 32`` term: the enables of the 32 queue entries, the count and the
-multicast drop counters. In the release the count's path into those loads had 39.5 ps of setup slack
-at SS on the release's extraction. The new cone adds a 3-bit subtract, the
-carry of a 3-bit add and a 3-input OR in front of the old loads, and its
-inputs lie up to 70 um apart (the allocator's index beside the allocator,
-the count beside the queue). Placed as mapped, with x1 drives on the flops'
-own outputs, the touched paths read -46.1 ps at SS on the global-route
-estimate, so the first estimate, that the cone stays off the critical path,
-was wrong. The ECO stage therefore buffers each of the 13 flop outputs at
-the flop for the new loads, and sizes and swaps the threshold of new cells
-only, which read +27.0 ps on the same estimate.
+``u_allocator.rotate_q[2:0]`` and ``u_multicast.count_q[6:0]``. It feeds the
+same loads as the old ``count == 32`` term: the enables of the 32 queue
+entries, the count and the multicast drop counters. In the release the
+count's path into those loads had 39.5 ps of setup slack at SS on the
+release's extraction, and the new cone is deeper than the compare it
+replaces, with inputs up to 70 um apart (the allocator's index beside the
+allocator, the count beside the queue). run20, on the first form of the rule,
+read +27.0 ps on the global-route estimate after repair of the new cells and
+-42.4 ps on extraction, because the estimate covers every net of the block,
+not only the new ones. The ECO stage therefore buffers each flop output that
+the new compare reads at the flop, repairs the new cells on the estimate, and
+then repairs setup once more on the routed change's own extraction by
+threshold swaps of the cells on the touched paths (``eco/tune.tcl``), which
+move no cell and change no wire.
 
 Gate change
 -----------

@@ -59,19 +59,26 @@ eco-function: $(ECO_SRC)/applied
 # nets that the change touched are routed again, every other wire held. The
 # final stage of the release then writes the database, views and picture.
 ECO_START := $(FLOW_DIR)/6_final.odb
-ECO_FLOW = $(ECO_RUN) FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) THREADS=$(THREADS)
+# The stage pins its own thread count, whatever make's THREADS, so that it
+# repeats exactly when make signoff runs it beside the release's sign-off.
+ECO_THREADS := 8
+ECO_FLOW = $(ECO_RUN) FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) THREADS=$(ECO_THREADS)
+ECO_OPENROAD := openroad -no_init -exit -threads $(ECO_THREADS)
+ECO_OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui -threads $(ECO_THREADS)
 
 $(ECO_DIR)/room.stamp: STAMP_INPUTS = eco/queue_room.sv eco/queue_room.tcl flow/config.tcl
 $(ECO_DIR)/find.stamp: STAMP_INPUTS = $(FLOW_DIR)/final.stamp $(ECO_DIR)/queue_room.v eco/find_change.py eco/netlist_query.py
 $(ECO_DIR)/change.stamp: STAMP_INPUTS = $(ECO_DIR)/change.txt eco/change.tcl flow/config.tcl flow/sdc/func.sdc
 $(ECO_DIR)/route.stamp: STAMP_INPUTS = $(ECO_DIR)/change.stamp flow/eco_route.tcl
-$(ECO_DIR)/final.stamp: STAMP_INPUTS = $(ECO_DIR)/route.stamp flow/final.tcl flow/layout_picture.tcl \
+$(ECO_DIR)/tune.stamp: STAMP_INPUTS = $(ECO_DIR)/route.stamp eco/tune.tcl flow/config.tcl flow/sdc/func.sdc
+$(ECO_DIR)/final.stamp: STAMP_INPUTS = $(ECO_DIR)/tune.stamp flow/final.tcl flow/layout_picture.tcl \
   scripts/clock_report.tcl $(BACKEND_SDC_FILES)
 
 $(ECO_DIR)/room.stamp: eco/queue_room.sv
 $(ECO_DIR)/find.stamp: $(ECO_START) $(ECO_DIR)/queue_room.v
 $(ECO_DIR)/change.stamp: $(ECO_DIR)/change.txt
 $(ECO_DIR)/route.stamp: $(ECO_DIR)/7_change.odb
+$(ECO_DIR)/tune.stamp: $(ECO_DIR)/6_changed.odb
 $(ECO_DIR)/final.stamp: $(ECO_DIR)/6_hold.odb
 
 $(ECO_DIR)/queue_room.v: $(ECO_DIR)/room.stamp
@@ -82,15 +89,21 @@ $(ECO_DIR)/change.txt: $(ECO_DIR)/find.stamp
 	  | tee $(ECO_LOGS)/7_1_find.log && mv $@.new $@
 
 $(ECO_DIR)/7_change.odb: $(ECO_DIR)/change.stamp
-	$(ECO_FLOW) $(OPENROAD) eco/change.tcl 2>&1 | tee $(ECO_LOGS)/7_2_change.log
+	$(ECO_FLOW) $(ECO_OPENROAD) eco/change.tcl 2>&1 | tee $(ECO_LOGS)/7_2_change.log
 
 # The route holds every wire that the change left, and fills the window again.
-$(ECO_DIR)/6_hold.odb: $(ECO_DIR)/route.stamp
-	$(ECO_FLOW) ECO_ROUTE_INPUT=7_change.odb ECO_ROUTE_OUTPUT=6_hold.odb ECO_ROUTE_REPORT=change \
-	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/7_3_route.log
+$(ECO_DIR)/6_changed.odb: $(ECO_DIR)/route.stamp
+	$(ECO_FLOW) ECO_ROUTE_INPUT=7_change.odb ECO_ROUTE_OUTPUT=6_changed.odb ECO_ROUTE_REPORT=change \
+	  $(ECO_OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/7_3_route.log
+
+# Setup on the touched paths, repaired on the routed change's extraction by
+# threshold swaps, which move no cell and change no wire.
+$(ECO_DIR)/6_hold.odb: $(ECO_DIR)/tune.stamp
+	$(ECO_FLOW) ECO_TUNE_INPUT=6_changed.odb ECO_TUNE_OUTPUT=6_hold.odb \
+	  $(ECO_OPENROAD) eco/tune.tcl 2>&1 | tee $(ECO_LOGS)/7_4_tune.log
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/final.stamp
-	$(ECO_FLOW) $(OPENROAD_GUI) flow/final.tcl < /dev/null 2>&1 | tee $(ECO_LOGS)/7_4_final.log
+	$(ECO_FLOW) $(ECO_OPENROAD_GUI) flow/final.tcl < /dev/null 2>&1 | tee $(ECO_LOGS)/7_5_final.log
 	cp $(FLOW_DIR)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
 
 eco-change: $(ECO_DIR)/6_final.gds

@@ -7,18 +7,21 @@ module queue_room (
   output logic       room
 );
 
-  // Entries that the pushing input holds back: one for each input at a lower place,
-  // (q - r) mod 8 < (p - r) mod 8, whose push comes later in the lookup's order 6, 7, 0 to 5.
-  function automatic logic [2:0] held(input logic [2:0] p, input logic [2:0] r);
-    logic [2:0] n;
-    n = '0;
-    for (int q = 0; q < 8; q++)
-      if (3'(3'(q) - r) < 3'(p - r) && 3'(3'(q) + 3'd2) > 3'(p + 3'd2))
-        n = n + 3'd1;
-    return n;
-  endfunction
+  // The rule of the RTL, count + h(p, r) >= 32, in the form that maps shallow.
+  // With t(x) = (x + 2) mod 8, the input's turn in the lookup's order 6, 7, 0 to 5,
+  // h(p, r) is 8 - t(r) when p pushes before r under the same r, t(p) < t(r), and 0
+  // otherwise, so below 32 cells the queue is full only from 24 + t(r) cells on.
+  // The same over every count, 0 to 127, and every p and r (checked by
+  // enumeration, and proved by sign-off's equiv against the patched RTL).
+  logic [6:0] count;
+  logic [2:0] turn_p;
+  logic [2:0] turn_r;
 
-  assign full = (8'(~count_n) + 8'(held(~source_n, ~first_n))) >= 8'd32;
-  assign room = !full;
+  assign count  = ~count_n;
+  assign turn_p = (~source_n) + 3'd2;
+  assign turn_r = (~first_n) + 3'd2;
+  assign full   = count[6] || count[5]
+               || (count[4] && count[3] && count[2:0] >= turn_r && turn_p < turn_r);
+  assign room   = !full;
 
 endmodule

@@ -7,9 +7,14 @@ synth = "build/eco/synth/isar_sbuf.v"
 odb = "build/eco/6_final.odb"
 gds = "build/eco/6_final.gds"
 
+# Release 1.1 is a gate change on release 1.0.3's routed database: no port, pin or
+# outline changes, and no register is added, so the clock tree is kept too. Netlist,
+# logic and placement are not kept, since the change replaces the queue's full compare
+# (two cells removed) and adds its cells; cells_moved among the goals bars any move.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.1 changes only the multicast queue's room compare on the routed block; no register is added"
 
 # The share bench runs beside the release's twelve bench runs, on the patched copy.
 [[extra_bench]]
