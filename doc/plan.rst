@@ -886,24 +886,35 @@ the new compare from kit cells next to ``u_multicast.count_q``, moves those
 loads onto it and deletes the gates that drove only the old compare. The new
 cells are placed legally beside the logic they join, with detailed placement
 confined to a window around them. Only the nets that the change touched are
-routed again, every other wire is held, and fill is put back. Setup, hold and
-slew repair is confined to the new and touched nets. There is no new global
-placement, clock tree or full route.
+routed again, every other wire is held, and fill is put back. Setup repair
+is confined to the new cells on the estimate and, on the routed change's
+extraction, to threshold swaps of cells on paths through the new cells; hold
+and slew are read after it and needed no repair in run21. There is no new
+global placement, clock tree or full route.
 
 The ECO's sign-off configuration keeps ports, pins, pin order, outline and
 the clock tree frozen against the release's final database. Its goals bound
-the change from above. The stage's own count is 31 cells added (18 of the
-compare, 13 source buffers), 2 removed, 15 loads moved and 48 nets routed
-again, with 118 fill cells under the new cells. How sign-off counts the fill
-that the route puts back in the gaps is read from the ECO's first sign-off
-run, and the bounds are set from it:
+the change from above, from the gate change and the route stage's own count
+(run21); sign-off counts cells and nets of the netlist, not fill:
 
 =================  =====  ===============================================
 Figure             Bound  Derivation
 =================  =====  ===============================================
-``cells_added``    open   31 logic cells, plus fill if counted
-``cells_removed``  open   2 logic cells, plus 118 fill cells if counted
+``cells_added``    37     24 cells of the compare as mapped, and a buffer
+                          at each of the 13 flop outputs that it reads
+``cells_removed``  2      the drivers of ``count == 32`` and its
+                          complement, which load nothing else
 ``cells_moved``    0      every cell of the release is locked
-``nets_rerouted``  open   48 nets touched, plus nets whose wires crossed
-                          a new cell's pin on M1 or M2
+``nets_rerouted``  129    sign-off counts new and removed nets and nets
+                          whose wire changed: the 37 output nets of the
+                          new cells, the 2 nets of the old compare, the
+                          18 nets of the release that the change left
+                          without wires (moved loads, flop outputs that
+                          the compare reads), and the 72 held nets whose
+                          M1 or M2 wire crossed a new cell's pin and were
+                          routed again so that the router can reach it
 =================  =====  ===============================================
+
+The threshold swaps of the timing round count as ``cells_resized`` (4
+release cells in run21), which has no bound: it follows from the timing
+that extraction gives, not from the gate change.

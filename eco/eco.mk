@@ -70,7 +70,7 @@ $(ECO_DIR)/room.stamp: STAMP_INPUTS = eco/queue_room.sv eco/queue_room.tcl flow/
 $(ECO_DIR)/find.stamp: STAMP_INPUTS = $(FLOW_DIR)/final.stamp $(ECO_DIR)/queue_room.v eco/find_change.py eco/netlist_query.py
 $(ECO_DIR)/change.stamp: STAMP_INPUTS = $(ECO_DIR)/change.txt eco/change.tcl flow/config.tcl flow/sdc/func.sdc
 $(ECO_DIR)/route.stamp: STAMP_INPUTS = $(ECO_DIR)/change.stamp flow/eco_route.tcl
-$(ECO_DIR)/tune.stamp: STAMP_INPUTS = $(ECO_DIR)/route.stamp eco/tune.tcl flow/config.tcl flow/sdc/func.sdc
+$(ECO_DIR)/tune.stamp: STAMP_INPUTS = $(ECO_DIR)/route.stamp eco/tune.tcl eco/apply_swaps.tcl flow/config.tcl flow/sdc/func.sdc
 $(ECO_DIR)/final.stamp: STAMP_INPUTS = $(ECO_DIR)/tune.stamp flow/final.tcl flow/layout_picture.tcl \
   scripts/clock_report.tcl $(BACKEND_SDC_FILES)
 
@@ -99,8 +99,10 @@ $(ECO_DIR)/6_changed.odb: $(ECO_DIR)/route.stamp
 # Setup on the touched paths, repaired on the routed change's extraction by
 # threshold swaps, which move no cell and change no wire.
 $(ECO_DIR)/6_hold.odb: $(ECO_DIR)/tune.stamp
-	$(ECO_FLOW) ECO_TUNE_INPUT=6_changed.odb ECO_TUNE_OUTPUT=6_hold.odb \
+	$(ECO_FLOW) ECO_TUNE_INPUT=6_changed.odb \
 	  $(ECO_OPENROAD) eco/tune.tcl 2>&1 | tee $(ECO_LOGS)/7_4_tune.log
+	$(ECO_FLOW) ECO_TUNE_INPUT=6_changed.odb ECO_TUNE_OUTPUT=6_hold.odb \
+	  $(ECO_OPENROAD) eco/apply_swaps.tcl 2>&1 | tee $(ECO_LOGS)/7_4_swaps.log
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/final.stamp
 	$(ECO_FLOW) $(ECO_OPENROAD_GUI) flow/final.tcl < /dev/null 2>&1 | tee $(ECO_LOGS)/7_5_final.log

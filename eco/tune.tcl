@@ -10,7 +10,6 @@ set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
 set tune_input $eco_dir/$::env(ECO_TUNE_INPUT)
-set tune_output $eco_dir/$::env(ECO_TUNE_OUTPUT)
 set change_file $eco_dir/change.txt
 
 # Setup margin at SS in func on this round's extraction, in ps as the SDC. Sign-off read the
@@ -71,68 +70,110 @@ foreach name $new_cells {
   }
 }
 
+# Paths through a new cell within the window, reported to file. Returns the
+# combinational cells on them that may swap. The cells are read before the
+# report, which deletes the path objects.
 proc touched_paths {title file mode} {
   set paths [find_timing_paths -through $::new_pins -path_delay max -group_path_count 10000 \
     -endpoint_path_count 1 -slack_max [expr {$::eco_tune_margin_ps + $::eco_tune_window_ps}]]
   set worst ""
+  set cells [dict create]
   foreach path $paths {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [string match *ICG* [$master getName]]
+          || [$inst isDoNotTouch] || [$master getType] ne "CORE"} {
+        continue
+      }
+      dict set cells [$inst getName] 1
+    }
   }
+  set count [llength $paths]
   set channel [open $file $mode]
-  puts $channel "== $title: [llength $paths] endpoints through the new cells within\
+  puts $channel "== $title: $count endpoints through the new cells within\
  [expr {$::eco_tune_margin_ps + $::eco_tune_window_ps}] ps, worst\
- [expr {$worst eq "" ? "none" : [format %.1f $worst]}] ps"
+ [expr {$worst eq "" ? "none" : [format %.1f $worst]}] ps, [dict size $cells] cells on them"
   close $channel
   report_checks -through $::new_pins -path_delay max -group_path_count 5 -fields {slew cap fanout} \
     -digits 1 >> $file
-  return $paths
+  return $cells
 }
 
 # CELLS THAT MAY SWAP
 # Every combinational cell on a path through a new cell whose slack lies within
 # the window, found on this extraction.
-set paths [touched_paths "before the swaps" $report_dir/tune.rpt w]
-set swappable [dict create]
-foreach path $paths {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] || [string match *ICG* [$master getName]]
-        || [$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    dict set swappable [$inst getName] 1
-  }
-}
-set kept {}
-foreach inst [$block getInsts] {
-  if {![dict exists $swappable [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend kept $inst
-  }
-}
+set swappable [touched_paths "before the swaps" $report_dir/tune.rpt w]
 set masters_before [dict create]
 dict for {name -} $swappable {
   dict set masters_before $name [[[$block findInst $name] getMaster] getName]
 }
-utl::info FLW 232 "[dict size $swappable] cells on the touched paths may swap threshold;\
- [llength $kept] others are held."
+utl::info FLW 232 "[dict size $swappable] cells on the touched paths may swap threshold."
 
-repair_timing -setup -setup_margin $eco_tune_margin_ps -sequence vt_swap -verbose
-
-foreach inst $kept {
-  $inst setDoNotTouch 0
+# SWAPS
+# repair_timing's threshold move stopped with a segmentation fault on this
+# database (OpenROAD 26Q2, -sequence vt_swap), so the round swaps by itself:
+# on the worst path through a new cell, the stage of the largest delay whose
+# cell may swap and is not yet SLVT goes to the SLVT cell of the same name,
+# and timing is updated, until the path meets the margin or has no such cell.
+set eco_tune_max_swaps 400
+proc worst_touched {} {
+  return [lindex [find_timing_paths -through $::new_pins -path_delay max -group_path_count 1 \
+    -endpoint_path_count 1] 0]
 }
-
-# A swap that changed more than the threshold would move pins: stop there.
+proc slvt_master {name} {
+  if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} slvt]} {
+    return ""
+  }
+  if {[get_lib_cells -quiet $slvt] eq ""} {
+    return ""
+  }
+  return $slvt
+}
+set swaps 0
+while {$swaps < $eco_tune_max_swaps} {
+  set path [worst_touched]
+  if {$path eq "" || [get_property $path slack] >= $eco_tune_margin_ps} {
+    break
+  }
+  set best ""
+  set best_delay -1
+  set last_arrival ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && $last_arrival ne ""} {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set delay [expr {$arrival - $last_arrival}]
+      if {[dict exists $swappable $name] && [slvt_master [[$inst getMaster] getName]] ne ""
+          && $delay > $best_delay} {
+        set best $name
+        set best_delay $delay
+      }
+    }
+    set last_arrival $arrival
+  }
+  if {$best eq ""} {
+    utl::warn FLW 236 "The worst touched path has no cell left to swap."
+    break
+  }
+  set slvt [slvt_master [[[$block findInst $best] getMaster] getName]]
+  replace_cell $best $slvt
+  incr swaps
+}
+# The list of swaps, which must all be threshold swaps, since any other change
+# would move pins.
 set swaps 0
 set channel [open $report_dir/tune_swaps.txt w]
 dict for {name before} $masters_before {
@@ -168,4 +209,8 @@ utl::info FLW 235 "$swaps threshold swaps on the touched paths (list in $report_
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 file delete $spef
-write_db $tune_output
+
+# The session writes no database: extraction re-encodes every wire (OpenRCX
+# orders the wires' shapes), which sign-off's frozen check counts as a new
+# route of 44,191 nets. eco/apply_swaps.tcl makes the same swaps on the routed
+# change as read.

@@ -29,3 +29,22 @@ plusargs = ["+test=mcast_share"]
 top = "mcast_share_tb"
 files = ["build/eco/src/tb/mcast_share_tb.sv"]
 plusargs = ["+test=mcast_share_long", "+frames=512"]
+
+# Bounds of the gate change, derived in the plan (Release 1.1, Gate change): the 24 cells
+# of the compare and a buffer at each of the 13 flop outputs that it reads; the two gates
+# of the old compare; no release cell moved; for nets, the 37 new nets and the 2 removed,
+# the 18 nets of the release that lost their wires in the change (moved loads and flop
+# outputs that the new compare reads) and the 72 held nets that crossed a new cell's pin
+# on M1 or M2 and were routed again.
+[[goal]]
+figure = "cells_added"
+max = 37
+[[goal]]
+figure = "cells_removed"
+max = 2
+[[goal]]
+figure = "cells_moved"
+max = 0
+[[goal]]
+figure = "nets_rerouted"
+max = 129
