@@ -226,15 +226,17 @@
    endtask
  
    // RUN
-@@ -327,6 +351,7 @@
+@@ -327,6 +351,9 @@
      apb_paddr = '0;
      apb_pwdata = '0;
      if (!$value$plusargs("test=%s", test_name)) test_name = "mcast_share";
-+    if (!$value$plusargs("frames=%d", frames)) frames = 64;
++    // mcast_share_long runs 512 frames of each multicast overload, mcast_share 64;
++    // +frames=N sets another length
++    if (!$value$plusargs("frames=%d", frames)) frames = test_name == "mcast_share_long" ? 512 : 64;
  
      rst_n = 0;
      apb_presetn = 0;
-@@ -347,17 +372,14 @@
+@@ -347,17 +374,14 @@
  
      // multicast queue full, one cell released a frame
      core_reset();

@@ -22,13 +22,14 @@ top = "mcast_share_tb"
 files = ["build/eco/src/tb/mcast_share_tb.sv"]
 plusargs = ["+test=mcast_share"]
 
-# The same bench over 512 frames of each multicast overload, which also judges the cells
+# The same bench over 512 frames of each multicast overload (the test name sets the
+# length, since sign-off passes the test plusarg alone), which also judges the cells
 # taken in (each input at least 80% of an even share), so that entries freed out of place
 # order show.
 [[extra_bench]]
 top = "mcast_share_tb"
 files = ["build/eco/src/tb/mcast_share_tb.sv"]
-plusargs = ["+test=mcast_share_long", "+frames=512"]
+plusargs = ["+test=mcast_share_long"]
 
 # Bounds of the gate change, derived in the plan (Release 1.1, Gate change): the 24 cells
 # of the compare and a buffer at each of the 13 flop outputs that it reads; the two gates
