@@ -50,6 +50,23 @@ Views
    * - ``scan_chains.txt`` (in ``build/flow/``)
      - the order of every scan chain, written by ``make scan``
 
+Release 1.1 views
+-----------------
+
+Release 1.1 is a functional ECO on release 1.0.3's routed database
+(``doc/plan.rst``, Release 1.1). ``make eco-change`` writes its database,
+DEF, GDS and netlist into ``build/eco/`` (``6_final.*``), and ``make
+eco-views`` and ``make eco-views-check`` write and read back the same set of
+views as above in ``build/eco/views/``, from the ECO's final database. The
+outline, pins, pin order, ports, clock tree and scan chains are those of
+release 1.0.3 (sign-off's frozen check on ports, pins, pin order, outline and
+clock tree, run21), so the abstract is unchanged in content and
+``build/eco/scan_chains.txt`` is a copy of the release's chain list. The
+netlist differs in the multicast queue's room compare (37 cells added, 2
+removed) and in four release cells swapped to SLVT on the touched paths; the
+timing models and SPEF are those of the changed block. A chip that takes
+release 1.1 replaces every view of release 1.0.3 by the ECO's.
+
 Pin order
 =========
 

@@ -17,3 +17,21 @@ isar_sbuf,setup_slack_ns,0.017053
 isar_sbuf,synth_cells,61706
 isar_sbuf,timed_endpoints,69002
 isar_sbuf,wire_length_um,857526
+isar_sbuf-eco,bench_latency_cycles,40
+isar_sbuf-eco,bench_mbist_cycles,2752
+isar_sbuf-eco,bench_throughput_pct,100
+isar_sbuf-eco,bench_window_from_ns,2537
+isar_sbuf-eco,bench_window_to_ns,4468
+isar_sbuf-eco,cell_area_um2,9645.4
+isar_sbuf-eco,core_area_um2,38565.3
+isar_sbuf-eco,die_area_um2,39435.8
+isar_sbuf-eco,excepted_endpoints,696
+isar_sbuf-eco,exceptions,21
+isar_sbuf-eco,hold_slack_ns,0.000905
+isar_sbuf-eco,max_delays_ns,10.943
+isar_sbuf-eco,period_ns,0.943
+isar_sbuf-eco,power_mw,106.175
+isar_sbuf-eco,setup_slack_ns,0.012736
+isar_sbuf-eco,synth_cells,61565
+isar_sbuf-eco,timed_endpoints,69002
+isar_sbuf-eco,wire_length_um,858153
