@@ -255,12 +255,18 @@ list, and the other rows were read from the reports and records named.
        outputs (one to four cells released a frame) input 6 drops none, input
        7 drops 36 and inputs 0 to 5 drop 57 to 59 of 64. Buffer-full drops in
        the same run are fair (74 to 104 of 710 an input).
-     - It is the specified outcome (Isar-SBUF interface, Drops). The RTL is
-       frozen and was not changed. A fix would offer freed entries to a
-       rotating first input, as the allocator does with cells.
-     - ``make bench-mcast-share``, which fails on both multicast runs and
-       stays in as a listed miss. The bench case ``drops`` prints the same
-       shares but fails only when there are no drops at all.
+     - It is release 1.0.3's specified outcome (Isar-SBUF interface, Drops),
+       and release 1.0.3's RTL is frozen. Fixed in release 1.1's RTL
+       (``eco/rtl.patch``): freed entries are offered in place order from the
+       rotating first input. In run21 the share bench on the patched copy
+       passes all three overload runs (51 to 53 of 417 and 46 to 53 of 390
+       multicast-queue-full drops an input) and its 512-frame run; release
+       1.1's layout is not signed off (routing and drc fail, run21).
+     - ``make bench-mcast-share``, which fails on both multicast runs of the
+       frozen RTL and stays in as release 1.0.3's listed miss; the ECO
+       configuration's extra benches on the patched copy. The bench case
+       ``drops`` prints the same shares but fails only when there are no
+       drops at all.
    * - W2
      - The queue manager pipeline model is cut down
      - ``qm_pipeline.m`` has three cells, inputs 0 and 5, outputs 0 and 7 and

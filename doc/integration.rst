@@ -23,6 +23,13 @@ and they are also run19's. A figure that run18 did not measure again keeps the r
 that did. Figures that rest on the SRAM macros (their timing, power and supply
 drop) come from the kit's typical-only views and are estimates.
 
+run21 rebuilt release 1.0.3 from an empty ``build/`` on another machine and
+signed it off again (``SIGNOFF PASS``, 28 passed). Release 1.1, a functional
+ECO that shares multicast-queue-full drops over the inputs, changes no port,
+pin, outline or clock; its sign-off run in run21 failed routing and drc on
+spacing faults around the change, so it is not signed off and release
+1.0.3's views remain the hand-off (Isar-SBUF hand-off, Release 1.1 views).
+
 Hand-off views
 ==============
 

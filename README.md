@@ -10,15 +10,17 @@ and OpenROAD scripts, driven by make.
 
 ![Routed block, run19, with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run19_final.png)
 
-**The block is signed off as release 1.0.3 (run19).** `make signoff THREADS=12` at commit
+**The block is signed off as release 1.0.3 (run19, signed off again in run21 from an empty
+`build/`); release 1.1, a functional ECO, is not signed off yet (below).** `make signoff THREADS=12` at commit
 `e93f162`, in a fresh clone beside the project's folder with an empty `build/`, ran every stage
 from synthesis to sign-off in 2 h 38 min and ended `SIGNOFF PASS isar_sbuf: 28 passed`, and
 `signoff run signoff/isar_sbuf.toml --release` on the same build ended `SIGNOFF PASS isar_sbuf:
 29 passed` (`runs/run19_closure.rst`). Every own check and the views lane passed. Each database
 of run19 is byte-identical to run18's, whose stages up to the detailed route had been taken from
 an earlier pass, so the flow repeats exactly at a pinned thread count and run18's figures are the
-release's. The one item in `signoff/pending` is the planned cell count (`cells_planned`), a known
-miss of the plan and not of the specification's targets. The table gives each target of the
+release's. For release 1.0.3 the one item in `signoff/pending` is the planned cell count (`cells_planned`),
+a known miss of the plan and not of the specification's targets; the two `isar_sbuf-eco` rows
+there are release 1.1's. The table gives each target of the
 specification against the figure of the latest pass that measured it, and names the run.
 
 | Target | Specification | Measured | Run |
@@ -102,7 +104,9 @@ Other targets:
 | `make model` | runs both Murphi models (outside CI) |
 | `make place`, `scan`, `cts`, `route`, `eco`, `vt`, `hold`, `final` | the flow stage by stage into `build/flow/` (`vt`: threshold swaps on the routed block; `hold`: hold buffers before scan-in pins, with a route of only the nets that they touch) |
 | `make views` | hand-off views into `build/views/` (LEF, Liberty per corner, SPEF, netlist, flat SDC per mode) |
-| `make signoff` | rebuilds everything, runs `signoff run signoff/isar_sbuf.toml` and the project's own checks |
+| `make signoff` | rebuilds everything, then signs off release 1.0.3 (`signoff/isar_sbuf.toml`, views, own checks) and release 1.1 (`make eco-change`, `signoff/isar_sbuf_eco.toml`, its views and own checks) in two lanes side by side |
+| `make release-lane`, `eco-lane` | one lane of `make signoff` each |
+| `make eco-signoff-release` | the `--release` run on the ECO's configuration |
 | `make views-check` | reads every view back and sets the timing models beside the routed block at SS and FF |
 | `make pin-table RUN=runN` | writes `doc/pin_table.rst` from the final database |
 | `make layout-picture` | draws the final database with every net hidden into `build/flow/6_final.png` |
@@ -110,18 +114,45 @@ Other targets:
 | `make eco-change` | release 1.1's gate change on release 1.0.3's final database into `build/eco/` |
 | `make eco-own-checks`, `eco-views`, `eco-views-check` | the own checks and the views on `build/eco/` |
 | `make eco-round` | trial: a further repair round on the routed block, routed again (not part of `make signoff`) |
+| `make eco-drc-trial` | trial: rounds that route again the nets at the ECO route's spacing faults (not part of the stage) |
 
 `build/` is created on first use. Each stage is redone when the content of its inputs changes.
 
-## Release 1.1 (in work, not signed off)
+## Release 1.1 (the ECO, not signed off)
 
-Release 1.1 changes one rule: entries that a release frees in the multicast queue are offered
-first to the allocator's first input of the frame, which rotates, so drops for a full queue are
-shared over the inputs (`doc/interface.rst`, Drops; `doc/plan.rst`, Release 1.1). It is a
-functional ECO on release 1.0.3's routed database, with the RTL change as a patch in `eco/`.
-`make eco-model` passes. The gate change routed clean in run20 (`runs/run20_eco.rst`), but setup
-at SS in func is -42.4 ps on its extraction, on the new compare, so the ECO has not been taken to
-its sign-off run yet. Release 1.0.3 below is the signed-off design.
+Release 1.1 changes one rule: entries that a release frees in the multicast queue are offered in
+place order from the allocator's rotating first input, each push holding back an entry for each
+lower place still to push, so drops for a full queue are shared over the inputs
+(`doc/interface.rst`, Drops; `doc/plan.rst`, Release 1.1). It is a functional ECO on release
+1.0.3's routed database: the RTL, bench and model changes are patches in `eco/`, applied to a copy
+under `build/eco/src`; `make eco-change` makes the gate change on `build/flow/6_final.odb`
+(37 cells added, 2 removed, no release cell moved, only touched nets routed again, five threshold
+swaps on the touched paths after extraction) and writes `build/eco/6_final.*`.
+
+Status at commit `afd4dab` (run21, `runs/run21_eco.rst`): `signoff run signoff/isar_sbuf_eco.toml`
+ended `SIGNOFF FAIL isar_sbuf-eco: 27 passed; failed: routing, drc`. Lock, design, bench (with the
+share bench at 64 and 512 frames), coverage, mutants, equiv, rtl, frozen (ports, pins, pin order,
+outline, clock tree), slack, electrical, IR drop, LVS and goals pass; the ECO route leaves corner
+and end-of-line spacing faults between its wires and held wires (10 deck markers, 60 router
+faults), listed in `signoff/pending`. The share bench that fails on release 1.0.3 passes on the
+patched copy (W1 of the design review). `make eco-model` passes.
+
+| Target | Specification | Release 1.1, run21 |
+|---|---|---|
+| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +12.7 ps in func, mbist and capture, +516.6 ps in shift |
+| hold at SS and FF, every mode | 8 ps uncertainty | +0.9 ps at FF in shift, +6.5 ps at FF in func |
+| slew | Liberty's 320 ps | no pin over, worst 318.3 ps at SS |
+| static IR drop | 2.4% | 1.84% (estimate: typical-only SRAM views) |
+| DRC, routing | clean | fail: 10 deck markers (M2.S.6, M3.S.6, M4.S.2), 60 router faults |
+| LVS, equiv, RTL against the netlist | clean, proved | pass |
+| frozen against release 1.0.3 | ports, pins, pin order, outline, clock tree | 0 changes each |
+| cells added, removed, moved; nets rerouted | at most 37, 2, 0; 129 (`doc/plan.rst`) | 37, 2, 0; 128 |
+| share of multicast-queue-full drops | each input at least half of an even share | 46 to 53 of 390 and 51 to 53 of 417 an input; 512 frames: each input over 80% of an even share of cells taken |
+
+To rebuild release 1.1 after release 1.0.3's final stage: `make eco-change`, then
+`signoff run signoff/isar_sbuf_eco.toml` (or `make eco-lane`, which adds its views and own
+checks). `make signoff` runs release 1.0.3's lane and the ECO's lane side by side once the final
+stage has run; it was not run as one command, nor from a fresh clone, in run21.
 
 ## Release 1.0.3
 
