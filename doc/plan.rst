@@ -905,14 +905,14 @@ Figure             Bound  Derivation
 ``cells_removed``  2      the drivers of ``count == 32`` and its
                           complement, which load nothing else
 ``cells_moved``    0      every cell of the release is locked
-``nets_rerouted``  129    sign-off counts new and removed nets and nets
+``nets_rerouted``  70     sign-off counts new and removed nets and nets
                           whose wire changed: the 37 output nets of the
                           new cells, the 2 nets of the old compare, the
-                          18 nets of the release that the change left
+                          17 nets of the release that the change left
                           without wires (moved loads, flop outputs that
-                          the compare reads), and the 72 held nets whose
-                          M1 or M2 wire crossed a new cell's pin and were
-                          routed again so that the router can reach it
+                          the compare reads), and the 14 held nets that
+                          the router routed again to clear its own
+                          faults beside the new wires (run21)
 =================  =====  ===============================================
 
 The threshold swaps of the timing round count as ``cells_resized`` (4

@@ -69,7 +69,7 @@ ECO_OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 $(ECO_DIR)/room.stamp: STAMP_INPUTS = eco/queue_room.sv eco/queue_room.tcl flow/config.tcl
 $(ECO_DIR)/find.stamp: STAMP_INPUTS = $(FLOW_DIR)/final.stamp $(ECO_DIR)/queue_room.v eco/find_change.py eco/netlist_query.py
 $(ECO_DIR)/change.stamp: STAMP_INPUTS = $(ECO_DIR)/change.txt eco/change.tcl flow/config.tcl flow/sdc/func.sdc
-$(ECO_DIR)/route.stamp: STAMP_INPUTS = $(ECO_DIR)/change.stamp flow/eco_route.tcl
+$(ECO_DIR)/route.stamp: STAMP_INPUTS = $(ECO_DIR)/change.stamp eco/route.tcl
 $(ECO_DIR)/tune.stamp: STAMP_INPUTS = $(ECO_DIR)/route.stamp eco/tune.tcl eco/apply_swaps.tcl flow/config.tcl flow/sdc/func.sdc
 $(ECO_DIR)/final.stamp: STAMP_INPUTS = $(ECO_DIR)/tune.stamp flow/final.tcl flow/layout_picture.tcl \
   scripts/clock_report.tcl $(BACKEND_SDC_FILES)
@@ -91,34 +91,10 @@ $(ECO_DIR)/change.txt: $(ECO_DIR)/find.stamp
 $(ECO_DIR)/7_change.odb: $(ECO_DIR)/change.stamp
 	$(ECO_FLOW) $(ECO_OPENROAD) eco/change.tcl 2>&1 | tee $(ECO_LOGS)/7_2_change.log
 
-# The route holds every wire that the change left, and fills the window again.
+# The route keeps every wire that the change left as a regular net, routes the
+# nets without wires, and fills the window again (eco/route.tcl).
 $(ECO_DIR)/6_changed.odb: $(ECO_DIR)/route.stamp
-	$(ECO_FLOW) ECO_ROUTE_INPUT=7_change.odb ECO_ROUTE_OUTPUT=6_changed.odb ECO_ROUTE_REPORT=change \
-	  $(ECO_OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/7_3_route.log
-
-# TRIAL, NOT PART OF THE STAGE
-# Spacing faults that the ECO route leaves against held wires (run21's sign-off:
-# M2.S.6, M3.S.6 and M4.S.2): each round releases the nets at the router
-# checker's faults that the release has not, and routes them again with every
-# other wire held. In run21 the faults went from 61 to 46 to 81 over three
-# rounds, so the trial is kept out of the stage. Writes into build/eco/drc_trial.
-ECO_DRC_DIR := $(ECO_DIR)/drc_trial
-ECO_DRC_ROUNDS := 1 2 3
-eco-drc-trial: $(ECO_DIR)/6_changed.odb
-	rm -rf $(ECO_DRC_DIR); mkdir -p $(ECO_DRC_DIR)/reports $(ECO_DRC_DIR)/logs
-	ln -s ../6_changed.odb $(ECO_DRC_DIR)/6_drc0.odb
-	set -o pipefail; export FLOW_DIR=$(ECO_DRC_DIR) ECO_DIR=$(ECO_DRC_DIR) ECO_START=$(ECO_START) THREADS=$(ECO_THREADS); \
-	ECO_DRC_ROUND=base $(ECO_OPENROAD) eco/drc_release.tcl > $(ECO_DRC_DIR)/logs/base.log 2>&1 || exit 1; \
-	last=0; for round in $(ECO_DRC_ROUNDS); do \
-	  ECO_DRC_ROUND=$$round ECO_DRC_INPUT=6_drc$$last.odb ECO_DRC_OUTPUT=6_drc$${round}_open.odb \
-	    $(ECO_OPENROAD) eco/drc_release.tcl 2>&1 | tee $(ECO_DRC_DIR)/logs/drc$$round.log | grep FLW-0254 || exit 1; \
-	  if [ "$$(cut -d' ' -f1 $(ECO_DRC_DIR)/reports/drc_round$$round.count)" = 0 ]; then break; fi; \
-	  ECO_ROUTE_INPUT=6_drc$${round}_open.odb ECO_ROUTE_OUTPUT=6_drc$$round.odb ECO_ROUTE_REPORT=drc$$round \
-	    $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_DRC_DIR)/logs/route$$round.log 2>&1 || exit 1; \
-	  last=$$round; \
-	done
-
-.PHONY: eco-drc-trial
+	$(ECO_FLOW) $(ECO_OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_LOGS)/7_3_route.log
 
 # Setup on the touched paths, repaired on the routed change's extraction by
 # threshold swaps, which move no cell and change no wire.

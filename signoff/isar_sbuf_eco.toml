@@ -34,9 +34,9 @@ plusargs = ["+test=mcast_share_long"]
 # Bounds of the gate change, derived in the plan (Release 1.1, Gate change): the 24 cells
 # of the compare and a buffer at each of the 13 flop outputs that it reads; the two gates
 # of the old compare; no release cell moved; for nets, the 37 new nets and the 2 removed,
-# the 18 nets of the release that lost their wires in the change (moved loads and flop
-# outputs that the new compare reads) and the 72 held nets that crossed a new cell's pin
-# on M1 or M2 and were routed again.
+# the 17 nets of the release that the change left without wires (moved loads and flop
+# outputs that the new compare reads), and the 14 held nets that the router routes again
+# to clear its own faults next to the new wires (eco/route.tcl lists them).
 [[goal]]
 figure = "cells_added"
 max = 37
@@ -48,4 +48,4 @@ figure = "cells_moved"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 129
+max = 70
