@@ -885,8 +885,11 @@ the old ``count == 32`` compare by its function (the gate that reads
 the new compare from kit cells next to ``u_multicast.count_q``, moves those
 loads onto it and deletes the gates that drove only the old compare. The new
 cells are placed legally beside the logic they join, with detailed placement
-confined to a window around them. Only the nets that the change touched are
-routed again, every other wire is held, and fill is put back. Setup repair
+confined to a window around them. The nets that the change left without
+wires are routed; every other net keeps its wire and guides as a regular
+net, so that the router checks its new wires against them, and the router
+routes again only the few held nets that it must to clear its own faults
+(14 in run21, listed by ``eco/route.tcl``). Fill is put back. Setup repair
 is confined to the new cells on the estimate and, on the routed change's
 extraction, to threshold swaps of cells on paths through the new cells; hold
 and slew are read after it and needed no repair in run21. There is no new
