@@ -131,3 +131,80 @@ swaps, all of release cells on the touched paths (``fanout18577`` BUFx2,
 ``_098269_`` and ``_097354_`` AND2x2, ``_097339_`` OR4x1, each L to SL), to
 +6.0 ps.
 
+Sign-off
+========
+
+.. code-block:: text
+
+   SIGNOFF PASS isar_sbuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS isar_sbuf-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The first line is release 1.0.3's run (``--record``; ``runs/signoff.csv``
+written again identical for it), the second the ECO's second run at
+``f0ed026`` (``--record``; its 18 figures in ``runs/signoff.csv`` replace
+those of the first run). Slack in ps, release 1.0.3 / release 1.1 (TT read,
+not shown):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - func
+     - +17.1 / +6.0
+     - +208.3 / +208.3
+     - +35.1 / +35.1
+     - +6.5 / +6.5
+   * - mbist
+     - +17.1 / +6.0
+     - +208.3 / +208.3
+     - +35.1 / +35.1
+     - +6.5 / +6.5
+   * - shift
+     - +516.6 / +516.6
+     - +730.9 / +730.9
+     - +32.3 / +32.3
+     - +0.9 / +0.9
+   * - capture
+     - +17.1 / +6.0
+     - +240.3 / +240.3
+     - +35.1 / +35.1
+     - +6.5 / +6.5
+
+Release 1.1's worst setup path is the one named above, ``u_qm.push_src_q[1]``
+to ``u_qm.u_multicast.addr_q[25][1]``, at +6.0 ps; the final stage's own
+report gave the same figure. Slew: no pin over at any corner in either,
+worst 318.3 ps at SS. Static IR drop 1.81% and 1.84%; workload power 106.11
+and 106.17 mW (estimates, on the typical-only SRAM views). Clock skew 78.3 ps
+and clock slew 53.4 ps in both. DRC 0 markers on the 85 of 425 windows that
+the deck ran on, routing 0 faults, LVS, equiv and rtl pass. Mutants 28 of 30
+(release 1.0.3: 27 of 30), lines 99.6%, branches 97.6%.
+
+Frozen against ``build/flow/6_final.odb``: ports, pins, pin order, outline
+and clock tree, 0 changes each. Goals: cells_added 37 (bound 37),
+cells_removed 2 (2), cells_moved 0 (0), nets_rerouted 70 (70), and
+cells_resized 4 (no bound). Each bound is derived in ``doc/plan.rst``
+(Release 1.1, Gate change); the nets_rerouted bound counts the 14 nets that
+this route took again, so it rests on the route stage's own count.
+
+Attempts at release 1.1's layout
+================================
+
+1. run20: the first form of the rule, repair on the estimate only: setup
+   -42.4 ps on extraction.
+2. run21, first route: shallow compare and timing round on extraction: setup
+   met, routing and drc fail on spacing faults against held special wiring;
+   a release-and-reroute trial did not converge.
+3. run21, second route: held nets kept as regular nets: SIGNOFF PASS.
+
+Not run or not checked
+======================
+
+``make signoff`` as one command and a fresh clone were not run: the release
+stages and each lane ran as separate make calls in this checkout, whose
+``build/`` was empty at the start. The picture is ``runs/run21_eco_final.png``
+(16 colours), drawn from the ECO's final database of the first route; the
+second route changed only wires, which the picture hides.

@@ -31,7 +31,7 @@ isar_sbuf-eco,hold_slack_ns,0.000905
 isar_sbuf-eco,max_delays_ns,10.943
 isar_sbuf-eco,period_ns,0.943
 isar_sbuf-eco,power_mw,106.175
-isar_sbuf-eco,setup_slack_ns,0.012736
+isar_sbuf-eco,setup_slack_ns,0.006048
 isar_sbuf-eco,synth_cells,61565
 isar_sbuf-eco,timed_endpoints,69002
-isar_sbuf-eco,wire_length_um,858153
+isar_sbuf-eco,wire_length_um,858113
