@@ -64,11 +64,9 @@ clock tree, run21), so the abstract is unchanged in content and
 ``build/eco/scan_chains.txt`` is a copy of the release's chain list. The
 netlist differs in the multicast queue's room compare (37 cells added, 2
 removed) and in four release cells swapped to SLVT on the touched paths; the
-timing models and SPEF are those of the changed block. Release 1.1 is not
-signed off: its sign-off run (run21) fails routing and drc on spacing faults
-around the change, so release 1.0.3's views stay the ones to take. Once 1.1
-passes, a chip that takes it replaces every view of release 1.0.3 by the
-ECO's.
+timing models and SPEF are those of the changed block. Release 1.1 is signed
+off (run21), and a chip that takes it replaces every view of release 1.0.3 by
+the ECO's.
 
 Pin order
 =========

@@ -206,5 +206,5 @@ Not run or not checked
 ``make signoff`` as one command and a fresh clone were not run: the release
 stages and each lane ran as separate make calls in this checkout, whose
 ``build/`` was empty at the start. The picture is ``runs/run21_eco_final.png``
-(16 colours), drawn from the ECO's final database of the first route; the
-second route changed only wires, which the picture hides.
+(16 colours), drawn with every net hidden from the ECO's final database of
+the second route.

@@ -265,11 +265,11 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - 21,966
      - the change routes with every other wire held and no release cell moved; the new compare misses setup as placed, so the ECO does not go to sign-off yet
    * - `run21 <run21_eco.rst>`_
-     - release 1.0.3 rebuilt from an empty ``build/`` and signed off again; release 1.1's gate change with a timing round on extraction, to its sign-off run
-     - +12.7 (own +12.7)
+     - release 1.0.3 rebuilt from an empty ``build/`` and signed off again; release 1.1's gate change, timing round on extraction, second ECO route, sign-off
+     - +6.0 (own +6.0)
      - 0
      - +0.9 (shift, FF)
      - -
-     - fails (10 deck markers, 60 router faults)
+     - clean
      - 21,967
-     - release 1.0.3: SIGNOFF PASS (28 passed); release 1.1: SIGNOFF FAIL (27 passed; routing and drc fail on spacing faults between the ECO route's wires and held wires), setup met by 5 threshold swaps after the estimate read +52.3 ps and extraction -31.0 ps; the shallow compare, the E3 rule fix and the share bench's 512-frame run land
+     - release 1.0.3: SIGNOFF PASS (28 passed); release 1.1: SIGNOFF PASS (29 passed) once the ECO route kept held nets as regular nets; the first route, with held nets as special wiring, failed routing and drc on spacing faults against them

@@ -10,17 +10,16 @@ and OpenROAD scripts, driven by make.
 
 ![Routed block, run19, with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run19_final.png)
 
-**The block is signed off as release 1.0.3 (run19, signed off again in run21 from an empty
-`build/`); release 1.1, a functional ECO, is not signed off yet (below).** `make signoff THREADS=12` at commit
+**Release 1.1, a functional ECO on release 1.0.3, is signed off (run21, below); release 1.0.3
+(run19) was signed off again in run21 from an empty `build/`.** `make signoff THREADS=12` at commit
 `e93f162`, in a fresh clone beside the project's folder with an empty `build/`, ran every stage
 from synthesis to sign-off in 2 h 38 min and ended `SIGNOFF PASS isar_sbuf: 28 passed`, and
 `signoff run signoff/isar_sbuf.toml --release` on the same build ended `SIGNOFF PASS isar_sbuf:
 29 passed` (`runs/run19_closure.rst`). Every own check and the views lane passed. Each database
 of run19 is byte-identical to run18's, whose stages up to the detailed route had been taken from
 an earlier pass, so the flow repeats exactly at a pinned thread count and run18's figures are the
-release's. For release 1.0.3 the one item in `signoff/pending` is the planned cell count (`cells_planned`),
-a known miss of the plan and not of the specification's targets; the two `isar_sbuf-eco` rows
-there are release 1.1's. The table gives each target of the
+release's. The one item in `signoff/pending` is the planned cell count (`cells_planned`), a known miss of
+the plan and not of the specification's targets. The table gives each target of the
 specification against the figure of the latest pass that measured it, and names the run.
 
 | Target | Specification | Measured | Run |
@@ -114,11 +113,10 @@ Other targets:
 | `make eco-change` | release 1.1's gate change on release 1.0.3's final database into `build/eco/` |
 | `make eco-own-checks`, `eco-views`, `eco-views-check` | the own checks and the views on `build/eco/` |
 | `make eco-round` | trial: a further repair round on the routed block, routed again (not part of `make signoff`) |
-| `make eco-drc-trial` | trial: rounds that route again the nets at the ECO route's spacing faults (not part of the stage) |
 
 `build/` is created on first use. Each stage is redone when the content of its inputs changes.
 
-## Release 1.1 (the ECO, not signed off)
+## Release 1.1 (the ECO)
 
 Release 1.1 changes one rule: entries that a release frees in the multicast queue are offered in
 place order from the allocator's rotating first input, each push holding back an entry for each
@@ -126,33 +124,34 @@ lower place still to push, so drops for a full queue are shared over the inputs
 (`doc/interface.rst`, Drops; `doc/plan.rst`, Release 1.1). It is a functional ECO on release
 1.0.3's routed database: the RTL, bench and model changes are patches in `eco/`, applied to a copy
 under `build/eco/src`; `make eco-change` makes the gate change on `build/flow/6_final.odb`
-(37 cells added, 2 removed, no release cell moved, only touched nets routed again, five threshold
-swaps on the touched paths after extraction) and writes `build/eco/6_final.*`.
+(37 cells added, 2 removed, no release cell moved, 70 nets new, removed or routed again, four
+threshold swaps on the touched paths after extraction) and writes `build/eco/6_final.*`.
 
-Status at commit `afd4dab` (run21, `runs/run21_eco.rst`): `signoff run signoff/isar_sbuf_eco.toml`
-ended `SIGNOFF FAIL isar_sbuf-eco: 27 passed; failed: routing, drc`. Lock, design, bench (with the
-share bench at 64 and 512 frames), coverage, mutants, equiv, rtl, frozen (ports, pins, pin order,
-outline, clock tree), slack, electrical, IR drop, LVS and goals pass; the ECO route leaves corner
-and end-of-line spacing faults between its wires and held wires (10 deck markers, 60 router
-faults), listed in `signoff/pending`. The share bench that fails on release 1.0.3 passes on the
-patched copy (W1 of the design review). `make eco-model` passes.
+**Release 1.1 is signed off in run21 at commit `f0ed026`** (`runs/run21_eco.rst`): `signoff run
+signoff/isar_sbuf_eco.toml` ended `SIGNOFF PASS isar_sbuf-eco: 29 passed`. The share bench that
+fails on release 1.0.3 passes on the patched copy (W1 of the design review, fixed in 1.1), and
+`make eco-model` passes. The run record gives the `--release` run and the own checks and views on
+the ECO's netlist.
 
 | Target | Specification | Release 1.1, run21 |
 |---|---|---|
-| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +12.7 ps in func, mbist and capture, +516.6 ps in shift |
+| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +6.0 ps in func, mbist and capture, +516.6 ps in shift |
 | hold at SS and FF, every mode | 8 ps uncertainty | +0.9 ps at FF in shift, +6.5 ps at FF in func |
 | slew | Liberty's 320 ps | no pin over, worst 318.3 ps at SS |
 | static IR drop | 2.4% | 1.84% (estimate: typical-only SRAM views) |
-| DRC, routing | clean | fail: 10 deck markers (M2.S.6, M3.S.6, M4.S.2), 60 router faults |
-| LVS, equiv, RTL against the netlist | clean, proved | pass |
+| DRC, routing, LVS | clean | clean |
+| equiv and RTL against the netlist | proved | pass |
 | frozen against release 1.0.3 | ports, pins, pin order, outline, clock tree | 0 changes each |
-| cells added, removed, moved; nets rerouted | at most 37, 2, 0; 129 (`doc/plan.rst`) | 37, 2, 0; 128 |
+| cells added, removed, moved; nets rerouted | at most 37, 2, 0; 70 (`doc/plan.rst`) | 37, 2, 0; 70 |
+| coverage, mutants | 90%; 85% of 30 | 99.6% of lines, 97.6% of branches; 28 of 30 |
 | share of multicast-queue-full drops | each input at least half of an even share | 46 to 53 of 390 and 51 to 53 of 417 an input; 512 frames: each input over 80% of an even share of cells taken |
 
-To rebuild release 1.1 after release 1.0.3's final stage: `make eco-change`, then
-`signoff run signoff/isar_sbuf_eco.toml` (or `make eco-lane`, which adds its views and own
-checks). `make signoff` runs release 1.0.3's lane and the ECO's lane side by side once the final
-stage has run; it was not run as one command, nor from a fresh clone, in run21.
+To rebuild either release: clone the repository beside the folder that holds the locked limits,
+link `build/` to an empty folder and run `make signoff THREADS=12`, which builds release 1.0.3 to
+its final stage and then runs release 1.0.3's lane and the ECO's lane side by side (`make
+release-lane`, `make eco-lane`); `make eco-signoff-release` adds the `--release` run on the ECO.
+In run21 these ran as separate make calls in a checkout whose `build/` was empty at the start,
+not as one `make signoff` nor in a fresh clone.
 
 ## Release 1.0.3
 
