@@ -138,8 +138,10 @@ Sign-off
 
    SIGNOFF PASS isar_sbuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS isar_sbuf-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS isar_sbuf-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The first line is release 1.0.3's run (``--record``; ``runs/signoff.csv``
+The third line is ``make eco-signoff-release`` (``--release``) on the same
+ECO build. The first line is release 1.0.3's run (``--record``; ``runs/signoff.csv``
 written again identical for it), the second the ECO's second run at
 ``f0ed026`` (``--record``; its 18 figures in ``runs/signoff.csv`` replace
 those of the first run). Slack in ps, release 1.0.3 / release 1.1 (TT read,

@@ -128,10 +128,10 @@ under `build/eco/src`; `make eco-change` makes the gate change on `build/flow/6_
 threshold swaps on the touched paths after extraction) and writes `build/eco/6_final.*`.
 
 **Release 1.1 is signed off in run21 at commit `f0ed026`** (`runs/run21_eco.rst`): `signoff run
-signoff/isar_sbuf_eco.toml` ended `SIGNOFF PASS isar_sbuf-eco: 29 passed`. The share bench that
+signoff/isar_sbuf_eco.toml` ended `SIGNOFF PASS isar_sbuf-eco: 29 passed`, and the `--release` run
+on the same build `SIGNOFF PASS isar_sbuf-eco: 30 passed`. The share bench that
 fails on release 1.0.3 passes on the patched copy (W1 of the design review, fixed in 1.1), and
-`make eco-model` passes. The run record gives the `--release` run and the own checks and views on
-the ECO's netlist.
+`make eco-model` passes. The run record gives the own checks and views on the ECO's netlist.
 
 | Target | Specification | Release 1.1, run21 |
 |---|---|---|
