@@ -60,7 +60,9 @@ eco-views`` and ``make eco-views-check`` write and read back the same set of
 views as above in ``build/eco/views/``, from the ECO's final database. The
 outline, pins, pin order, ports, clock tree and scan chains are those of
 release 1.0.3 (sign-off's frozen check on ports, pins, pin order, outline and
-clock tree, run21), so the abstract is unchanged in content and
+clock tree, run21), and run21's ECO abstract is byte-identical to release
+1.0.3's; the flat ``func`` SDC differs only in the register clock pin that
+the port delays name as reference pin, and
 ``build/eco/scan_chains.txt`` is a copy of the release's chain list. The
 netlist differs in the multicast queue's room compare (37 cells added, 2
 removed) and in four release cells swapped to SLVT on the touched paths; the
