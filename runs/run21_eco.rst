@@ -192,6 +192,29 @@ cells_resized 4 (no bound). Each bound is derived in ``doc/plan.rst``
 (Release 1.1, Gate change); the nets_rerouted bound counts the 14 nets that
 this route took again, so it rests on the route stage's own count.
 
+Own checks and views
+====================
+
+Release 1.0.3's lane: views and ``make views-check`` pass, own checks 10 of
+10. The ECO lane (second route): ``make eco-views`` and ``make
+eco-views-check`` pass (nine sessions without an error or a warning; the SS
+and FF models agree with the block within 5 ps in 93 figures each), and the
+ECO's abstract is byte-identical to release 1.0.3's. ``make eco-own-checks``:
+9 passed, 1 failed:
+
+* pass: scan shift through all 16 chains on the ECO's netlist and its broken
+  chain case; MBIST of all eleven macros and its fault case; the reset
+  simulation on the patched RTL and its bad case; SLVT share (374 of 66,437
+  cells, 0.6%); the clock report; the floorplan rules' spoiled case.
+* fail: ``eco-check-floorplan``, rule ``utilization`` only (every other
+  floorplan rule passes on the ECO's final database). The rule holds the
+  netlist's share of the core to the plan's 53% at the floorplan, and
+  release 1.0.3 judges it on the stitched database (53.01%). The ECO has no
+  stitched database, and on its final one the clock tree and the hold and
+  scan-in buffers carry no repair mark, so they count as netlist cells:
+  55.68% placed as netlist. The ECO adds 37 cells and removes 2 on the
+  release's floorplan; the rule was not given an input that measures that.
+
 Attempts at release 1.1's layout
 ================================
 

@@ -131,7 +131,11 @@ threshold swaps on the touched paths after extraction) and writes `build/eco/6_f
 signoff/isar_sbuf_eco.toml` ended `SIGNOFF PASS isar_sbuf-eco: 29 passed`, and the `--release` run
 on the same build `SIGNOFF PASS isar_sbuf-eco: 30 passed`. The share bench that
 fails on release 1.0.3 passes on the patched copy (W1 of the design review, fixed in 1.1), and
-`make eco-model` passes. The run record gives the own checks and views on the ECO's netlist.
+`make eco-model` passes. On the ECO's netlist the views and views-check pass, and the own checks
+pass 9 of 10: scan shift on all 16 chains, MBIST of all eleven macros, the reset simulation and SLVT
+share pass with their failing cases; the floorplan check fails its utilization rule only, because
+it reads the final database, where clock and hold cells count as netlist cells (55.68% against
+53%); the ECO has no stitched database of its own (`runs/run21_eco.rst`).
 
 | Target | Specification | Release 1.1, run21 |
 |---|---|---|
