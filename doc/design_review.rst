@@ -475,9 +475,11 @@ column gives what was done about each.
        maps to about 118 ps more than the old compare.
      - Register the place one cycle earlier, or map the compare for depth
        and resize the touched release cells; run20 read -42.4 ps on
-       extraction.
-     - open
-     - run20 (``runs/run20_eco.rst``)
+       extraction. Release 1.1 maps the compare's shallow form and repairs
+       on the routed change's extraction by threshold swaps of cells on the
+       touched paths.
+     - fixed: setup +6.0 ps at SS in run21's sign-off
+     - run20 (``runs/run20_eco.rst``), run21 (``runs/run21_eco.rst``)
    * - E6
      - The interface's Meeting-requests row still gives input 6 first, and
        the documents give 32 - k where the RTL uses MCQ_DEPTH - k.
