@@ -252,7 +252,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$box xMin] >= [lindex $window 0] && [$box yMin] >= [lindex $window 1]
       && [$box xMax] <= [lindex $window 2] && [$box yMax] <= [lindex $window 3]} {
-    lappend window_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    lappend window_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst getSourceType]]
     odb::dbInst_destroy $inst
   }
 }
@@ -353,8 +354,9 @@ foreach object $kept {
 }
 
 # FILL BACK
-# Lifted fill goes back where it overlaps no new cell; flow/eco_route.tcl fills
-# the gaps that are left.
+# Lifted fill goes back where it overlaps no new cell, with the source type that
+# the release's fill step gave it (a created cell has none, and the floorplan
+# rules count fill by that type); eco/route.tcl fills the gaps that are left.
 set taken {}
 foreach inst [$block getInsts] {
   if {![dict exists $states [$inst getName]]} {
@@ -364,8 +366,9 @@ foreach inst [$block getInsts] {
 }
 set restored 0
 foreach fill $window_fill {
-  lassign $fill name master location orient
+  lassign $fill name master location orient source
   set inst [odb::dbInst_create $block [find_master $master] $name]
+  $inst setSourceType $source
   $inst setOrient $orient
   $inst setLocation {*}$location
   set box [$inst getBBox]
