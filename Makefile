@@ -98,9 +98,9 @@ ci:
 # figures to runs/signoff.csv, which is committed, so that the next run is compared with it.
 # Release 1.0.3 and release 1.1 (the ECO on its routed database) are signed off side by side
 # once the release's final stage has run: one lane signs off the release and runs its views
-# and own checks, the other runs the ECO stage, its sign-off, views and own checks. Each
-# sign-off run takes SIGNOFF_THREADS cores and the ECO stage its own pinned ECO_THREADS
-# (eco/eco.mk), so that the ECO repeats exactly.
+# and own checks, the other runs the ECO stage, its sign-off, its --release run, views and
+# own checks. Each sign-off run takes SIGNOFF_THREADS cores and the ECO stage its own pinned
+# ECO_THREADS (eco/eco.mk), so that the ECO repeats exactly.
 OWN_CHECKS := check-floorplan check-floorplan-bad slvt-share clock-report \
   scan-sim scan-sim-broken mbist-sim mbist-sim-fault reset-x-sim reset-x-sim-bad
 SIGNOFF_THREADS ?= 6
@@ -115,7 +115,8 @@ own-checks:
 signoff-checks:
 	$(call run_steps,views views-check own-checks,views and own checks)
 
-# ECO lane: the stage, then its sign-off run, views and own checks.
+# ECO lane: the stage and its recorded sign-off run, then the --release run beside the views
+# and own checks.
 eco-signoff-run: eco-change eco-synth
 	mkdir -p $(BUILD)/signoff
 	set -o pipefail; signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/isar_sbuf_eco 2>&1 | tee $(BUILD)/signoff/isar_sbuf_eco.log
@@ -123,8 +124,21 @@ eco-signoff-run: eco-change eco-synth
 eco-signoff-checks:
 	$(call run_steps,eco-views eco-views-check eco-own-checks,ECO views and own checks)
 
+# After the recorded run, the --release run (which compares its figures with the ones just
+# recorded) and the views and own checks go side by side.
 eco-lane:
-	$(call run_steps,eco-signoff-run eco-signoff-checks,ECO lane)
+	$(call run_steps,eco-signoff-run eco-signoff-after,ECO lane)
+
+eco-signoff-after:
+	@{ $(MAKE) --no-print-directory eco-signoff-release > $(BUILD)/signoff/eco_release.out 2>&1; \
+	  echo $$? > $(BUILD)/signoff/eco_release.rc; } & \
+	{ $(MAKE) --no-print-directory eco-signoff-checks > $(BUILD)/signoff/eco_checks.out 2>&1; \
+	  echo $$? > $(BUILD)/signoff/eco_checks.rc; } & \
+	wait; \
+	cat $(BUILD)/signoff/eco_release.out $(BUILD)/signoff/eco_checks.out; \
+	release=$$(cat $(BUILD)/signoff/eco_release.rc); checks=$$(cat $(BUILD)/signoff/eco_checks.rc); \
+	echo "ECO --release exit $$release, ECO views and own checks exit $$checks"; \
+	test "$$release" = 0 && test "$$checks" = 0
 
 release-lane:
 	$(call run_steps,signoff-run signoff-checks,release lane)
@@ -142,9 +156,11 @@ signoff: final
 	echo "release lane exit $$release, ECO lane exit $$eco"; \
 	test "$$release" = 0 && test "$$eco" = 0
 
-# The release bars on the ECO's configuration, once its lane has run.
+# The release bars on the ECO's configuration, once its recorded run has written runs/signoff.csv.
 eco-signoff-release: eco-change eco-synth
-	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/isar_sbuf_eco_release
+	mkdir -p $(BUILD)/signoff
+	set -o pipefail; signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/isar_sbuf_eco_release 2>&1 \
+	  | tee $(BUILD)/signoff/isar_sbuf_eco_release.log
 
 .PHONY: help ci ci-function ci-eco-function signoff signoff-run signoff-checks own-checks \
-  eco-signoff-run eco-signoff-checks eco-lane release-lane eco-signoff-release
+  eco-signoff-run eco-signoff-checks eco-signoff-after eco-lane release-lane eco-signoff-release
