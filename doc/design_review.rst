@@ -261,7 +261,7 @@ list, and the other rows were read from the reports and records named.
        rotating first input. In run21 the share bench on the patched copy
        passes all three overload runs (51 to 53 of 417 and 46 to 53 of 390
        multicast-queue-full drops an input) and its 512-frame run, and
-       release 1.1 is signed off (run21).
+       release 1.1 is signed off (run21, and from a fresh clone in run22).
      - ``make bench-mcast-share``, which fails on both multicast runs of the
        frozen RTL and stays in as release 1.0.3's listed miss; the ECO
        configuration's extra benches on the patched copy. The bench case

@@ -67,7 +67,8 @@ the port delays name as reference pin, and
 netlist differs in the multicast queue's room compare (37 cells added, 2
 removed) and in four release cells swapped to SLVT on the touched paths; the
 timing models and SPEF are those of the changed block. Release 1.1 is signed
-off (run21), and a chip that takes it replaces every view of release 1.0.3 by
+off (run21, and again from a fresh clone in run22, where its views and
+views-check passed once more), and a chip that takes it replaces every view of release 1.0.3 by
 the ECO's.
 
 Pin order

@@ -29,6 +29,9 @@ ECO that shares multicast-queue-full drops over the inputs, changes no port,
 pin, outline or clock, and was signed off in run21 (``SIGNOFF PASS``, 29
 passed); its views replace release 1.0.3's (Isar-SBUF hand-off, Release 1.1
 views). Its setup slack at SS is +6.0 ps, against +17.1 ps in release 1.0.3.
+run22, one ``make signoff`` from a fresh clone with an empty ``build/``,
+signed off both releases again with the same figures, and ran every own
+check and the views on both routed netlists.
 
 Hand-off views
 ==============

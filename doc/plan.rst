@@ -889,7 +889,9 @@ confined to a window around them. The nets that the change left without
 wires are routed; every other net keeps its wire and guides as a regular
 net, so that the router checks its new wires against them, and the router
 routes again only the few held nets that it must to clear its own faults
-(14 in run21, listed by ``eco/route.tcl``). Fill is put back. Setup repair
+(14 in run21, listed by ``eco/route.tcl``). Fill is put back with the source
+type of the release's fill step, so that the floorplan rules count it as
+fill. Setup repair
 is confined to the new cells on the estimate and, on the routed change's
 extraction, to threshold swaps of cells on paths through the new cells; hold
 and slew are read after it and needed no repair in run21. There is no new

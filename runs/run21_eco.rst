@@ -209,11 +209,17 @@ ECO's abstract is byte-identical to release 1.0.3's. ``make eco-own-checks``:
 * fail: ``eco-check-floorplan``, rule ``utilization`` only (every other
   floorplan rule passes on the ECO's final database). The rule holds the
   netlist's share of the core to the plan's 53% at the floorplan, and
-  release 1.0.3 judges it on the stitched database (53.01%). The ECO has no
-  stitched database, and on its final one the clock tree and the hold and
-  scan-in buffers carry no repair mark, so they count as netlist cells:
-  55.68% placed as netlist. The ECO adds 37 cells and removes 2 on the
-  release's floorplan; the rule was not given an input that measures that.
+  release 1.0.3 judges it on the stitched database (53.01%). On the ECO's
+  final database it read 55.68% placed as netlist.
+
+  Correction (run22): the cause given here at first, clock and repair cells
+  without a repair mark, was wrong. The release's final database reads
+  53.01% by the same rule; the ECO's differs by 36,551 fill cells (1,028
+  um2) that ``eco/change.tcl`` lifted from the change's window and created
+  again without the fill step's source type, so that the rule counted them
+  as netlist cells. The stage now gives them back their source type; on
+  the changed database of this build the rule reads 53.02% and passes.
+  run22 is the full pass with that fix.
 
 Attempts at release 1.1's layout
 ================================

@@ -273,3 +273,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - clean
      - 21,967
      - release 1.0.3: SIGNOFF PASS (28 passed); release 1.1: SIGNOFF PASS (29 passed) once the ECO route kept held nets as regular nets; the first route, with held nets as special wiring, failed routing and drc on spacing faults against them
+   * - `run22 <run22_clean_clone.rst>`_
+     - ``make signoff THREADS=12`` from a fresh clone beside the project at ``f24e269``, empty ``build/``: release 1.0.3 rebuilt, both lanes side by side
+     - +17.1 / +6.0
+     - 0
+     - +0.9 (shift, FF)
+     - 0
+     - clean
+     - 21,964 / 21,967
+     - release 1.0.3: SIGNOFF PASS (28 passed); release 1.1: SIGNOFF PASS (29 passed) and ``--release`` PASS (30 passed); own checks 10 of 10 and views on both routed netlists, in one command in 4 h 18 min; every release database byte-identical to run21's

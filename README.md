@@ -10,15 +10,17 @@ and OpenROAD scripts, driven by make.
 
 ![Routed block, run19, with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run19_final.png)
 
-**Release 1.1, a functional ECO on release 1.0.3, is signed off (run21, below); release 1.0.3
-(run19) was signed off again in run21 from an empty `build/`.** `make signoff THREADS=12` at commit
-`e93f162`, in a fresh clone beside the project's folder with an empty `build/`, ran every stage
-from synthesis to sign-off in 2 h 38 min and ended `SIGNOFF PASS isar_sbuf: 28 passed`, and
-`signoff run signoff/isar_sbuf.toml --release` on the same build ended `SIGNOFF PASS isar_sbuf:
-29 passed` (`runs/run19_closure.rst`). Every own check and the views lane passed. Each database
-of run19 is byte-identical to run18's, whose stages up to the detailed route had been taken from
-an earlier pass, so the flow repeats exactly at a pinned thread count and run18's figures are the
-release's. The one item in `signoff/pending` is the planned cell count (`cells_planned`), a known miss of
+**Release 1.1, a functional ECO on release 1.0.3, and release 1.0.3 are both signed off by one
+`make signoff THREADS=12` at commit `f24e269` (run22), in a fresh clone beside the project's
+folder with an empty `build/`.** It rebuilt release 1.0.3 from synthesis to its final stage in
+2 h 16 min, then signed off both releases side by side: `SIGNOFF PASS isar_sbuf: 28 passed`,
+`SIGNOFF PASS isar_sbuf-eco: 29 passed` and, on the ECO's configuration with `--release`,
+`SIGNOFF PASS isar_sbuf-eco: 30 passed`; every own check and the views passed on both routed netlists
+(`runs/run22_clean_clone.rst`). The whole pass took 4 h 18 min. Each database of release 1.0.3 is
+byte-identical to run21's, and the ECO's equals run21's but for the source attribute
+of restored fill, so the flow repeats exactly at a pinned thread count; the figures of run18 are
+release 1.0.3's and those of run21 release 1.1's. Release 1.0.3 was first signed off in run19 at
+commit `e93f162` (`--release`: 29 passed, `runs/run19_closure.rst`). The one item in `signoff/pending` is the planned cell count (`cells_planned`), a known miss of
 the plan and not of the specification's targets. The table gives each target of the
 specification against the figure of the latest pass that measured it, and names the run.
 
@@ -103,7 +105,7 @@ Other targets:
 | `make model` | runs both Murphi models (outside CI) |
 | `make place`, `scan`, `cts`, `route`, `eco`, `vt`, `hold`, `final` | the flow stage by stage into `build/flow/` (`vt`: threshold swaps on the routed block; `hold`: hold buffers before scan-in pins, with a route of only the nets that they touch) |
 | `make views` | hand-off views into `build/views/` (LEF, Liberty per corner, SPEF, netlist, flat SDC per mode) |
-| `make signoff` | rebuilds everything, then signs off release 1.0.3 (`signoff/isar_sbuf.toml`, views, own checks) and release 1.1 (`make eco-change`, `signoff/isar_sbuf_eco.toml`, its views and own checks) in two lanes side by side |
+| `make signoff` | rebuilds everything, then signs off release 1.0.3 (`signoff/isar_sbuf.toml`, views, own checks) and release 1.1 (`make eco-change`, `signoff/isar_sbuf_eco.toml` with and without `--release`, its views and own checks) in two lanes side by side |
 | `make release-lane`, `eco-lane` | one lane of `make signoff` each |
 | `make eco-signoff-release` | the `--release` run on the ECO's configuration |
 | `make views-check` | reads every view back and sets the timing models beside the routed block at SS and FF |
@@ -127,17 +129,18 @@ under `build/eco/src`; `make eco-change` makes the gate change on `build/flow/6_
 (37 cells added, 2 removed, no release cell moved, 70 nets new, removed or routed again, four
 threshold swaps on the touched paths after extraction) and writes `build/eco/6_final.*`.
 
-**Release 1.1 is signed off in run21 at commit `f0ed026`** (`runs/run21_eco.rst`): `signoff run
-signoff/isar_sbuf_eco.toml` ended `SIGNOFF PASS isar_sbuf-eco: 29 passed`, and the `--release` run
-on the same build `SIGNOFF PASS isar_sbuf-eco: 30 passed`. The share bench that
-fails on release 1.0.3 passes on the patched copy (W1 of the design review, fixed in 1.1), and
-`make eco-model` passes. On the ECO's netlist the views and views-check pass, and the own checks
-pass 9 of 10: scan shift on all 16 chains, MBIST of all eleven macros, the reset simulation and SLVT
-share pass with their failing cases; the floorplan check fails its utilization rule only, because
-it reads the final database, where clock and hold cells count as netlist cells (55.68% against
-53%); the ECO has no stitched database of its own (`runs/run21_eco.rst`).
+**Release 1.1 is signed off in run22 at commit `f24e269`** (`runs/run22_clean_clone.rst`; the
+ECO's design and figures as first signed off in run21 at `f0ed026`, `runs/run21_eco.rst`): `signoff
+run signoff/isar_sbuf_eco.toml` ended `SIGNOFF PASS isar_sbuf-eco: 29 passed`, and the `--release`
+run on the same build `SIGNOFF PASS isar_sbuf-eco: 30 passed`. The share bench that fails on release 1.0.3 passes on the
+patched copy (W1 of the design review, fixed in 1.1), and `make eco-model` passes. On the ECO's
+netlist the views and views-check pass, and the own checks pass 10 of 10: the floorplan rules
+(utilization 53.02%) with their spoiled case, scan shift on all 16 chains, MBIST of all eleven
+macros, the reset simulation and SLVT share (374 of 66,437 cells), each with its failing case.
+In run21 the floorplan's utilization rule had failed on the ECO (55.68%), because the ECO stage put
+lifted fill back without its source type; `eco/change.tcl` now restores it.
 
-| Target | Specification | Release 1.1, run21 |
+| Target | Specification | Release 1.1, run21 and run22 |
 |---|---|---|
 | setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +6.0 ps in func, mbist and capture, +516.6 ps in shift |
 | hold at SS and FF, every mode | 8 ps uncertainty | +0.9 ps at FF in shift, +6.5 ps at FF in func |
@@ -153,9 +156,8 @@ it reads the final database, where clock and hold cells count as netlist cells (
 To rebuild either release: clone the repository beside the folder that holds the locked limits,
 link `build/` to an empty folder and run `make signoff THREADS=12`, which builds release 1.0.3 to
 its final stage and then runs release 1.0.3's lane and the ECO's lane side by side (`make
-release-lane`, `make eco-lane`); `make eco-signoff-release` adds the `--release` run on the ECO.
-In run21 these ran as separate make calls in a checkout whose `build/` was empty at the start,
-not as one `make signoff` nor in a fresh clone.
+release-lane`, `make eco-lane`); the ECO's lane runs the ECO stage, its recorded sign-off run, and
+then its `--release` run beside its views and own checks.
 
 ## Release 1.0.3
 
