@@ -140,6 +140,8 @@ macros, the reset simulation and SLVT share (374 of 66,437 cells), each with its
 In run21 the floorplan's utilization rule had failed on the ECO (55.68%), because the ECO stage put
 lifted fill back without its source type; `eco/change.tcl` now restores it.
 
+![Release 1.1's routed block, run21 (run22's differs only in the fill's source attribute), with every net hidden](runs/run21_eco_final.png)
+
 | Target | Specification | Release 1.1, run21 and run22 |
 |---|---|---|
 | setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +6.0 ps in func, mbist and capture, +516.6 ps in shift |
