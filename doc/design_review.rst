@@ -384,9 +384,13 @@ list, and the other rows were read from the reports and records named.
        against 484.5 ps at FF, so a chip hold check on the egress pins with
        the model is optimistic (run14: 602.2 against 882.3 ps at
        ``out_err[7]`` at SS).
-     - ``write_timing_model`` writes one clock-to-output table per arc.
-     - ``make views-check``, model sessions, which list the earliest path of
-       each output group
+     - Fixed in release 1.1.1 (run23): each mode and corner has a pair of
+       models with the earliest and the latest arcs, written by
+       ``flow/timing_model.tcl``. ``write_timing_model`` writes one
+       clock-to-output table per arc and stays as the check's failing case.
+     - ``make views-check``, model checks, which compare every output's
+       earliest arc with the block and fail on the writer's models at
+       ``out_err[7]``
    * - W14
      - Port register spread over its limit at TT and FF
      - In run14's sign-off the ``clk`` port registers stand up to 56.9 ps
@@ -486,3 +490,78 @@ column gives what was done about each.
      - Write MCQ_DEPTH - h (32 in this release) and update the row and W1.
      - fixed: Drops, the Meeting-requests row and the plan say MCQ_DEPTH
      - reading
+
+Release 1.1.1 review
+====================
+
+The release 1.1.1 models were reviewed from the requirements, the hand-off and
+integration notes and the plan's section Release 1.1.1, by working the chip's
+cases through them in OpenSTA against the routed netlists with their SPEF:
+hold on an egress pin at FF with a sharp edge, a 320 ps edge at ``clk``, scan
+shift from one slice into the next at FF, the TAP at 50 MHz, and a chip that
+loads two model pairs. Cases 1, 2 and 4 agreed within 2 ps without derates.
+Each finding below was shown by a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 16 16
+
+   * - #
+     - Finding and failing case
+     - Fix
+     - Status
+     - Covered by
+   * - T1
+     - Under the chip's 5% OCV the nominal models were optimistic at every
+       input: ``in_data[247]`` hold at SS flat -77.5 ps against -40.2 ps on
+       the model, ``in_valid[2]`` setup 38.7 ps, ``scan_en`` setup in shift
+       56.3 ps, the two-slice chains 14.8 to 19.4 ps in hold at FF. A check
+       arc holds the slice's data path and tree, and the timer does not
+       derate a check.
+     - The checks are written with the block's derates, late data against an
+       early clock and the reverse. Delay arcs stay nominal for the chip's
+       derates, and the notes ask for clock and data derated alike.
+     - fixed
+     - the model checks, which apply the block's derates on both sides
+   * - T2
+     - Two pairs in one session give a hybrid: read func then capture, the
+       slice links to func's cell and takes capture's tables, so
+       ``out_err[7]``'s latest arc reads 516.5 ps against 766.1 ps at SS,
+       with only warning STA-1111.
+     - One pair per session, stated in the integration notes with the
+       warning to watch. A single pair with mode conditions was not tried.
+     - open, documented
+     - none: no check loads two pairs
+   * - T3
+     - A 320 ps edge at an input gave edges over 320 ps at the first load
+       inside the slice on 776 of 777 inputs, 359.8 ps after
+       ``apb_pwrite``'s 17.7 fF port wire, which the chip could not see.
+     - Each input's maximum transition is the edge at which its loads reach
+       320 ps (280.2 ps at ``apb_pwrite``). Outputs likewise get their
+       maximum capacitance from their own 320 ps edge (44.51 fF at twelve
+       ``scan_out`` pins at SS, which reached 331.1 ps at 46.08 fF).
+     - fixed
+     - the limits in the models; no check drives past them
+   * - T4
+     - A flop's output or an ``INVx1`` driving ``apb_pwrite`` read its hold
+       21.2 ps pessimistic, past the 20 ps bound. The fast model's input
+       capacitance (pins and 80% of the wire) is set for a ``BUFx2``.
+     - The integration notes require a ``BUFx2`` or stronger driver, as the
+       port budgets already assume.
+     - open, documented
+     - the model checks drive with ``BUFx2`` and ``BUFx6f``
+   * - T5
+     - The integration notes gave the ``clk`` mean arrival without the edge
+       it assumes: 397.0 ps at SS with the SDC's ``BUFx2``, 384.5 ps with a
+       5 ps edge and 420.7 ps with a 320 ps edge.
+     - State the driver, and the spread over the edge.
+     - fixed in the notes
+     - reading
+   * - T6
+     - The notes still gave run18's model check (93 figures), W13 as open,
+       the old clock tree span, and supply pins first where the pin order
+       puts them last.
+     - Notes updated; the models list ``VDD`` and ``VSS`` last.
+     - fixed
+     - reading, the abstract check's pin order
+

@@ -37,8 +37,9 @@ Views
      - routed DEF, a copy of ``6_final.def``
    * - ``isar_sbuf.lef``
      - abstract: outline, pins, obstructions
-   * - ``isar_sbuf_SS.lib``, ``isar_sbuf_FF.lib``
-     - timing models at the slow and fast corner
+   * - ``isar_sbuf_MODEL_CORNER_max.lib``, ``_min.lib``
+     - timing models, a pair for each of the models ``func``, ``shift`` and
+       ``capture`` at SS and FF, with the latest and the earliest arcs
    * - ``isar_sbuf_SS.spef``, ``isar_sbuf_FF.spef``
      - extracted parasitics of the routed block
    * - ``isar_sbuf.v``
@@ -107,41 +108,104 @@ keep-out, and the implants stay obstructed over the whole outline.
 Timing models
 -------------
 
-We write each model with ``write_timing_model`` in an OpenROAD session of its
-own, with only that corner's Liberty loaded, because with both corners loaded
-the fast model takes the slow clock-to-output. The session reads the corner's
-SPEF and then ``flow/views_sdc.tcl``, which is ``func.sdc`` without
-``set_driving_cell`` and ``set_load``. The writer counts an input's driving cell
-into every arc, and it builds each clock-to-output table on the delay at the
-SDC's output load, so that load would be counted twice. The chip times its own
-drivers and loads.
+The chip times the slice with Liberty models, a pair for each corner and for
+each group of modes whose boundary arcs differ. The ``_max`` file of a pair
+holds the latest arcs and the ``_min`` file the earliest, and OpenSTA takes
+the first for setup and the second for hold when the chip reads them with
+``read_liberty -max`` and ``read_liberty -min`` (integration notes, Timing
+models). Three models cover the four modes:
 
-* Inputs have setup and hold checks against their clock pin, outputs have
-  clock-to-output tables over the output load, and each clock pin carries its
-  insertion delay as minimum and maximum clock tree path.
-* The model is taken in functional mode. ``test_mode`` and ``scan_en`` are held
-  low there, so the scan ports have no arcs, and ``apb_penable`` has none
-  because the APB slave does not read it.
-* The writer leaves out the SDC's clock uncertainty and timing derates (5% on
-  cells and wires, 10% on the SRAM macros, whose views are typical only). A
-  model written without them came out identical, so the chip must
-  apply its own uncertainty and derates to the slice's arcs.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Model
+     - Modes
+     - Conditions
+   * - ``func``
+     - func, mbist
+     - ``test_mode`` and ``scan_en`` low. The MBIST active register only
+       selects the BIST bus behind the macro wrappers and changes no path to
+       or from a port, so the mbist model would equal func's. The model check
+       times mbist on the block against the func model.
+   * - ``shift``
+     - shift
+     - ``test_mode`` high, ``scan_en`` free, ``clk`` and ``apb_pclk`` as one
+       pair, and all three reset pins held high
+   * - ``capture``
+     - capture
+     - ``test_mode`` high, ``scan_en`` low, all three reset pins held high
+
+Each model is written by ``flow/timing_model.tcl`` in an OpenROAD session of
+its own for one mode and one corner, from the views' netlist and SPEF.
+``write_timing_model`` writes scalar checks, a single clock-to-output table
+over the load and functional arcs alone, so no table of the models comes from
+it. Its functional model is still written, into ``build/views/check/writer/``,
+as the failing case of the model check. The session reads the mode's SDC
+through ``flow/views_model_sdc.tcl``, which leaves out the input drivers,
+output loads, clock uncertainty and derates, and sets every port budget to
+zero from the ideal edge of its clock without a reference pin. The script then
+times the block at every point of a grid and reads each figure from the
+timer:
+
+* The transition at the clock pins and at every other input takes the kit's
+  points from 5 to 320 ps, and the load on every output goes from 1.44 to
+  46.08 fF in seven points. The model's tables use the same indexes.
+* An input's requirement is the capturing edge's time less the slack at the
+  pin for setup and recovery, and the negative slack less that time for hold
+  and removal, for each data edge. Each check is a two-dimensional table over
+  the clock pin's and the data pin's transition. A port that reaches more
+  than one capturing clock or edge on a side is searched path by path at every
+  point. Only ``scan_en`` in shift does, with ``clk`` and ``apb_pclk`` flops.
+* An output's latest arrival (``_max``) or earliest arrival (``_min``) from
+  its launching edge, and its transition, form ``rising_edge`` or
+  ``falling_edge`` tables over the clock pin's transition and the load.
+* Each clock pin carries the least and greatest latency to any of its sinks,
+  for each edge at the pin, as minimum and maximum clock tree paths over its
+  transition. Both files carry them, and both carry every check, because
+  OpenSTA takes the clock tree paths from the ``_max`` library.
+* An input's capacitance is the whole net's in ``_max``, and in ``_min`` the
+  loads' pins with 80% of the wire. A long port wire shields part of its
+  capacitance from the chip's driver, so the whole net would slow that driver
+  too much for hold. ``apb_pwrite`` has the longest, with 17.7 fF of wire, and
+  a ``BUFx2`` driving it came out 7.3 ps later on the whole net than on the
+  real one, and 65.9 ps earlier on the pins alone.
+* An output has no capacitance of its own, since its tables already count the
+  slice's wire to the pin. Its maximum capacitance is the grid's largest load,
+  46.08 fF, or less where its slowest edge would pass 320 ps first. That is
+  44.51 fF at SS for the twelve ``scan_out`` pins whose port buffer is an RVT
+  ``BUFx2``, where the other outputs have LVT or SLVT ones. Every input has a maximum transition of 320 ps.
 * Units are ps and fF. The area is the outline, and ``VDD`` and ``VSS`` are
   supply pins at the corner's nominal voltage (0.63 V at SS, 0.77 V at FF).
 
-The model has two limits that the chip must allow for:
+The script stops if a port reaches another port, since a model without
+combinational arcs cannot carry such a path. In shift, ``shift.sdc`` leaves
+``rst_n`` and ``apb_presetn`` free, and test mode takes them through the reset
+nets and the flops to 752 and 34 outputs. The tester holds them high in shift
+(integration notes, Resets), so the shift model holds them too. Sign-off still
+times them free in shift, and those paths are not in the model.
+``apb_penable`` has no arcs in any model, because the APB slave does not read
+it.
 
-* It carries the latest clock-to-output of each output and not the earliest.
-  A hold check at the chip on the egress pins with this model is therefore
-  optimistic. On run18's database the earliest egress output is
-  ``out_err[7]`` at both corners. Its earliest path takes 514.2 ps in the
-  block against 787.4 ps in the model at SS, and 301.8 ps against 484.5 ps at
-  FF. The chip should time hold on these pins with the netlist and SPEF
-  (design review W13).
-* It was written with ideal edges at the input and clock pins, and its arcs do
-  not follow the slew that the chip drives there. On run13's database a 175 ps
-  edge at ``clk`` gave a minimum clock latency of 519.4 ps at SS, against
-  476.8 ps in the model.
+The models leave out the block's clock uncertainty, which the chip sets on
+its own clocks. The derates are split:
+
+* The checks are taken with the block's derates (5% on cells and wires, 10%
+  on the SRAM macros), late data against an early clock for setup and the
+  reverse for hold. A check arc holds the slice's own data path and clock
+  tree, and the timer never derates a check, so a nominal check would stay
+  optimistic under the chip's OCV. On models with nominal checks the chip's
+  5% OCV read ``in_data[247]``'s hold 37.3 ps optimistic at SS and
+  ``scan_en``'s setup 56.3 ps optimistic in shift (design review, T1).
+* Clock-to-output arcs and clock tree paths are nominal. The chip derates the
+  model's delay arcs as it derates its own cells, and it must derate clock and
+  data alike. With derates on clocks only, an output arc counts the slice's
+  tree as data and its hold came out 12 ps optimistic.
+
+Every input also carries a maximum transition: 320 ps, less the slowing that
+its port wire adds before the first load inside the slice. Most inputs take
+319.4 to 319.8 ps, ``apb_presetn`` 303.6 ps and ``apb_pwrite``, whose port
+wire holds 17.7 fF, 280.2 ps (release 1.0.3, SS).
 
 Parasitics
 ----------
@@ -196,30 +260,44 @@ capture  ``test_mode`` high, ``scan_en`` low, reset pins held inactive,
 Checks
 ------
 
-``make views-check`` runs nine sessions and fails on any error or warning in
-them:
+``make views-check`` reads the views back and fails on any error or warning
+in its sessions:
 
-* Abstract (one session). The abstract and both models are read into a fresh
-  session and linked under a one-instance top. Their pins must match the
-  netlist's ports in name, direction and order. The session then reads the
-  keep-out from the final database. On every routing layer that the abstract
-  obstructs, the obstructions must cover the outline outside the keep-out,
-  and on M1 to M7 they and the pins must leave the keep-out free. run13's
-  abstract, written before the cut, fails this check (design review W7), and
-  run18's abstract passes.
+* Abstract (one session). The abstract and the func models are read into a
+  fresh session and linked under a one-instance top. The pins of the abstract
+  and of every model must match the netlist's ports in name, direction and
+  order. The session then reads the keep-out from the final database. On
+  every routing layer that the abstract obstructs, the obstructions must
+  cover the outline outside the keep-out, and on M1 to M7 they and the pins
+  must leave the keep-out free. run13's abstract, written before the cut,
+  fails this check (design review W7), and run18's abstract passes.
 * Physical netlist (one session). It is linked against the kit and macro LEFs
   and must hold every component of the DEF.
 * Logical netlist (five sessions). It is linked against the kit, takes the
   SPEF, and reads the flat SDC of func at SS and FF and of mbist, shift and
   capture at SS. Each session reports the drivers left without parasitics and
   the worst setup and hold slack.
-* Model against the block (one session per corner). The routed netlist is
-  timed on the views' SPEF with ``flow/views_sdc.tcl``, at nominal delays and
-  the SDC's output load, and set beside the corner's model. Setup and hold of
-  each input, the latest clock-to-output of each output and the minimum and
-  maximum latency of each clock must agree within 5 ps. Each bus is sampled at
-  its most and least significant bit. The session also lists the earliest
-  clock-to-output of each output group, which the model does not carry.
+* Models against the block (``flow/model_check.tcl``, one check for each
+  mode and corner). The slice is timed as the chip sees it, with its ports as
+  the chip's pins, once as the routed netlist with its SPEF and the mode's
+  constraints as the models were written, and once as one instance of the
+  model pair that serves the mode, under the clocks, case analysis and zero
+  port budgets that the first session writes out for it. Both are timed at
+  nine points, ideal edges of 5, 120 and 320 ps at the clock pins against 5,
+  120 and 320 ps at every other input with 1.44, 17.28 and 46.08 fF on every
+  output, and at two more with a ``BUFx2`` or a ``BUFx6f`` driving every input,
+  a ``BUFx12f`` every clock pin and 10 fF on every output. The check compares
+  every input's setup and hold requirement for each data edge and capturing
+  clock, every output's earliest and latest clock-to-output for each edge,
+  and each clock pin's least and greatest latency. A figure may be optimistic
+  by 5 ps and pessimistic by 20 ps at most, and one that exists on one side
+  only fails. Every figure beyond 5 ps either way is listed in
+  ``build/views/check/model/MODE_CORNER_compare.txt``.
+* Writer's models (the failing case). The functional models of
+  ``write_timing_model``, which release 1.1 handed over, take the model's
+  place in func and shift at both corners against the block's figures of the
+  checks above. Each comparison must fail, on ``out_err[7]``'s earliest arcs
+  in func and on ``scan_in`` and ``scan_en`` in shift.
 
 Scan chains
 ===========
@@ -617,7 +695,10 @@ The views were written from the final database of run18, to which its hold
 stage made no change, and ``make views-check`` read them back in nine
 sessions without an error or a warning. The abstract left the keep-out open,
 and each model agreed with the block within 5 ps in all of its 93 figures at
-SS and in all 93 at FF (1.3 ps at most, at ``apb_pready`` at FF).
+SS and in all 93 at FF (1.3 ps at most, at ``apb_pready`` at FF). Those were
+the writer's models with the latest arcs alone, which release 1.1.1 replaces
+(Timing models). The present check is described under Checks, and run23 gives
+its figures.
 
 The netlist with its SPEF gave these worst slacks, with sign-off's figures of
 run18 beside them:

@@ -36,10 +36,11 @@ check and the views on both routed netlists.
 Hand-off views
 ==============
 
-``make views`` writes the views from the final database. Those written from
-run18's database were read back by ``make views-check`` in nine sessions
-without an error or a warning, and each timing model agreed with the routed
-block within 5 ps in all of its 93 figures (1.3 ps at most).
+``make views`` writes the views from the final database, and ``make
+views-check`` reads them back (Isar-SBUF hand-off, Checks). In run23, on
+run22's databases of both releases, every model agreed with the routed block
+as the chip times it, at most 2.5 ps optimistic and 7.9 ps pessimistic, and
+the two-slice scan case agreed within 0.4 ps on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -58,11 +59,12 @@ block within 5 ps in all of its 93 figures (1.3 ps at most).
      - outline, pins with layer and position, obstructions on M1 to M9, the
        VDD and VSS pins on the M9 straps
      - ``isar_sbuf.lef``
-   * - Liberty timing model
-     - port timing of the routed block at SS and FF, in the functional mode
-       (the scan ports have no arcs), without the SDC's uncertainty and
-       derates, which the chip applies
-     - ``isar_sbuf_SS.lib``, ``isar_sbuf_FF.lib``
+   * - Liberty timing models
+     - port timing of the routed block at SS and FF, a pair of earliest and
+       latest arcs for each of the models func (func and mbist), shift and
+       capture, without the SDC's uncertainty and derates, which the chip
+       applies
+     - ``isar_sbuf_MODEL_CORNER_min.lib``, ``_max.lib``
    * - SPEF
      - extracted parasitics of the routed block
      - ``isar_sbuf_SS.spef``, ``isar_sbuf_FF.spef``
@@ -173,9 +175,14 @@ late arrival at the port registers fell from 618.0 ps in run14 to 410.3 ps in
 run15 at SS (413.8 ps in run18), and the early one from 292.8 to 225.6 ps at
 FF (227.7 ps in run18).
 
-The Liberty models carry the insertion delay of every register on each clock
-pin. On ``clk`` the clock tree path of the models written from run18's
-database spans 344.6 to 464.3 ps at SS and 200.9 to 292.1 ps at FF. The worst
+The Liberty models carry the least and greatest insertion delay to any sink
+of each clock pin, nominal and over the edge at the pin. On ``clk`` with a
+5 ps edge they span 346.0 to 465.8 ps at SS and 202.2 to 293.5 ps at FF, and
+with a 320 ps edge 383.6 to 515.5 ps and 220.0 to 330.7 ps (run23). The means
+in the tables above assume the ``BUFx2`` that the block's SDC puts on the
+``clk`` pin. With an ideal 5 ps edge the SS mean is 384.5 ps and with a 320 ps
+edge 420.7 ps, so the chip balances each slice's ``clk`` pin against its own
+edge there. The worst
 clock pin slew was 53.4 ps at TT against a 60 ps limit (run18, as in run16,
 53.5 ps in run15 and 45.7 ps in run14).
 
@@ -247,6 +254,62 @@ each input and a 10 fF load on each output.
    * - ``tap_*``
      - 10 ns
      - 10 ns, from the falling edge of ``tap_tck``
+
+Timing models
+=============
+
+The chip times the slice with a pair of models for the mode and corner at
+hand, in a session of their own (Isar-SBUF hand-off, Timing models). The
+``_max`` file gives setup and the ``_min`` file hold:
+
+.. code-block:: tcl
+
+   read_liberty -max isar_sbuf_shift_FF_max.lib
+   read_liberty -min isar_sbuf_shift_FF_min.lib
+   read_verilog chip.v
+   link_design chip
+
+===========  =================================  ==================================
+Chip mode    Pair                               Pins the chip holds
+===========  =================================  ==================================
+func         ``isar_sbuf_func_CORNER_*.lib``    ``test_mode`` and ``scan_en`` low
+mbist        ``isar_sbuf_func_CORNER_*.lib``    ``test_mode`` and ``scan_en`` low
+shift        ``isar_sbuf_shift_CORNER_*.lib``   ``test_mode``, ``rst_n``,
+                                                ``apb_presetn`` and ``tap_trst_n``
+                                                high
+capture      ``isar_sbuf_capture_CORNER_*.lib`` ``test_mode``, ``rst_n``,
+                                                ``apb_presetn`` and ``tap_trst_n``
+                                                high, ``scan_en`` low
+===========  =================================  ==================================
+
+A session holds one pair, and a chip that moves from func to shift starts a
+new session with the shift pair. With two pairs read, OpenSTA links the slice
+to the first library and takes each arc's tables from the last one read,
+warning only (STA-1111): func's arcs then carried capture's values, 250 ps
+optimistic at ``out_err[7]`` at SS (design review, T2). The func pair has no
+arcs on ``scan_in`` and ``scan_en``, so a shift run on it leaves the chains'
+first flops unchecked at the slice's pins.
+
+The checks of the models carry the block's 5% OCV (10% on the SRAM macros),
+and their delay arcs are nominal. The chip sets its own clock uncertainty and
+derates its cells, nets and the slice's delay arcs, clock and data alike, and
+adds no check derate (``-cell_check``) on the slice. Each input must be
+driven by a ``BUFx2`` or a stronger cell, as the port budgets assume. A weaker
+driver on ``apb_pwrite``, whose port wire holds 17.7 fF, reads its hold up to
+21 ps pessimistic.
+
+The models hold for an edge at each input and clock pin up to its maximum
+transition in the models, which is 320 ps less what the port wire adds before
+the first load (280.2 ps at ``apb_pwrite``, 303.6 ps at ``apb_presetn``, 319.4
+ps or more elsewhere, at SS), and for a load on each output up to its maximum
+capacitance in the models. That is 46.08 fF, or 44.51 fF for twelve of the ``scan_out`` pins
+at SS, where their edge reaches 320 ps. The tables start at a 5 ps edge and a
+1.44 fF load. Outside that range the timer extrapolates them, and no check
+covers it. The chip adds its own clock uncertainty and derates,
+the 10% of the SRAM macros' typical views included. In shift the tester must
+hold all three reset pins high, as the models do. Sign-off times ``rst_n`` and
+``apb_presetn`` free in shift, and test mode then takes them straight to the
+outputs through the reset nets.
 
 Power
 =====

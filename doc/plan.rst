@@ -923,3 +923,51 @@ Figure             Bound  Derivation
 The threshold swaps of the timing round count as ``cells_resized`` (4
 release cells in run21), which has no bound: it follows from the timing
 that extraction gives, not from the gate change.
+
+Release 1.1.1: timing models
+============================
+
+Release 1.1.1 is release 1.1's block with new timing models, and nothing
+before the views changes. The routed databases and netlists of releases 1.0.3
+and 1.1 stay byte-identical. The models that release 1.1 handed over carry
+the latest clock-to-output alone, only the functional mode, and arcs taken at
+ideal edges, so a chip cannot time hold on the slice's outputs, nor scan
+shift, capture or MBIST, with them (design review W13).
+
+The chip needs, for each corner and each mode whose boundary arcs differ:
+
+* setup and hold checks on every input that sign-off times in that mode,
+  against the clock pin that captures it,
+* the earliest and the latest clock-to-output of every output, ``scan_out``
+  and ``tap_tdo`` included where the mode times them,
+* the least and greatest insertion delay at each clock pin,
+* each arc over the transition that the chip drives at the pin, from a sharp
+  edge to the kit's 320 ps, and over the load on each output up to 46.08 fF.
+
+OpenSTA reads a pair of libraries for one corner with ``read_liberty -max``
+and ``-min``, and a Liberty arc has one table for each edge, so each model is
+such a pair. The tables come from timing queries on the routed netlist and
+SPEF, by an own script, at every point of a seven-by-seven grid of clock-pin
+transition against data-pin transition or output load. The grid uses the
+kit's transition points, so the model interpolates where the kit's cells do.
+The budgets of the mode's SDC become zero from the ideal clock edge, and the
+drivers, loads, uncertainty and derates stay the chip's. A mode shares another
+mode's model when none of its boundary arcs differs.
+
+The models are checked the way a chip uses them. For each mode and corner the
+slice is timed twice with the same chip constraints, once as the routed
+netlist with its SPEF and once as the model, at ideal edges of 5, 120 and
+320 ps on every input and clock pin with loads of 1.44, 17.28 and 46.08 fF on
+every output, and once more with kit drivers on the inputs. The middle points
+lie between the grid's, where interpolation is worst. Every input's setup and
+hold requirement, every output's earliest and latest clock-to-output and every
+clock pin's least and greatest latency are compared. A figure may be
+optimistic by 5 ps at most, the tolerance that the old check held the writer's
+model to, and pessimistic by 20 ps at most, and every figure beyond 5 ps
+either way is listed. The writer's functional models must fail this check.
+
+One more case is built as the chip will build it: two slices with
+``scan_out[k]`` of the first driving ``scan_in[k]`` of the second through a
+chip buffer, timed in shift for hold at FF and for setup at SS, with the two
+models and then with both routed netlists flat. Each chain's slack must agree
+within 5 ps.

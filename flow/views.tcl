@@ -273,9 +273,11 @@ if {$views_step eq "layout"} {
   sort_netlist_ports $views_dir/${design}_physical.v $ranks
 }
 
-# PARASITICS AND TIMING MODEL
+# PARASITICS AND WRITER'S MODEL
 # One session per corner, because with both corners loaded the fast model
-# takes the slow corner's clock to output.
+# takes the slow corner's clock to output. The writer's functional model, with
+# the latest arcs alone, is no longer handed over. It stays as the failing
+# case of the model check.
 if {$views_step eq "corner"} {
   set corner $::env(VIEWS_CORNER)
   read_db $views_db
@@ -294,9 +296,12 @@ if {$views_step eq "corner"} {
 
   set ::clock_tree_built 1
   read_sdc flow/views_sdc.tcl
-  write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-  sort_groups $views_dir/${design}_$corner.lib {^  type \("([^"]+)"\) \{$} [pin_ranks]
-  sort_groups $views_dir/${design}_$corner.lib {^    (?:pin|bus)\("([^"]+)"\) \{$} [pin_ranks]
+  set writer_dir $views_dir/check/writer
+  file mkdir $writer_dir
+  set writer_lib $writer_dir/${design}_$corner.lib
+  write_timing_model -library_name ${design}_$corner -cell_name $design $writer_lib
+  sort_groups $writer_lib {^  type \("([^"]+)"\) \{$} [pin_ranks]
+  sort_groups $writer_lib {^    (?:pin|bus)\("([^"]+)"\) \{$} [pin_ranks]
 
   # The writer gives the placed cells' area, where a hard macro has its outline,
   # and it makes signal inputs of the supply pins. They become supply pins of the
@@ -304,7 +309,7 @@ if {$views_step eq "corner"} {
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set outline [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
-  set channel [open $views_dir/${design}_$corner.lib]
+  set channel [open $writer_lib]
   set text [read $channel]
   close $channel
   set edits [regsub {\n    area : [0-9.]+ *\n} $text "\n    area : $outline;\n" text]
@@ -317,7 +322,7 @@ if {$views_step eq "corner"} {
   if {$edits != 4} {
     error "The $corner model does not have the expected area, voltage and supply pins."
   }
-  set channel [open $views_dir/${design}_$corner.lib w]
+  set channel [open $writer_lib w]
   puts -nonewline $channel $text
   close $channel
 }
@@ -373,8 +378,10 @@ if {$views_step eq "check_abstract"} {
   read_lef $tech_lef
   read_lef $views_dir/$design.lef
   define_corners SS FF
-  read_liberty -corner SS $views_dir/${design}_SS.lib
-  read_liberty -corner FF $views_dir/${design}_FF.lib
+  foreach corner {SS FF} {
+    read_liberty -corner $corner -max $views_dir/${design}_func_${corner}_max.lib
+    read_liberty -corner $corner -min $views_dir/${design}_func_${corner}_min.lib
+  }
 
   set check_dir $views_dir/check
   file mkdir $check_dir
@@ -430,16 +437,16 @@ if {$views_step eq "check_abstract"} {
   if {$found ne $expected} {
     lappend problems "LEF pins differ from the netlist ports in name, direction or order"
   }
-  foreach corner {SS FF} {
-    set channel [open $views_dir/${design}_$corner.lib]
-    set lib_pins [regexp -all -inline {\n    pin\("([^"]+)"\) \{\s*direction : (\w+);} [read $channel]]
+  foreach model [glob $views_dir/${design}_*_*_m??.lib] {
+    set channel [open $model]
+    set lib_pins [regexp -all -inline {\n\s+pin \("([^"]+)"\) \{\s*direction : (\w+);} [read $channel]]
     close $channel
     set found {}
     foreach {match name direction} $lib_pins {
       lappend found [list $name $direction]
     }
     if {$found ne $expected} {
-      lappend problems "$corner model pins differ from the netlist ports in name, direction or order"
+      lappend problems "[file tail $model] pins differ from the netlist ports in name, direction or order"
     }
   }
 
@@ -519,7 +526,7 @@ if {$views_step eq "check_abstract"} {
   if {[llength $problems]} {
     error [join $problems "\n"]
   }
-  utl::info FLW 80 "LEF, SS and FF models agree with the [llength $expected] netlist ports."
+  utl::info FLW 80 "The LEF and [llength [glob $views_dir/${design}_*_*_m??.lib]] models agree with the [llength $expected] netlist ports."
   lassign [lindex [dict values $keepout] 0 0] x0 y0 x1 y1
   utl::info FLW 83 [format "The abstract leaves the keep-out (x %.3f to %.3f, y %.3f to %.3f um) open on %s and obstructs the rest of the outline on %s." \
     [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] \
@@ -561,301 +568,4 @@ if {$views_step eq "check_netlist"} {
   report_parasitic_annotation -report_unannotated
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-}
-
-# MODEL AGAINST THE BLOCK
-# The corner's model is set beside the routed netlist timed on its SPEF with
-# func.sdc, one corner per session. The block leaves out the input drivers, as the
-# model does, and keeps the SDC's output load, at which the model's tables are
-# read. Delays are nominal on both sides, because the writer leaves out the
-# derates. Each figure must agree within model_tolerance_ps.
-set model_tolerance_ps 5.0
-
-# Arcs of the model as a dict: pin, then related pin, timing type, timing sense and
-# table name, each giving {index values}. A scalar has an empty index.
-proc model_arcs {path} {
-  set channel [open $path]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set arcs [dict create]
-  set pin ""
-  set related ""
-  set type ""
-  set sense ""
-  set table ""
-  set index {}
-  foreach line $lines {
-    if {[regexp {^    pin\("([^"]+)"\) \{} $line -> pin]} {
-      continue
-    }
-    if {[regexp {^      timing\(\) \{} $line]} {
-      set related ""
-      set type ""
-      set sense ""
-    } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
-    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
-    } elseif {[regexp {timing_sense : (\w+);} $line -> sense]} {
-    } elseif {[regexp {^\s+(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line -> table]} {
-      set index {}
-    } elseif {$table ne "" && [regexp {index_1\("([^"]+)"\)} $line -> numbers]} {
-      set index [split [string map {" " ""} $numbers] ,]
-    } elseif {$table ne "" && [regexp {values\("([^"]+)"\)} $line -> numbers]} {
-      dict set arcs $pin [list $related $type $sense $table] [list $index [split [string map {" " ""} $numbers] ,]]
-      set table ""
-    }
-  }
-  return $arcs
-}
-
-# Linear interpolation in a load table, as the timer does.
-proc table_value {index values load} {
-  if {![llength $index]} {
-    return [lindex $values 0]
-  }
-  set last [expr {[llength $index] - 2}]
-  for {set point 0} {$point < $last && [lindex $index $point+1] < $load} {incr point} {}
-  lassign [lrange $index $point $point+1] x0 x1
-  lassign [lrange $values $point $point+1] y0 y1
-  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
-}
-
-# Worst over the model's rise and fall tables of the arcs that match.
-proc model_figure {arcs pin related type {sense *} {tables *} {load 0}} {
-  set worst ""
-  if {![dict exists $arcs $pin]} {
-    return ""
-  }
-  dict for {key table} [dict get $arcs $pin] {
-    lassign $key arc_related arc_type arc_sense arc_table
-    if {$arc_related eq $related && $arc_type eq $type && [string match $sense $arc_sense] && [string match $tables $arc_table]} {
-      set value [table_value {*}$table $load]
-      if {$worst eq "" || $value > $worst} {
-        set worst $value
-      }
-    }
-  }
-  return $worst
-}
-
-proc report_text {args} {
-  sta::redirect_string_begin
-  set failed [catch {{*}$args} result]
-  set text [sta::redirect_string_end]
-  if {$failed} {
-    error $result
-  }
-  return $text
-}
-
-# Setup and hold of an input as the writer defines them: the data delay from the
-# pin against the latency of the capturing clock, plus the library check, worst
-# over the registers that the input reaches. Keyed by figure and capturing clock.
-proc block_checks {port} {
-  set figures [dict create]
-  foreach {min_max figure} {max setup min hold} {
-    set ends [find_timing_paths -from [get_ports $port] -path_delay $min_max \
-      -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    foreach end $ends {
-      if {![$end is_check]} {
-        continue
-      }
-      set clock [get_name [$end target_clk]]
-      set start [lindex [get_property $end points] 0]
-      set data [expr {[$end data_arrival_time] * 1e12 - [get_property $start arrival]}]
-      set latency [expr {[$end target_clk_delay] * 1e12}]
-      set margin [expr {[$end margin] * 1e12}]
-      set value [expr {$figure eq "setup" ? $data - $latency + $margin : $latency - $data + $margin}]
-      if {![dict exists $figures $figure $clock] || $value > [dict get $figures $figure $clock]} {
-        dict set figures $figure $clock $value
-      }
-    }
-  }
-  return $figures
-}
-
-# Latest and earliest clock to output, from the launching clock edge. Keyed by
-# figure and launching clock, with the edge.
-proc block_outputs {port} {
-  set figures [dict create]
-  foreach {min_max figure} {max late min early} {
-    set text [report_text report_checks -to [get_ports $port] -path_delay $min_max \
-      -format full -digits 4 -group_path_count 1]
-    if {![regexp {\n\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock (\S+?)(')? \((rise|fall) edge\)} $text -> edge clock inverted rise_fall]} {
-      continue
-    }
-    regexp {\n\s*(-?[0-9.]+)\s+data arrival time} $text -> arrival
-    set launch [expr {($rise_fall eq "rise") == ($inverted eq "") ? "rising_edge" : "falling_edge"}]
-    dict set figures $figure [list $clock $launch] [expr {$arrival - $edge}]
-  }
-  return $figures
-}
-
-# Clock latency from the pin to the registers, by clock pin edge and register edge.
-proc block_latency {clock} {
-  set text [report_text report_clock_latency -clock $clock -digits 4]
-  set figures [dict create]
-  foreach line [split $text "\n"] {
-    if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
-      continue
-    }
-    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> minimum maximum]} {
-      dict set figures "$from $to" [list $minimum $maximum]
-    }
-  }
-  return $figures
-}
-
-# Most and least significant bit of every bus of a group, and its single ports.
-proc sample_ports {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    set name [get_name $port]
-    if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
-      dict lappend buses $bus $bit
-    } else {
-      lappend names $name
-    }
-  }
-  if {[info exists buses]} {
-    dict for {bus bits} $buses {
-      set bits [lsort -integer $bits]
-      lappend names "$bus\[[lindex $bits end]\]" "$bus\[[lindex $bits 0]\]"
-    }
-  }
-  return $names
-}
-
-if {$views_step eq "check_model"} {
-  set corner $::env(VIEWS_CORNER)
-  read_kit_lefs
-  read_corner_libs $corner
-  read_verilog $views_dir/$design.v
-  link_design $design
-  read_spef $views_dir/${design}_$corner.spef
-  set ::clock_tree_built 1
-  read_sdc flow/views_sdc.tcl
-  set_load {*}$views_output_load
-  unset_timing_derate
-
-  # Listing the paths from a port also visits the clock pairs that func.sdc leaves
-  # without a common period (clk with apb_pclk and tap_tck), which only warns.
-  suppress_message STA 1010
-  set load [lindex $views_output_load end-1]
-  set arcs [model_arcs $views_dir/${design}_$corner.lib]
-
-  # Rows of {group figure port model block}. A figure that only one side has
-  # counts as a mismatch.
-  set rows {}
-  set inputs {
-    "ingress inputs" {in_valid* in_first* in_data* in_mcast* in_dest* in_len* in_class*}
-    "rst_n" {rst_n}
-    "APB inputs" {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
-    "TAP inputs" {tap_tms tap_tdi tap_trst_n}
-  }
-  foreach {group patterns} $inputs {
-    foreach port [sample_ports $patterns] {
-      set block [block_checks $port]
-      foreach figure {setup hold} {
-        set clocks [dict keys [dict get [dict merge {setup {} hold {}} $block] $figure]]
-        dict for {key table} [expr {[dict exists $arcs $port] ? [dict get $arcs $port] : {}}] {
-          if {[lindex $key 1] eq "${figure}_rising" || [lindex $key 1] eq "${figure}_falling"} {
-            lappend clocks [lindex $key 0]
-          }
-        }
-        foreach clock [lsort -unique $clocks] {
-          set model [model_figure $arcs $port $clock ${figure}_rising]
-          set other [model_figure $arcs $port $clock ${figure}_falling]
-          if {$model eq "" || ($other ne "" && $other > $model)} {
-            set model $other
-          }
-          set value [expr {[dict exists $block $figure $clock] ? [dict get $block $figure $clock] : ""}]
-          lappend rows [list $group "$figure to $clock" $port $model $value]
-        }
-      }
-    }
-  }
-
-  set outputs {
-    "egress outputs" {out_*}
-    "in_ready" {in_ready*}
-    "APB outputs" {apb_prdata* apb_pready apb_pslverr}
-    "TAP output" {tap_tdo}
-  }
-  set early_rows {}
-  foreach {group patterns} $outputs {
-    foreach port [sample_ports $patterns] {
-      set block [block_outputs $port]
-      dict for {key value} [expr {[dict exists $block late] ? [dict get $block late] : {}}] {
-        lassign $key clock launch
-        set model [model_figure $arcs $port $clock $launch * cell_* $load]
-        lappend rows [list $group "clock to output from $clock" $port $model $value]
-        if {$model ne "" && [dict exists $block early $key]} {
-          lappend early_rows [list $group $port $model [dict get $block early $key]]
-        }
-      }
-    }
-  }
-
-  foreach clock {clk apb_pclk tap_tck} {
-    dict for {edges figures} [block_latency $clock] {
-      lassign $edges from to
-      set sense [expr {$from eq $to ? "positive_unate" : "negative_unate"}]
-      set table [expr {$to eq "rise" ? "cell_rise" : "cell_fall"}]
-      foreach {bound value} [list min [lindex $figures 0] max [lindex $figures 1]] {
-        set model [model_figure $arcs $clock "" ${bound}_clock_tree_path $sense $table]
-        lappend rows [list "clock $clock" "$bound latency, $from to $to" $clock $model $value]
-      }
-    }
-  }
-
-  # Worst row of each group and figure.
-  set worst [dict create]
-  set failures 0
-  foreach row $rows {
-    lassign $row group figure port model block
-    if {$model eq "" || $block eq ""} {
-      set difference inf
-      incr failures
-    } else {
-      set difference [expr {$model - $block}]
-      if {abs($difference) > $model_tolerance_ps} {
-        incr failures
-      }
-    }
-    set key [list $group $figure]
-    if {![dict exists $worst $key] || $difference eq "inf"
-        || ([lindex [dict get $worst $key] 3] ne "inf" && abs($difference) > abs([lindex [dict get $worst $key] 3]))} {
-      dict set worst $key [list $port $model $block $difference]
-    }
-  }
-  set format "%-16s %-32s %-16s %10s %10s %10s"
-  puts [format $format group figure "worst port" model block difference]
-  dict for {key entry} $worst {
-    lassign $entry port model block difference
-    set numbers [lmap value [list $model $block $difference] {
-      expr {$value eq "" ? "none" : ($value eq "inf" ? "-" : [format %.1f $value])}
-    }]
-    puts [format $format {*}$key $port {*}$numbers]
-  }
-
-  # The model has one clock-to-output table, the latest path. The earliest path,
-  # which the chip's hold check on these pins needs, is listed for reference.
-  puts ""
-  puts [format "%-16s %-16s %10s %10s" group "earliest port" model "block min"]
-  set early [dict create]
-  foreach row $early_rows {
-    lassign $row group port model block
-    if {![dict exists $early $group] || $model - $block > [lindex [dict get $early $group] 1] - [lindex [dict get $early $group] 2]} {
-      dict set early $group [list $port $model $block]
-    }
-  }
-  dict for {group entry} $early {
-    lassign $entry port model block
-    puts [format "%-16s %-16s %10.1f %10.1f" $group $port $model $block]
-  }
-
-  if {$failures} {
-    error "$failures figures of the $corner model differ from the block by more than $model_tolerance_ps ps, or exist on one side only."
-  }
-  utl::info FLW 82 "The $corner model agrees with the block within $model_tolerance_ps ps in [llength $rows] figures."
 }

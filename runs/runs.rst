@@ -282,3 +282,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - clean
      - 21,964 / 21,967
      - release 1.0.3: SIGNOFF PASS (28 passed); release 1.1: SIGNOFF PASS (29 passed) and ``--release`` PASS (30 passed); own checks 10 of 10 and views on both routed netlists, in one command in 4 h 18 min; every release database byte-identical to run21's
+   * - `run23 <run23_timing_models.rst>`_
+     - views of releases 1.0.3 and 1.1 on run22's databases
+     - +17.1 / +6.0
+     - 0
+     - +0.9 (shift, FF)
+     - 0
+     - clean
+     - as run22
+     - release 1.1.1 timing models: min and max pairs for func, shift and capture; every mode and corner within +2.5 / -7.9 ps of the block under the block's OCV; the writer's models fail

@@ -24,6 +24,15 @@ commit `e93f162` (`--release`: 29 passed, `runs/run19_closure.rst`). The one ite
 the plan and not of the specification's targets. The table gives each target of the
 specification against the figure of the latest pass that measured it, and names the run.
 
+**Release 1.1.1** is release 1.1's block with new timing models and nothing else changed: a pair
+of Liberty files (earliest and latest arcs) for each of the models func (func and mbist), shift
+and capture at SS and FF, indexed on the chip's edge and load, written by `flow/timing_model.tcl`
+(`doc/handoff.rst`, Timing models). In run23, on run22's databases of both releases, every model
+agreed with the routed block as the chip times it within 2.5 ps optimistic and 7.9 ps
+pessimistic, the two-slice scan case within 0.4 ps on every chain (release 1.0.3), and the old
+writer's models fail both checks (`runs/run23_timing_models.rst`). Release 1.1.1 is not yet
+signed off: the `make signoff` from a fresh clone that it needs has not been run with these views.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +17.1 ps in func, mbist and capture, +516.6 ps in shift | run19 |
@@ -104,11 +113,11 @@ Other targets:
 | `make bench` | builds the testbench with Verilator and runs the twelve cases |
 | `make model` | runs both Murphi models (outside CI) |
 | `make place`, `scan`, `cts`, `route`, `eco`, `vt`, `hold`, `final` | the flow stage by stage into `build/flow/` (`vt`: threshold swaps on the routed block; `hold`: hold buffers before scan-in pins, with a route of only the nets that they touch) |
-| `make views` | hand-off views into `build/views/` (LEF, Liberty per corner, SPEF, netlist, flat SDC per mode) |
+| `make views` | hand-off views into `build/views/` (LEF, Liberty model pairs per model and corner, SPEF, netlist, flat SDC per mode) |
 | `make signoff` | rebuilds everything, then signs off release 1.0.3 (`signoff/isar_sbuf.toml`, views, own checks) and release 1.1 (`make eco-change`, `signoff/isar_sbuf_eco.toml` with and without `--release`, its views and own checks) in two lanes side by side |
 | `make release-lane`, `eco-lane` | one lane of `make signoff` each |
 | `make eco-signoff-release` | the `--release` run on the ECO's configuration |
-| `make views-check` | reads every view back and sets the timing models beside the routed block at SS and FF |
+| `make views-check` | reads every view back, times every mode and corner on the models against the routed block, runs the two-slice scan case and both failing cases |
 | `make pin-table RUN=runN` | writes `doc/pin_table.rst` from the final database |
 | `make layout-picture` | draws the final database with every net hidden into `build/flow/6_final.png` |
 | `make eco-src`, `eco-synth`, `eco-model` | release 1.1: the patches in `eco/` applied to a copy of the RTL, bench and models, its synthesis and its models |
