@@ -96,8 +96,9 @@ derates, the chain check without derates failed every chain (hold 15.6 to
 18.7 ps pessimistic at FF), so it now applies the block's OCV on both sides,
 like the model check. On release 1.0.3 it then passed, every chain within
 0.3 ps at both corners (chain 0 hold at FF: 240.236 ps flat, 239.990 ps on
-the models). On release 1.1 the final chain check and the writer's chain case
-were started after this record was written and are not part of it.
+the models). On release 1.1 it passed as well, and the writer's models failed
+it there on every chain at both corners, as its failing case requires
+(``make build/eco/views/logs/check_chain_writer.log``).
 
 The writer's functional models failed the model check in func and shift at
 both corners, naming ``out_err[7]``'s earliest arcs and ``scan_in[0]`` and
