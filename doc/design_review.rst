@@ -564,4 +564,18 @@ Each finding below was shown by a failing case.
      - Notes updated; the models list ``VDD`` and ``VSS`` last.
      - fixed
      - reading, the abstract check's pin order
+   * - T7
+     - Found after the review, from the hand-off notes' own statement: the
+       shift model held ``rst_n`` and ``apb_presetn`` high, where sign-off
+       times them free in shift. Test mode takes them through the reset
+       bypass to 752 and 34 outputs, so the model carried none of those 786
+       paths nor the two pins' recovery and removal checks, and a chip that
+       left them free in shift timed none of it.
+     - The shift model leaves them free. Each input-to-output pair is a
+       combinational arc over the input's edge and the load, and the
+       clock-to-output arcs are taken with those paths set false. The model
+       check compares each output's earliest and latest arrival from those
+       inputs.
+     - fixed
+     - the shift model checks at SS and FF
 

@@ -131,7 +131,8 @@ models). Three models cover the four modes:
    * - ``shift``
      - shift
      - ``test_mode`` high, ``scan_en`` free, ``clk`` and ``apb_pclk`` as one
-       pair, and all three reset pins held high
+       pair, ``tap_trst_n`` held high, ``rst_n`` and ``apb_presetn`` free
+       as sign-off times them
    * - ``capture``
      - capture
      - ``test_mode`` high, ``scan_en`` low, all three reset pins held high
@@ -178,12 +179,19 @@ timer:
 * Units are ps and fF. The area is the outline, and ``VDD`` and ``VSS`` are
   supply pins at the corner's nominal voltage (0.63 V at SS, 0.77 V at FF).
 
-The script stops if a port reaches another port, since a model without
-combinational arcs cannot carry such a path. In shift, ``shift.sdc`` leaves
-``rst_n`` and ``apb_presetn`` free, and test mode takes them through the reset
-nets and the flops to 752 and 34 outputs. The tester holds them high in shift
-(integration notes, Resets), so the shift model holds them too. Sign-off still
-times them free in shift, and those paths are not in the model.
+* In shift, test mode takes ``rst_n`` and ``apb_presetn`` through the reset
+  bypass to the flops' asynchronous pins and on to 752 and 34 outputs. Each
+  such pair is a combinational arc over the input's transition and the
+  output's load, from nominal delays like the clock-to-output arcs. Queries
+  by input and output edge give its sense, and where either input edge can
+  cause an output edge the arc is non-unate with the worse figure in its
+  table. The clock-to-output arcs of those outputs are taken with the
+  combinational paths set false, so that each arc holds its own paths. The
+  same two pins also carry their recovery and removal checks.
+
+The script stops if a path from an input ends anywhere but at a check or an
+output, or if an output is still reached from an input once the
+combinational arcs are set apart.
 ``apb_penable`` has no arcs in any model, because the APB slave does not read
 it.
 

@@ -274,8 +274,7 @@ Chip mode    Pair                               Pins the chip holds
 ===========  =================================  ==================================
 func         ``isar_sbuf_func_CORNER_*.lib``    ``test_mode`` and ``scan_en`` low
 mbist        ``isar_sbuf_func_CORNER_*.lib``    ``test_mode`` and ``scan_en`` low
-shift        ``isar_sbuf_shift_CORNER_*.lib``   ``test_mode``, ``rst_n``,
-                                                ``apb_presetn`` and ``tap_trst_n``
+shift        ``isar_sbuf_shift_CORNER_*.lib``   ``test_mode`` and ``tap_trst_n``
                                                 high
 capture      ``isar_sbuf_capture_CORNER_*.lib`` ``test_mode``, ``rst_n``,
                                                 ``apb_presetn`` and ``tap_trst_n``
@@ -306,10 +305,13 @@ capacitance in the models. That is 46.08 fF, or 44.51 fF for twelve of the ``sca
 at SS, where their edge reaches 320 ps. The tables start at a 5 ps edge and a
 1.44 fF load. Outside that range the timer extrapolates them, and no check
 covers it. The chip adds its own clock uncertainty and derates,
-the 10% of the SRAM macros' typical views included. In shift the tester must
-hold all three reset pins high, as the models do. Sign-off times ``rst_n`` and
-``apb_presetn`` free in shift, and test mode then takes them straight to the
-outputs through the reset nets.
+the 10% of the SRAM macros' typical views included. In shift the tester
+holds all three reset pins high. The shift model leaves ``rst_n`` and
+``apb_presetn`` free, as sign-off times them: test mode takes them through the
+reset bypass to 752 and 34 outputs, and the model carries those paths as
+combinational arcs beside their recovery and removal checks. A chip that
+holds them high in shift loses nothing by it, since case analysis on the pins
+turns those arcs off.
 
 Power
 =====

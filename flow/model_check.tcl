@@ -217,6 +217,9 @@ if {$step in {block model}} {
   # edge's time from the launching edge.
   proc end_class {end} {
     set role [$end check_role]
+    if {$role in {"output setup" "output hold"}} {
+      return [list output [get_full_name [$end pin]]]
+    }
     if {![$end is_check] || $role ni {setup hold recovery removal}} {
       error "[get_full_name [$end pin]] ends a path from a port as '$role'."
     }
@@ -235,6 +238,9 @@ if {$step in {block model}} {
         foreach end [find_timing_paths -${edge}_from [get_ports $name] -path_delay $side \
                        -group_path_count 1000000 -endpoint_path_count 1] {
           set class [end_class $end]
+          if {[lindex $class 0] eq "output"} {
+            continue
+          }
           set slack [time_units [$end slack]]
           set value [expr {$side eq "max" ? [lindex $class 4] - $slack : -$slack - [lindex $class 4]}]
           set key [list $class $edge]
@@ -280,14 +286,24 @@ if {$step in {block model}} {
   set_check_point [lindex $points 0]
   source $chip_derates
   report_worst_slack -max -digits 1
+  # An input that reaches outputs (rst_n and apb_presetn in shift, through the reset bypass)
+  # goes into comb_pairs with the outputs that it reaches, and its arrival at each of them
+  # is compared too.
   set classes [dict create]
   set searched {}
+  set comb_pairs [dict create]
   foreach name $data_inputs {
     set found {}
     foreach side {max min} {
       foreach end [find_timing_paths -from [get_ports $name] -path_delay $side \
                      -group_path_count 1000000 -endpoint_path_count 1] {
         set class [end_class $end]
+        if {[lindex $class 0] eq "output"} {
+          if {![dict exists $comb_pairs $name] || [lindex $class 1] ni [dict get $comb_pairs $name]} {
+            dict lappend comb_pairs $name [lindex $class 1]
+          }
+          continue
+        }
         if {$class ni $found} {
           lappend found $class
         }
@@ -297,7 +313,9 @@ if {$step in {block model}} {
       continue
     }
     dict set classes $name $found
-    if {[llength [lsearch -all -index 0 $found max]] > 1 || [llength [lsearch -all -index 0 $found min]] > 1} {
+    # The slack at a port that also reaches outputs counts those paths, so its checks are searched.
+    if {[llength [lsearch -all -index 0 $found max]] > 1 || [llength [lsearch -all -index 0 $found min]] > 1
+        || [dict exists $comb_pairs $name]} {
       lappend searched $name
     }
   }
@@ -344,6 +362,20 @@ if {$step in {block model}} {
         }
       }
     }
+    # Arrival at each output from an input that reaches it, from that input's clock edge.
+    dict for {name reached} $comb_pairs {
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          foreach end [find_timing_paths -from [get_ports $name] -${edge}_to [get_ports $reached] \
+                         -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+            lassign [launch_of $end] clock clock_edge time
+            set figure [expr {$side eq "max" ? "latest" : "earliest"}]
+            lappend lines [list $label [get_full_name [$end pin]] "$figure $edge" [list from $name] \
+              [expr {[time_units [$end data_arrival_time]] - $time}]]
+          }
+        }
+      }
+    }
     # Latency to every sink for each edge at the pin, whichever edge reaches the sink.
     unset_timing_derate
     foreach clock [all_clocks] {
@@ -365,7 +397,7 @@ if {$step in {block model}} {
     puts $channel $line
   }
   close $channel
-  utl::info FLW 92 "$step $mode $corner: [llength $lines] figures at [llength $points] points, [llength $searched] ports searched at every point."
+  utl::info FLW 92 "$step $mode $corner: [llength $lines] figures at [llength $points] points, [llength $searched] ports searched at every point, [dict size $comb_pairs] inputs reaching outputs ([join [dict keys $comb_pairs] { }])."
 }
 
 # COMPARISON

@@ -107,6 +107,9 @@ proc clock_edge_time {clock edge} {
 # edge, so that a constraint is that offset less the slack.
 proc end_class {end} {
   set role [$end check_role]
+  if {$role in {"output setup" "output hold"}} {
+    return [list output [get_full_name [$end pin]]]
+  }
   if {![$end is_check] || $role ni {setup hold recovery removal}} {
     error "[get_full_name [$end pin]] ends a path from a port as '$role', which the model cannot carry."
   }
@@ -116,12 +119,19 @@ proc end_class {end} {
   return [list $role [get_name [$end target_clk]] $edge [expr {round($offset)}]]
 }
 
+# An output that the port reaches goes into ::comb_pairs, keyed by the port.
 proc input_classes {name} {
   set classes [dict create max {} min {}]
   foreach side {max min} {
     foreach end [find_timing_paths -from [get_ports $name] -path_delay $side \
                    -group_path_count 1000000 -endpoint_path_count 1] {
       set class [end_class $end]
+      if {[lindex $class 0] eq "output"} {
+        if {![dict exists $::comb_pairs $name] || [lindex $class 1] ni [dict get $::comb_pairs $name]} {
+          dict lappend ::comb_pairs $name [lindex $class 1]
+        }
+        continue
+      }
       if {$class ni [dict get $classes $side]} {
         dict lappend classes $side $class
       }
@@ -148,7 +158,7 @@ proc output_launch {name} {
       }
       set start [[[$end path] start_path] pin]
       if {[get_property $start is_port]} {
-        error "$name is reached from the input [get_full_name $start], and the model has no combinational arcs."
+        error "$name is reached from the input [get_full_name $start] after the combinational arcs were set apart."
       }
       lappend launches [path_launch [$end path]]
     }
@@ -189,6 +199,7 @@ report_worst_slack -max -digits 1
 
 set classes [dict create]
 set searched {}
+set comb_pairs [dict create]
 foreach name $data_inputs {
   set found [input_classes $name]
   if {[llength [dict get $found max]] || [llength [dict get $found min]]} {
@@ -198,6 +209,100 @@ foreach name $data_inputs {
     }
   }
 }
+# COMBINATIONAL ARCS
+# In shift, test mode takes rst_n and apb_presetn through the reset bypass to the flops'
+# asynchronous pins and on to outputs. Each such pair becomes a combinational arc over the
+# input's transition and the load, from nominal delays. Queries by input and output edge
+# give the arc's sense: an output edge that either input edge can cause makes the arc
+# non-unate, with the worse of the two in its table. comb(name output side edge) holds
+# {input_edge value} pairs, one list a grid point.
+set comb_values [dict create]
+set comb_slews [dict create]
+dict for {name reached} $comb_pairs {
+  utl::info FLW 94 "$mode $corner: $name reaches [llength $reached] outputs."
+}
+foreach data_transition $transitions {
+  foreach load $loads {
+    set_point [lindex $transitions 0] $data_transition $load
+    set found [dict create]
+    dict for {name reached} $comb_pairs {
+      foreach side {max min} {
+        foreach from {rise fall} {
+          foreach to {rise fall} {
+            foreach end [find_timing_paths -${from}_from [get_ports $name] -${to}_to [get_ports $reached] \
+                           -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+              set output [get_full_name [$end pin]]
+              lassign [path_launch [$end path]] clock edge
+              set delay [expr {[time_units [$end data_arrival_time]] - [clock_edge_time $clock $edge]}]
+              set key [list $name $output $side $to]
+              if {![dict exists $found $key]} {
+                dict set found $key {}
+              }
+              dict set found $key $from $delay
+            }
+          }
+        }
+      }
+    }
+    dict for {name reached} $comb_pairs {
+      foreach output $reached {
+        foreach side {max min} {
+          foreach to {rise fall} {
+            set key [list $name $output $side $to]
+            if {![dict exists $found $key]} {
+              continue
+            }
+            dict lappend comb_values $key [dict get $found $key]
+            dict lappend comb_slews $key [get_property [get_ports $output] slew_${side}_$to]
+          }
+        }
+      }
+    }
+  }
+}
+
+# Each pair's sense and tables: {sense {side edge} values}. A table that misses a point,
+# or an input edge that comes and goes across the grid, stops the script.
+set comb_arcs [dict create]
+dict for {key points} $comb_values {
+  lassign $key name output side to
+  if {[llength $points] != [llength $transitions] * [llength $loads]} {
+    error "$name to $output ($side $to) has [llength $points] of [expr {[llength $transitions] * [llength $loads]}] grid points."
+  }
+  set edges [lsort [dict keys [lindex $points 0]]]
+  foreach point $points {
+    if {[lsort [dict keys $point]] ne $edges} {
+      error "$name to $output ($side $to): the input edges change across the grid."
+    }
+  }
+  set numbers [lmap point $points {
+    set values [dict values $point]
+    expr {$side eq "max" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}
+  }]
+  dict set comb_arcs [list $name $output] edges $side $to $edges
+  dict set comb_arcs [list $name $output] delay $side $to $numbers
+  dict set comb_arcs [list $name $output] slew $side $to [dict get $comb_slews $key]
+}
+proc comb_sense {arc} {
+  set senses {}
+  dict for {side edges} [dict get $arc edges] {
+    dict for {to from} $edges {
+      if {[llength $from] > 1} {
+        lappend senses non_unate
+      } else {
+        lappend senses [expr {$from eq $to ? "positive_unate" : "negative_unate"}]
+      }
+    }
+  }
+  set senses [lsort -unique $senses]
+  return [expr {[llength $senses] == 1 ? $senses : "non_unate"}]
+}
+
+# The clock-to-output arcs are taken without the combinational paths.
+dict for {name reached} $comb_pairs {
+  set_false_path -from [get_ports $name] -to [get_ports $reached]
+}
+
 set launches [dict create]
 foreach name $outputs {
   set launch [output_launch $name]
@@ -205,7 +310,7 @@ foreach name $outputs {
     dict set launches $name $launch
   }
 }
-utl::info FLW 90 "$mode $corner: [dict size $classes] inputs with checks, [llength $searched] of them searched at every point ([join $searched { }]), [dict size $launches] outputs with arcs."
+utl::info FLW 90 "$mode $corner: [dict size $classes] inputs with checks, [llength $searched] of them searched at every point ([join $searched { }]), [dict size $launches] outputs with arcs, [dict size $comb_arcs] combinational arcs."
 
 # Worst constraint of each class of a searched port, keyed by side, class and data edge.
 proc searched_constraints {name} {
@@ -215,6 +320,9 @@ proc searched_constraints {name} {
       foreach end [find_timing_paths -${edge}_from [get_ports $name] -path_delay $side \
                      -group_path_count 1000000 -endpoint_path_count 1] {
         set class [end_class $end]
+        if {[lindex $class 0] eq "output"} {
+          continue
+        }
         set slack [time_units [$end slack]]
         set value [expr {$side eq "max" ? [lindex $class 3] - $slack : -$slack - [lindex $class 3]}]
         set key [list $side $class $edge]
@@ -538,6 +646,21 @@ foreach side {max min} {
           if {[dict exists $values [list delay $bit $side $output_edge]]} {
             append text [table_text $inner cell_$output_edge model_delay [dict get $values [list delay $bit $side $output_edge]] [llength $loads]]
             append text [table_text $inner ${output_edge}_transition model_delay [dict get $values [list slew $bit $side $output_edge]] [llength $loads]]
+          }
+        }
+        append text "${indent}  \}\n"
+      }
+      dict for {pair arc} $comb_arcs {
+        lassign $pair from_name output
+        if {$output ne $bit || ![dict exists $arc delay $side]} {
+          continue
+        }
+        append text "${indent}  timing () \{\n${inner}related_pin : \"$from_name\";\n"
+        append text "${inner}timing_sense : [comb_sense $arc];\n${inner}timing_type : combinational;\n"
+        foreach output_edge {rise fall} {
+          if {[dict exists $arc delay $side $output_edge]} {
+            append text [table_text $inner cell_$output_edge model_delay [dict get $arc delay $side $output_edge] [llength $loads]]
+            append text [table_text $inner ${output_edge}_transition model_delay [dict get $arc slew $side $output_edge] [llength $loads]]
           }
         }
         append text "${indent}  \}\n"

@@ -63,11 +63,3 @@ dict for {name entry} $model_port_clocks {
   set fall [expr {$edge eq "fall" ? "-clock_fall" : ""}]
   set_${direction}_delay 0 -clock [get_clocks $clock] {*}$fall [get_ports $name]
 }
-
-# HELD RESETS
-# The tester holds every reset pin inactive in shift, as it does in capture. shift.sdc leaves
-# rst_n and apb_presetn free, and test mode then takes them through the reset nets and the
-# flops to the outputs, paths that only a combinational arc could carry. The models hold them.
-if {$::views_mode eq "shift"} {
-  set_case_analysis 1 [get_ports {rst_n apb_presetn}]
-}
