@@ -384,7 +384,7 @@ list, and the other rows were read from the reports and records named.
        against 484.5 ps at FF, so a chip hold check on the egress pins with
        the model is optimistic (run14: 602.2 against 882.3 ps at
        ``out_err[7]`` at SS).
-     - Fixed in release 1.1.1 (run23): each mode and corner has a pair of
+     - Fixed in release 1.1.1 (run23, signed off in run24): each mode and corner has a pair of
        models with the earliest and the latest arcs, written by
        ``flow/timing_model.tcl``. ``write_timing_model`` writes one
        clock-to-output table per arc and stays as the check's failing case.

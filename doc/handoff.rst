@@ -705,7 +705,7 @@ sessions without an error or a warning. The abstract left the keep-out open,
 and each model agreed with the block within 5 ps in all of its 93 figures at
 SS and in all 93 at FF (1.3 ps at most, at ``apb_pready`` at FF). Those were
 the writer's models with the latest arcs alone, which release 1.1.1 replaces
-(Timing models). The present check is described under Checks, and run23 gives
+(Timing models). The present check is described under Checks, and run24 gives
 its figures.
 
 The netlist with its SPEF gave these worst slacks, with sign-off's figures of

@@ -37,10 +37,11 @@ Hand-off views
 ==============
 
 ``make views`` writes the views from the final database, and ``make
-views-check`` reads them back (Isar-SBUF hand-off, Checks). In run23, on
-run22's databases of both releases, every model agreed with the routed block
-as the chip times it, at most 2.5 ps optimistic and 7.9 ps pessimistic, and
-the two-slice scan case agreed within 0.4 ps on every chain.
+views-check`` reads them back (Isar-SBUF hand-off, Checks). In run24, the
+release pass of both releases from a fresh clone, every model agreed with the
+routed block as the chip times it, at most 2.5 ps optimistic and 8.0 ps
+pessimistic, and the two-slice scan case agreed within 0.4 ps on every
+chain.
 
 .. list-table::
    :header-rows: 1

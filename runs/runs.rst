@@ -291,3 +291,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - clean
      - as run22
      - release 1.1.1 timing models: min and max pairs for func, shift and capture; every mode and corner within +2.5 / -7.9 ps of the block under the block's OCV; the writer's models fail
+   * - `run24 <run24_clean_clone.rst>`_
+     - ``make signoff THREADS=12`` from a fresh clone, empty ``build/``, at ``3192d47`` (cloned at ``9e56554`` and fast-forwarded during detailed routing; the commit changes only the model scripts and documents)
+     - +17.1 / +6.0
+     - 0
+     - +0.9 (shift, FF)
+     - 0
+     - clean
+     - as run22
+     - release 1.1.1: SIGNOFF PASS (28, 29 and ``--release`` 30 passed), own checks 10 of 10 and views on both releases; every database byte-identical to run22's; every model within +2.5 / -8.0 ps of the block, the shift model with ``rst_n`` and ``apb_presetn`` as combinational arcs; chains within 0.35 ps; the writer's models fail

@@ -27,11 +27,15 @@ specification against the figure of the latest pass that measured it, and names 
 **Release 1.1.1** is release 1.1's block with new timing models and nothing else changed: a pair
 of Liberty files (earliest and latest arcs) for each of the models func (func and mbist), shift
 and capture at SS and FF, indexed on the chip's edge and load, written by `flow/timing_model.tcl`
-(`doc/handoff.rst`, Timing models). In run23, on run22's databases of both releases, every model
-agreed with the routed block as the chip times it within 2.5 ps optimistic and 7.9 ps
-pessimistic, the two-slice scan case within 0.4 ps on every chain (release 1.0.3), and the old
-writer's models fail both checks (`runs/run23_timing_models.rst`). Release 1.1.1 is not yet
-signed off: the `make signoff` from a fresh clone that it needs has not been run with these views.
+(`doc/handoff.rst`, Timing models); the shift model also carries `rst_n` and `apb_presetn` to the
+outputs as combinational arcs. **run24, one `make signoff THREADS=12` from a fresh clone with an
+empty `build/`, started at the beginning of a session, gave `SIGNOFF PASS isar_sbuf: 28 passed`, `SIGNOFF PASS isar_sbuf-eco: 29 passed` and, with `--release`, `SIGNOFF PASS isar_sbuf-eco: 30 passed`, with own checks 10 of 10 and the views and model checks passing on both routed netlists,** in 4 h 56 min at commit `3192d47`
+(the clone was made at `9e56554` and fast-forwarded to `3192d47` during detailed routing; the
+commit changes only the model scripts and documents, which no stage before the views reads).
+Every database and netlist of both releases is byte-identical to run22's. Every model agreed with
+the routed block as the chip times it within 2.5 ps optimistic and 8.0 ps pessimistic in every mode
+and corner of both releases, the two-slice scan case within 0.4 ps on every chain, and the old
+writer's models fail both checks (`runs/run24_clean_clone.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
