@@ -12,7 +12,10 @@ module cell_allocator (
 
   // RETURNS AT THE SCHEDULING POINT
   input  logic [15:0]  return_valid,
-  input  logic [127:0] return_addr
+  input  logic [127:0] return_addr,
+
+  // FIRST INPUT OF THE FRAME, for the multicast queue's room rule
+  output logic [2:0]   first_input
 );
 
   // Positions 0 to 15 whose index has bit k set
@@ -28,6 +31,7 @@ module cell_allocator (
   logic         point;
 
   assign point = (slot == 4'd15);
+  assign first_input = rotate_q;
 
   // SEARCH, FIRST LEVEL
   // Runs in the even cycle before each allocation. The pending set joins the search for the

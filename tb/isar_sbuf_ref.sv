@@ -149,10 +149,10 @@ package isar_sbuf_ref_pkg;
   // One instance is one consistent history. Where the specification leaves a choice open the
   // manager runs one instance per outcome, and the egress and counter checks drop the
   // instances that disagree with the design. Open choices:
-  //   - the phase of the rotating index r (its reset value is not specified)
+  //   - the phase of r in the frame in which ingress reopens after MBIST (0, or 1 when the
+  //     hold ended in the last two slots of the frame before). A core reset fixes r outright.
   //   - the bitmap seen by a lookup that races an APB group write
   //   - the scheduling point at which an MBIST start stops the scheduler
-  //   - the counter charged when a multicast cell has a zero bitmap and finds the queue full
   class sbuf_model;
     int        free_cells;
     int        pending;               // returned at the last point, joins at input r
@@ -173,8 +173,7 @@ package isar_sbuf_ref_pkg;
     int        out_start [PORTS][$];
 
     int        drops [PORTS][3];
-    int        amb [PORTS];           // zero bitmap and queue full at once
-    int        drop_log [$];          // {cycle, port, kind}, kind 3 for amb
+    int        drop_log [$];          // {cycle, port, kind}
     int        discards;
     int        last_discard;
 
@@ -198,7 +197,6 @@ package isar_sbuf_ref_pkg;
       chosen     = 0;
       need       = 0;
       foreach (drops[p, k]) drops[p][k] = 0;
-      foreach (amb[p]) amb[p] = 0;
     endfunction
 
     function sbuf_model clone();
@@ -214,7 +212,6 @@ package isar_sbuf_ref_pkg;
         m.ulist[j]     = ulist[j];
         m.out_cell[j]  = out_cell[j];
         m.out_start[j] = out_start[j];
-        m.amb[j]       = amb[j];
         for (int k = 0; k < 3; k++) m.drops[j][k] = drops[j][k];
       end
       m.drop_log = drop_log;
@@ -250,6 +247,34 @@ package isar_sbuf_ref_pkg;
     local function void drop(int port, int kind, int t);
       drops[port][kind]++;
       drop_log.push_back(t * 32 + port * 4 + kind);
+    endfunction
+
+    // Entries that the input at port holds back under index r: one for each input at a lower
+    // place, (q - r) mod 8 < (port - r) mod 8, whose push comes later in the order of the
+    // lookup (inputs 6, 7, 0, 1 to 5).
+    local function int held(int port, int r);
+      int n;
+      n = 0;
+      for (int q = 0; q < 8; q++)
+        if (((q - r) & 7) < ((port - r) & 7) && ((q + 2) & 7) > ((port + 2) & 7)) n++;
+      return n;
+    endfunction
+
+    // Queue room at a push from input port. The queue is full for that input once it holds
+    // MCQ_DEPTH - held(port, r) cells. Phases of r that disagree on the outcome are a choice,
+    // and the history keeps only the phases of the outcome taken.
+    // Returns 1 for full, 0 for room, -1 when the caller must fork.
+    local function int queue_full(int port);
+      bit [7:0] full_at;
+      int       pick;
+      for (int o = 0; o < 8; o++)
+        full_at[o] = mcq_cell.size() + held(port, (frame + o) & 7) >= MCQ_DEPTH;
+      if ((full_at & rmask) == rmask) return 1;
+      if ((full_at & rmask) == 0) return 0;
+      pick = take_choice(2);
+      if (pick < 0) return -1;
+      rmask = pick ? rmask & full_at : rmask & ~full_at;
+      return pick;
     endfunction
 
     // Allocation of one frame, inputs in phase order. The batch returned at the last point
@@ -327,23 +352,25 @@ package isar_sbuf_ref_pkg;
         end
         if (!c.mcast && c.t0 + 3 >= fs && c.t0 + 3 <= last_slot) ulist[c.dest[2:0]].push_back(c);
         if (c.mcast && c.t0 + 4 >= fs && c.t0 + 4 <= last_slot) begin
-          // the queue is judged full at the push, after the pops of the point before it
-          if (fl_map[k] == 0 && mcq_cell.size() >= MCQ_DEPTH) begin
-            amb[c.port]++;
-            drop_log.push_back((c.t0 + 4) * 32 + c.port * 4 + 3);
-            returns++;
-          end
-          else if (fl_map[k] == 0) begin
+          int full;
+
+          // a zero bitmap is charged as such whatever the count, and room is judged at the
+          // push, after the pops of the point before it
+          if (fl_map[k] == 0) begin
             drop(c.port, DROP_ZERO, c.t0 + 4);
             returns++;
           end
-          else if (mcq_cell.size() >= MCQ_DEPTH) begin
-            drop(c.port, DROP_MCQ, c.t0 + 4);
-            returns++;
-          end
           else begin
-            mcq_cell.push_back(c);
-            mcq_map.push_back(fl_map[k]);
+            full = queue_full(c.port);
+            if (full < 0) return need;
+            if (full == 1) begin
+              drop(c.port, DROP_MCQ, c.t0 + 4);
+              returns++;
+            end
+            else begin
+              mcq_cell.push_back(c);
+              mcq_map.push_back(fl_map[k]);
+            end
           end
         end
       end
@@ -472,8 +499,10 @@ package isar_sbuf_ref_pkg;
       pending = 0;
       returns = 0;
       reading = 0;
-      rmask = 8'hFF;
       stopped = 0;
+
+      // r is held at 0 through the hold, and a point may pass before the first port reopens
+      for (int o = 0; o < 8; o++) rmask[o] = (frame + o) % 8 <= 1;
     endfunction
 
     // drop count of one kind since cycle from, charged before cycle upto
@@ -486,10 +515,6 @@ package isar_sbuf_ref_pkg;
         if ((drop_log[k] & 31) == port * 4 + kind && t > from && t < upto) n++;
       end
       return n;
-    endfunction
-
-    function int amb_between(int port, int from, int upto);
-      return drops_between(port, 3, from, upto);
     endfunction
   endclass
 
@@ -508,10 +533,12 @@ package isar_sbuf_ref_pkg;
       limit = 256;
     endfunction
 
-    function void start();
+    // r is cleared by the core reset, so it equals the number of frames since the reset
+    function void start(int first_r);
       sbuf_model m;
       alive.delete();
       m = new();
+      m.rmask = 8'h01 << (first_r & 7);
       alive.push_back(m);
       running = 1;
     endfunction

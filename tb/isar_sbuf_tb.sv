@@ -518,7 +518,7 @@ module isar_sbuf_tb;
       end
       frame_base = now - 2 * seen;
       slot_known = 1;
-      model.start();
+      model.start((frame_base - release_cyc - 4) >>> 4);
 
       // two flops release rst_async_n and two more rst_sync_n, so slot 0 is the cycle that
       // starts at the fourth clk edge after the pin rises
@@ -1035,7 +1035,6 @@ module isar_sbuf_tb;
         m = model.alive[k];
         min = m.drops_between(p, kind, from_min, lo - D);
         max = m.drops_between(p, kind, from_max, hi + D);
-        if (c != C_NOBUF) max += m.amb_between(p, from_max, hi + D);
         if (k == 0) range = $sformatf("%0d..%0d", min, max);
         if (value >= min && value <= max) keep.push_back(m);
       end

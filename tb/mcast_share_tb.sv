@@ -235,6 +235,7 @@ module mcast_share_tb;
   string test_name;
   int    errors;
   int    unfair;
+  int    frames;                        // overload frames of each multicast run
 
   function automatic void fail(string msg);
     errors++;
@@ -273,16 +274,24 @@ module mcast_share_tb;
   task automatic shares(input int c, input string what);
     int in_count [8];
     int drops [8];
+    int other [8];
+    int taken [8];
     int total;
     int cells;
+    int taken_total;
+    int fewest;
     int least;
     total = 0;
     cells = 0;
+    taken_total = 0;
     for (int p = 0; p < 8; p++) begin
       counter_read(p, C_IN, in_count[p]);
       counter_read(p, c, drops[p]);
+      counter_read(p, c == C_MCQ ? C_NOBUF : C_MCQ, other[p]);
+      taken[p] = in_count[p] - drops[p] - other[p];
       total += drops[p];
       cells += in_count[p];
+      taken_total += taken[p];
     end
     for (int p = 0; p < 8; p++)
       $display("%s drop share, input %0d: %0d of %0d (%0.1f %%), %0d cells in", what, p, drops[p], total,
@@ -300,6 +309,21 @@ module mcast_share_tb;
                drops[least], total);
     end
     else $display("%s: fair, every input took at least half of an even share", what);
+
+    // Long runs (+frames above 64) also judge the cells taken in: each input at least 80% of
+    // an even share of them, so that freed entries that go out of place order show.
+    if (frames > 64 && c == C_MCQ) begin
+      fewest = 0;
+      for (int p = 1; p < 8; p++) if (taken[p] < taken[fewest]) fewest = p;
+      for (int p = 0; p < 8; p++)
+        $display("%s cells taken, input %0d: %0d of %0d", what, p, taken[p], taken_total);
+      if (10 * 8 * taken[fewest] < 8 * taken_total) begin
+        unfair++;
+        $display("%s: NOT FAIR, input %0d took %0d of %0d cells in, under 80%% of an even share",
+                 what, fewest, taken[fewest], taken_total);
+      end
+      else $display("%s: fair, every input took at least 80%% of an even share of the cells in", what);
+    end
   endtask
 
   // RUN
@@ -327,6 +351,9 @@ module mcast_share_tb;
     apb_paddr = '0;
     apb_pwdata = '0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "mcast_share";
+    // mcast_share_long runs 512 frames of each multicast overload, mcast_share 64;
+    // +frames=N sets another length
+    if (!$value$plusargs("frames=%d", frames)) frames = test_name == "mcast_share_long" ? 512 : 64;
 
     rst_n = 0;
     apb_presetn = 0;
@@ -347,17 +374,14 @@ module mcast_share_tb;
 
     // multicast queue full, one cell released a frame
     core_reset();
-    overload(TR_SINGLE, 64);
+    overload(TR_SINGLE, frames);
     shares(C_MCQ, "multicast queue full, group {3}");
 
     // multicast queue full, one to four cells released a frame
     core_reset();
-    overload(TR_MIXED, 64);
+    overload(TR_MIXED, frames);
     shares(C_MCQ, "multicast queue full, groups of 2 to 4 outputs");
 
-    if (unfair > 0)
-      $display("KNOWN MISS: %0d of 3 overload runs share their drops unfairly. Multicast-queue-full drops are not shared out, so input 6 keeps every entry a release frees (open weakness in the design review)",
-               unfair);
     if (errors > 0 || unfair > 0) $display("BENCH FAIL %0d errors, %0d unfair shares", errors, unfair);
     else $display("BENCH PASS");
     $finish;
