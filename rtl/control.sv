@@ -7,7 +7,7 @@ module control (
   input  logic         apb_rst_n,
   input  logic         apb_rst_async_n,
   input  logic         tap_tck,
-  input  logic         tap_rst_async_n,
+  input  logic         tap_trst_n,       // the TAP flops' asynchronous reset, the pin itself
 
   // APB
   input  logic         apb_psel,
@@ -183,7 +183,7 @@ module control (
 
   tap_controller u_tap (
     .tck        (tap_tck),
-    .rst_n      (tap_rst_async_n),
+    .rst_n      (tap_trst_n),
     .tms        (tap_tms),
     .tdi        (tap_tdi),
     .tdo        (tap_tdo),
@@ -202,7 +202,7 @@ module control (
 
   tap_requester u_tap_requester (
     .tck      (tap_tck),
-    .rst_n    (tap_rst_async_n),
+    .rst_n    (tap_trst_n),
     .start    (tap_start),
     .mask     (tap_mask),
     .req      (tap_req),

@@ -55,12 +55,12 @@ module isar_sbuf #(
 );
 
   // RESETS
+  // The core and APB domains each have a reset synchronizer. The TAP flops, which are not
+  // scanned, take tap_trst_n itself as their asynchronous reset.
   logic core_rst_async_n;
   logic core_rst_n;
   logic apb_rst_async_n;
   logic apb_rst_n;
-  logic tap_rst_async_n;
-  logic tap_rst_n;
 
   reset_sync u_core_reset (
     .clk         (clk),
@@ -76,14 +76,6 @@ module isar_sbuf #(
     .test_mode   (test_mode),
     .rst_async_n (apb_rst_async_n),
     .rst_sync_n  (apb_rst_n)
-  );
-
-  reset_sync u_tap_reset (
-    .clk         (tap_tck),
-    .rst_pin_n   (tap_trst_n),
-    .test_mode   (test_mode),
-    .rst_async_n (tap_rst_async_n),
-    .rst_sync_n  (tap_rst_n)
   );
 
   // SLOT COUNTER
@@ -332,7 +324,7 @@ module isar_sbuf #(
     .apb_rst_n        (apb_rst_n),
     .apb_rst_async_n  (apb_rst_async_n),
     .tap_tck          (tap_tck),
-    .tap_rst_async_n  (tap_rst_async_n),
+    .tap_trst_n       (tap_trst_n),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),

@@ -1,4 +1,4 @@
-// Reset synchronizer giving an asynchronously asserted and a fully synchronous reset.
+// Reset synchronizer giving an asynchronously asserted port gate and a fully synchronous reset.
 module reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
@@ -31,6 +31,33 @@ module reset_sync (
 
   assign released_n = ~second_qn;
 
+  // PORT GATE
+  // Two more stages, reset by the synchronizer's output, release the gate two edges after it,
+  // at the edge at which rst_sync_n is released. The gate therefore stays closed until the
+  // synchronous reset has cleared the flops behind it, also when the pin pulse holds no clock
+  // edge and rst_sync_n only falls as the synchronizer releases.
+  logic gate_first_qn;
+  logic gate_second_qn;
+  logic gate_n;
+
+  DFFASRHQNx1_ASAP7_75t_R u_gate_first (
+    .CLK    (clk),
+    .D      (1'b1),
+    .RESETN (released_n),
+    .SETN   (1'b1),
+    .QN     (gate_first_qn)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_gate_second (
+    .CLK    (clk),
+    .D      (~gate_first_qn),
+    .RESETN (released_n),
+    .SETN   (1'b1),
+    .QN     (gate_second_qn)
+  );
+
+  assign gate_n = ~gate_second_qn;
+
   // SYNCHRONOUS ASSERTION AND RELEASE
   // The asynchronous level is resampled, so a pin pulse shorter than a cycle still gives
   // at least two cycles of synchronous reset.
@@ -43,7 +70,7 @@ module reset_sync (
   );
 
   // TEST BYPASS
-  assign rst_async_n = test_mode ? rst_pin_n : released_n;
+  assign rst_async_n = test_mode ? rst_pin_n : gate_n;
   assign rst_sync_n  = test_mode ? rst_pin_n : sync_n;
 
 endmodule

@@ -222,11 +222,21 @@ module tap_controller (
   assign mask  = mask_q;
 
   // TDO
-  // Changes on the falling edge of tck and is low outside the shift states.
+  // Changes on the falling edge of tck and is low outside the shift states. Its flop takes the
+  // reset from a rising-edge flop that follows the pin, because the pin's budget counts from
+  // the rising edge and leaves no time before the falling one.
+  logic tdo_rst_n;
   logic tdo_q;
 
-  always_ff @(negedge tck or negedge rst_n) begin
+  always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n)
+      tdo_rst_n <= 1'b0;
+    else
+      tdo_rst_n <= 1'b1;
+  end
+
+  always_ff @(negedge tck or negedge tdo_rst_n) begin
+    if (!tdo_rst_n)
       tdo_q <= 1'b0;
     else if (state_q == SHIFT_IR)
       tdo_q <= ir_shift_q[0];

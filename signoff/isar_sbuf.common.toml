@@ -31,17 +31,23 @@ model = ["sim/models/fakeram7_256x32.v"]
 # RESETS
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "apb_presetn", "tap_trst_n"]
+from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "each domain's reset pin is asserted asynchronously and released through its own two-flop reset synchronizer"
+reason = "the core and APB reset pins are each asserted asynchronously and released through the domain's own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+modes = ["func"]
+reason = "the TAP flops take TRST itself as their asynchronous reset, since IEEE 1149.1 leaves Test-Logic-Reset by TMS on the first rising TCK edge after TRST is released; the pin is timed for recovery and removal against tap_tck within its 10 ns input budget, and the falling-edge TDO flop takes its reset from a rising-edge flop that follows the pin"
 
 # APB CROSSING
 # Flops are named after the net they drive once the design is flattened, so registers
 # that drive a module output appear under the name of the net outside it.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_apb_requester.req_q", "u_control.apb_flag_ack", "u_apb_reset.u_async_second"]
-reason = "four-phase request and the acknowledge of the core-reset flag, each into a two-flop synchronizer in the core. req is ANDed with the asynchronously asserted APB reset, so it falls with the pin"
+from = ["u_control.u_apb_requester.req_q", "u_control.apb_flag_ack", "u_apb_reset.u_gate_second"]
+reason = "four-phase request and the acknowledge of the core-reset flag, each into a two-flop synchronizer in the core. req is ANDed with the APB port gate, which is asserted asynchronously with the pin"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -11,9 +11,7 @@ source [file join $sdc_dir clocks.tcl]
 # and the capture paths are timed at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
-# The TAP is not scanned and the tester holds TRST inactive while it shifts. Left free,
-# test mode would take the pin straight to the reset of the falling-edge TDO flop, whose
-# recovery check can never meet a 10 ns pin budget against that edge.
+# The TAP is not scanned and the tester holds TRST inactive while it shifts.
 set_case_analysis 1 [get_ports tap_trst_n]
 
 source [file join $sdc_dir ports.tcl]
