@@ -148,8 +148,8 @@ the case or report that shows it.
        within the cycle and corrupt a word that was not addressed.
      - serious
      - Scanned flops take the synchronously asserted ``rst_sync_n`` of
-       ``reset_sync``. Only ``in_ready`` and the egress outputs are gated by
-       ``rst_async_n``.
+       ``reset_sync``. Only ``in_ready``, the egress outputs, the APB
+       outputs and the APB request are gated by ``rst_async_n``.
      - ``core_reset``
    * - 16
      - The plan promised that an APB reset in mid-transfer never produces a

@@ -479,11 +479,10 @@ Scan test
 ---------
 
 The tester holds the pins as below for the whole scan test. With
-``test_mode`` high each reset pin drives its domain's reset nets directly, past
-the synchronizers, so all three are held inactive. A reset pin that moved in
-capture would act as a data path, and ``tap_trst_n`` would reach the reset of
-the TAP's falling-edge ``tap_tdo`` flop, whose recovery check cannot meet a
-10 ns pin budget.
+``test_mode`` high ``rst_n`` and ``apb_presetn`` drive their domains' reset
+nets directly, past the synchronizers, and ``tap_trst_n`` resets the TAP flops
+directly in every mode, so all three are held inactive. A reset pin that moved
+in capture would act as a data path.
 
 ==============================  ==============================================
 Pin                             Shift, capture

@@ -206,12 +206,14 @@ met at every corner in run18.
      - Seen by the other domains
    * - ``rst_n``
      - ``in_ready`` and every egress output fall at once. The queues and the
-       buffer are emptied, the counters cleared, a running MBIST stopped with
-       done low, and the MBIST_CTRL mask set to all ones. The group table keeps
-       its contents.
-     - ``slot`` is 0 in the cycle that starts at the fourth ``clk`` edge.
-       Ports 1 to 7 are first ready at their phases in the first frame, port 0
-       at slot 0 of the second.
+       buffer are emptied, the counters and MBIST_DISCARDS cleared, a running
+       MBIST stopped with done low, and the MBIST_CTRL mask set to all ones.
+       The group table keeps its contents, unless the reset cuts a run with
+       macro 10 in the mask.
+     - ``in_ready`` and the egress outputs stay low until the cycle that
+       starts at the fourth ``clk`` edge, however short the pulse, and
+       ``slot`` is 0 in that cycle. Ports 1 to 7 are first ready at their
+       phases in the first frame, port 0 at slot 0 of the second.
      - APB ends every core access with ``apb_pslverr`` until it has seen the
        reset end. An access that starts eight ``apb_pclk`` cycles after the
        release completes. The TAP drops MBIST starts for up to eight
@@ -219,14 +221,18 @@ met at every corner in run18.
    * - ``apb_presetn``
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` fall, and the slave
        returns to idle.
-     - An access whose setup phase falls in the first four ``apb_pclk`` cycles
-       is taken in its access phase and completes.
+     - The outputs stay low until the cycle that starts at the fourth
+       ``apb_pclk`` edge, however short the pulse. An access whose setup
+       phase falls in the first four ``apb_pclk`` cycles is taken in its
+       access phase and completes.
      - The core is not reset. A write already passed to it takes effect
        completely or not at all, and a running MBIST continues.
    * - ``tap_trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected and the mask at
        all ones.
-     - The TAP is in Test-Logic-Reset.
+     - The TAP leaves Test-Logic-Reset by ``tap_tms`` from the first rising
+       ``tap_tck`` edge. The pin's release is timed against ``tap_tck``
+       within its input budget.
      - A running MBIST continues.
 
 In shift and capture the tester holds all three reset pins high, since

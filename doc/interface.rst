@@ -186,19 +186,16 @@ dropped and counted, at input p, for one of three reasons:
 * No buffer: nothing is allocatable when input p allocates (cycle 2p+1 of its
   frame). Cells freed at a scheduling point join the allocatable set in the
   next frame just before input r allocates, and r advances by one at every
-  point, so under overload each input is first in line once in eight frames
-  and these drops are shared evenly.
+  point, so under overload each input is first in line once in eight frames.
+  A list has no length limit, so a sustained overload of one output can fill
+  the buffer with its cells, and cells for every output are then dropped for
+  no buffer.
 * Zero bitmap: the group's bitmap read at lookup is zero. This is counted as
   a zero bitmap even when the multicast queue is also full.
-* Multicast queue full: the queue holds 32 cells when input p pushes (cycle
-  2p+4). Entries freed by a release at slot 15 go to the pushes that follow in
-  phase order: input 6 (slot 0), 7 (slot 2), then 0 to 5 (slots 4 to 14). The
-  first push after every release is therefore input 6's. Under sustained
-  multicast overload input 6 never drops for a full queue, and the other
-  inputs share those drops, input 7 least. These drops are not shared evenly.
-  Release 1.1 changes this rule as given below.
+* Multicast queue full: the queue has no room for input p when it pushes
+  (cycle 2p+4), by the rule below.
 
-In release 1.1 the entries that a release frees are offered in place order.
+The entries that a release frees are offered in place order.
 The place of input p is k = (p - r) mod 8, where r is the allocator's index in
 force at p's push (cycle 2p+4 of the frame of allocation, so for inputs 6 and
 7 the index of the next frame, one more than at their allocation); it is the
@@ -206,7 +203,7 @@ same r at which returned buffer addresses join. Pushes come in the fixed order
 of the lookup, inputs 6, 7, then 0 to 5, so input p holds back one entry for
 each input at a lower place whose push still comes after its own under the
 same r, h(p, r) of them, and finds the queue full when it holds MCQ_DEPTH - h
-cells or more (MCQ_DEPTH is 32 in this release). With r from 0 to 5, inputs 6
+cells or more (MCQ_DEPTH is 32). With r from 0 to 5, inputs 6
 and 7 and the inputs below r push first and hold back 6 - r entries, and inputs
 r to 5 hold back none; with r = 6 the push order is the place order and nobody
 holds back; with r = 7 input 6 holds back 7 and the others none. Input r holds
@@ -275,7 +272,7 @@ is reached through a clock crossing, so ``apb_pready`` waits for it.
      - MBIST_STATUS
      - RO
      - bit 0 done, bit 1 busy, bits 26:16 fail per macro (zero while done is
-       low)
+       low), read in one core cycle
    * - 0x020
      - MBIST_DISCARDS
      - RO
@@ -328,7 +325,7 @@ IR    Instruction   DR      Fields
 0x8   MBIST_CTRL    12      bit 0 start, bits 11:1 macro mask (reset to all
                             ones by ``tap_trst_n``). Captures the mask with bit
                             0 low. Update-DR with bit 0 set requests a run with
-                            the shifted mask.
+                            the shifted mask. Every Update-DR writes the mask.
 0x9   MBIST_STATUS  12      bit 0 done, bits 11:1 fail per macro (zero while
                             done is low), taken in Capture-DR
 0xF   BYPASS        1       also selected by every other code, captures 0
@@ -344,14 +341,18 @@ Resets
 Each reset pin acts on its own domain only.
 
 * ``rst_n``: ``in_ready`` and every egress output fall as the pin asserts, so
-  no beat moves after that edge. A cell cut by the reset is lost. The queues,
-  the buffer, the counters and MBIST (``done``, ``busy``, fail bits) are
-  cleared, and the MBIST_CTRL mask returns to all ones. The group table keeps
-  its contents.
+  no beat moves after that edge. They stay low until the synchronous reset has
+  cleared the core, however short the pulse. A cell cut by the reset is lost.
+  The queues, the buffer, the counters, MBIST_DISCARDS and MBIST (``done``,
+  ``busy``, fail bits) are cleared, and the MBIST_CTRL mask returns to all
+  ones. The group table keeps its contents, unless the reset cuts a run with
+  macro 10 in the mask, which leaves it unknown, so software rewrites it.
 * ``apb_presetn``: ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` fall as
-  the pin asserts, and the APB slave returns to idle.
-* ``tap_trst_n``: the TAP goes to Test-Logic-Reset with IDCODE selected. A
-  running MBIST continues.
+  the pin asserts and stay low until the slave has been reset, however short
+  the pulse. The APB slave returns to idle.
+* ``tap_trst_n``: the TAP goes to Test-Logic-Reset with IDCODE selected, and
+  leaves it by ``tap_tms`` from the first rising ``tap_tck`` edge after the pin
+  is released. A running MBIST continues.
 
 After a core reset, the APB side ends every access to a core register with
 ``apb_pslverr`` until it has seen the core reset and its end. An access that
@@ -393,12 +394,9 @@ Meeting requests
        allocates in the same cycle, cannot take them. They join the free set
        in the next frame at input r's allocation, before input r picks.
    * - multicast queue full and the release that frees entries
-     - Release 1.0.3: the freed entries go to the next pushes in phase order
-       from slot 0, input 6's first. Under multicast overload input 6 never
-       drops for a full queue, and the other inputs take those drops.
-       Release 1.1: the freed entries are offered in place order from input
-       r, each push holding back an entry for each lower place still to push
-       under the same r (Drops), so each input is first once in eight frames.
+     - The freed entries are offered in place order from input r, each push
+       holding back an entry for each lower place still to push under the
+       same r (Drops), so each input is first once in eight frames.
    * - multicast release and unicast fill on one output
      - The released multicast cell is sent. The output's unicast head waits
        for a later frame.
@@ -412,14 +410,17 @@ Meeting requests
        in progress is cut and lost. Beats of it that the source presents after
        the reset are discarded as misaligned beats and counted.
    * - core reset and an APB access to a core register
-     - The access ends with ``apb_pslverr``. A write takes effect completely
+     - The access ends with ``apb_pslverr``, unless ``rst_n`` asserts in its
+       last four ``apb_pclk`` cycles, when it may complete normally with the
+       result from before the reset. A write takes effect completely
        or not at all, and the outcome is unknown, so software rewrites it. ID
        is served in the APB domain and is not affected.
    * - core reset and a TAP start of MBIST
      - The start is dropped, or the run it began is stopped by the reset.
    * - APB reset and an APB access
      - The access is abandoned. A write already passed to the core takes
-       effect completely or not at all. A pulse shorter than an ``apb_pclk``
+       effect completely or not at all, and lands, if at all, before the
+       slave takes its next access. A pulse shorter than an ``apb_pclk``
        cycle just after the setup edge can still let the write through.
    * - TAP reset and an Update-DR of MBIST_CTRL
      - The run is requested completely, with the shifted mask, or not at all.

@@ -138,7 +138,7 @@ manager, and increments at every scheduling point, so the batch returned at the
 k-th point after either joins at input k mod 8. Under overload the batch
 returned at one point is therefore offered to inputs r, r+1, ..., 7 and then,
 in the frame after, to 0, ..., r-1. Every input is first in line once in eight
-frames, so the drops share out evenly. This is the exact rule, and the drop
+frames. This is the exact rule, and the drop
 rule above holds under it as stated. A cell is dropped only when the
 allocatable set is empty at its own allocation cycle, even if a pending batch
 is waiting.
@@ -156,11 +156,8 @@ multicast cell is dropped after allocation when its bitmap is zero or the queue
 is full at the push, and its address returns at the next scheduling point. A
 zero bitmap is counted as such even when the queue is also full.
 
-Queue entries are not shared out like buffer addresses. Entries released at a
-point go to the pushes that follow in phase order, and the first of them is
-input 6's (2*6+4 = 16, slot 0 of the next frame). Under sustained multicast
-overload input 6 therefore never drops for a full queue, and the other inputs
-share those drops.
+Queue entries are not shared out like buffer addresses. The entries that a
+release frees are offered in place order from input r (Multicast queue room).
 
 Appends and pushes happen in even cycles and removals only at the point (slot
 15), so a list's length counter and the queue's count never see both in one
@@ -350,30 +347,43 @@ status qualified by a synchronized done. Setup is signed off at SS (0.63 V,
 Resets
 ======
 
-Each domain has a ``reset_sync`` with two outputs:
+The core and APB domains each have a ``reset_sync`` with two outputs. Two
+``DFFASRHQNx1``, reset by the pin, release the synchronizer's output on the
+second clock edge after the pin is released.
 
-* ``rst_async_n`` is asserted asynchronously with the pin and released on the
-  second clock edge after the pin is released (two ``DFFASRHQNx1``). It gates
-  ``in_ready``, every egress output and the APB outputs, and resets the TAP
-  flops, which are not scanned.
-* ``rst_sync_n`` is ``rst_async_n`` passed through two more flops. It asserts
-  and releases synchronously, two edges after ``rst_async_n``, and lasts at
-  least two cycles however short the pin pulse. Every scanned flop takes it as
-  a synchronous reset, because the ASAP7 scan flop has no asynchronous reset
-  and because an asynchronous edge into a synchronous reset could land within
-  a macro write.
+* ``rst_sync_n`` is the synchronizer's output passed through two more flops.
+  It asserts and releases synchronously, two edges after the synchronizer's
+  output, and lasts at least two cycles however short the pin pulse. Every
+  scanned flop takes it as a synchronous reset, because the ASAP7 scan flop
+  has no asynchronous reset and because an asynchronous edge into a
+  synchronous reset could land within a macro write.
+* ``rst_async_n`` gates ``in_ready``, every egress output, the APB outputs and
+  the APB request into the core. It comes from two more ``DFFASRHQNx1`` that
+  the synchronizer's output resets, so it is asserted asynchronously with the
+  pin and released at the edge that releases ``rst_sync_n``. A pulse that
+  holds no clock edge makes ``rst_sync_n`` fall only as the synchronizer
+  releases, and the gate then stays closed until the synchronous reset has
+  cleared the flops behind it.
 
-In ``test_mode`` both outputs follow the pin directly.
+The TAP flops, which are not scanned, take ``tap_trst_n`` itself as their
+asynchronous reset. The pin is timed against ``tap_tck`` for recovery and
+removal within its input budget, so the TAP leaves Test-Logic-Reset by TMS
+from the first rising edge after the release, as IEEE 1149.1 requires. The
+falling-edge TDO flop takes its reset from a rising-edge flop that follows the
+pin, because the budget counts from the rising edge.
+
+In ``test_mode`` both outputs of each ``reset_sync`` follow the pin directly.
 
 A reset of one domain alone does the following:
 
 * Core (``rst_n``): ``in_ready`` and the egress outputs fall as the pin
-  asserts. Every queue is emptied, all 256 cells are freed, the counters are
+  asserts and stay low until the synchronous reset has acted. Every queue is emptied, all 256 cells are freed, the counters are
   cleared, and a running MBIST stops with ``done`` low. ``slot`` is 0 in the
   cycle that starts at the fourth ``clk`` edge after the pin is released. The
   group table keeps its contents.
 * APB (``apb_presetn``): the APB slave and its half of the crossing return to
-  idle, and ``apb_pready`` falls as the pin asserts.
+  idle, and ``apb_pready`` falls as the pin asserts and stays low until they
+  have been reset.
 * TAP (``tap_trst_n``): the TAP goes to Test-Logic-Reset with IDCODE selected
   and the MBIST mask at all ones. A run already started continues.
 
@@ -786,14 +796,14 @@ core at 38,470 um2, 239.868 by 160.380 um (3:2), and the die at 242.028 by
 change needs a reason from a report, a review or a failing test, named in its
 commit, and the outline follows it only if the scan-inserted area moves.
 
-Release 1.1: multicast queue room
-=================================
+Multicast queue room
+====================
 
-Release 1.0.3 hands the entries that a release frees to the pushes that follow
-in phase order, so input 6 is always first (design review, W1). Release 1.1
-changes that rule alone, as a functional ECO on release 1.0.3's routed
-database. Unicast and buffer-full behaviour, order within each kind, the
-cut-through latency and the throughput stay as released.
+Handing the entries that a release frees to the pushes that follow in phase
+order would make input 6 always first (design review, W1). The entries are
+therefore offered in place order, by the rule below. Release 1.1 brought this
+rule in as a functional ECO on release 1.0.3's routed database. From release
+1.2 it is part of the RTL, and the block is built with it.
 
 Rule
 ----
@@ -828,11 +838,12 @@ drops for no buffer.
   counted at their own input, and their addresses return at the next point.
 * A zero bitmap is still counted as such, whatever the count.
 * A core reset and MBIST clear r and the queue together, so the first frame
-  after either has r = 0 and an empty queue.
+  after either has r = 0 and an empty queue. After MBIST, r is 0 in the frame
+  in which done rises, and that frame's point advances it.
 * r advances whether or not an input sends. With only some inputs
   overloaded, the input after a run of idle ones is first more often, so the
-  even share is claimed for overload on every input only (release 1.1
-  review, E4).
+  even share is claimed for overload on every input only (design review,
+  E4).
 
 The queue still holds up to 32 cells. Below 25 cells no push is refused, so
 the rule changes nothing at light load, and the window, the release and the
@@ -841,98 +852,30 @@ scheduler are untouched.
 Logic
 -----
 
-The change is in ``queue_manager``. The allocator's index ``rotate_q`` (three
-flops) leaves ``cell_allocator`` as a new output, ``first_input``. The RTL
-states the rule as written above, ``queue_count + h(push_src_q,
-first_input) >= MCQ_DEPTH`` with h a function of six bits, in place of the
-queue's own ``count == 32``. ``push_valid`` and ``drop_full`` read
-``queue_full`` as before. No register is added or removed, so the scan chains
-and the clock tree stay as released.
+The rule is in ``queue_manager``. The allocator's index ``rotate_q`` (three
+flops) leaves ``cell_allocator`` as ``first_input``. The RTL states the rule
+as written above, ``queue_count + h(push_src_q, first_input) >= MCQ_DEPTH``
+with h a function of six bits, and ``push_valid`` and ``drop_full`` read the
+result as ``queue_full``.
 
 With t(x) = (x + 2) mod 8, an input's turn in the lookup's order, the rule is
 the same as
 
     full = count[6] | count[5] | (count[4] & count[3] & count[2:0] >= t(r) & t(p) < t(r))
 
-over every count from 0 to 127 and every p and r (enumerated, and proved by
-sign-off's equiv between the ECO's netlist and the patched RTL's synthesis).
-The ECO maps this form (``eco/queue_room.sv``), which is two 3-bit compares
-and an AND-OR: 24 cells on the release's LVT cells against the period,
-against 71 for the sum as written.
+over every count from 0 to 127 and every p and r (enumerated).
 
-The new cone reads ten flops, all in the queue manager: ``push_src_q[2:0]``,
-``u_allocator.rotate_q[2:0]`` and ``u_multicast.count_q[6:0]``. It feeds the
-same loads as the old ``count == 32`` term: the enables of the 32 queue
-entries, the count and the multicast drop counters. In the release the
-count's path into those loads had 39.5 ps of setup slack at SS on the
-release's extraction, and the new cone is deeper than the compare it
-replaces, with inputs up to 70 um apart (the allocator's index beside the
-allocator, the count beside the queue). run20, on the first form of the rule,
-read +27.0 ps on the global-route estimate after repair of the new cells and
--42.4 ps on extraction, because the estimate covers every net of the block,
-not only the new ones. The ECO stage therefore buffers each flop output that
-the new compare reads at the flop, repairs the new cells on the estimate, and
-then repairs setup once more on the routed change's own extraction by
-threshold swaps of the cells on the touched paths (``eco/tune.tcl``), which
-move no cell and change no wire.
+Release 1.1's gate change, its route and the bounds of its sign-off
+configuration are given in this document at commit ``4677c4c``, at which the
+ECO scripts in ``eco/`` run.
 
-Gate change
------------
+Timing models
+=============
 
-The ECO stage starts from release 1.0.3's final database. It finds the net of
-the old ``count == 32`` compare by its function (the gate that reads
-``count_q`` and drives the loads of ``push_valid`` and ``drop_full``), builds
-the new compare from kit cells next to ``u_multicast.count_q``, moves those
-loads onto it and deletes the gates that drove only the old compare. The new
-cells are placed legally beside the logic they join, with detailed placement
-confined to a window around them. The nets that the change left without
-wires are routed; every other net keeps its wire and guides as a regular
-net, so that the router checks its new wires against them, and the router
-routes again only the few held nets that it must to clear its own faults
-(14 in run21, listed by ``eco/route.tcl``). Fill is put back with the source
-type of the release's fill step, so that the floorplan rules count it as
-fill. Setup repair
-is confined to the new cells on the estimate and, on the routed change's
-extraction, to threshold swaps of cells on paths through the new cells; hold
-and slew are read after it and needed no repair in run21. There is no new
-global placement, clock tree or full route.
-
-The ECO's sign-off configuration keeps ports, pins, pin order, outline and
-the clock tree frozen against the release's final database. Its goals bound
-the change from above, from the gate change and the route stage's own count
-(run21); sign-off counts cells and nets of the netlist, not fill:
-
-=================  =====  ===============================================
-Figure             Bound  Derivation
-=================  =====  ===============================================
-``cells_added``    37     24 cells of the compare as mapped, and a buffer
-                          at each of the 13 flop outputs that it reads
-``cells_removed``  2      the drivers of ``count == 32`` and its
-                          complement, which load nothing else
-``cells_moved``    0      every cell of the release is locked
-``nets_rerouted``  70     sign-off counts new and removed nets and nets
-                          whose wire changed: the 37 output nets of the
-                          new cells, the 2 nets of the old compare, the
-                          17 nets of the release that the change left
-                          without wires (moved loads, flop outputs that
-                          the compare reads), and the 14 held nets that
-                          the router routed again to clear its own
-                          faults beside the new wires (run21)
-=================  =====  ===============================================
-
-The threshold swaps of the timing round count as ``cells_resized`` (4
-release cells in run21), which has no bound: it follows from the timing
-that extraction gives, not from the gate change.
-
-Release 1.1.1: timing models
-============================
-
-Release 1.1.1 is release 1.1's block with new timing models, and nothing
-before the views changes. The routed databases and netlists of releases 1.0.3
-and 1.1 stay byte-identical. The models that release 1.1 handed over carry
-the latest clock-to-output alone, only the functional mode, and arcs taken at
-ideal edges, so a chip cannot time hold on the slice's outputs, nor scan
-shift, capture or MBIST, with them (design review W13).
+Timing models that carry the latest clock-to-output alone, only the functional
+mode, and arcs taken at ideal edges do not let a chip time hold on the slice's
+outputs, nor scan shift, capture or MBIST (design review W13). The models are
+therefore built as follows.
 
 The chip needs, for each corner and each mode whose boundary arcs differ:
 
