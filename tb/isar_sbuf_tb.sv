@@ -159,6 +159,7 @@ module isar_sbuf_tb;
   localparam int TR_HOT   = 3;                // unicast to hot_out[i]
   localparam int TR_MCONE = 4;                // multicast to hot_group
   localparam int TR_SMALL = 5;                // multicast to one to three outputs, some unicast
+  localparam int TR_WORKLOAD = 6;             // half multicast over all 1,024 groups
 
   // TAP STATES
   localparam int TLR = 0, RTI = 1, SELDR = 2, CAPDR = 3, SHDR = 4, EX1DR = 5, PAUDR = 6, EX2DR = 7;
@@ -221,6 +222,7 @@ module isar_sbuf_tb;
   longint tp_beats;
   longint tp_cycles;
   real   tp_from_ns;
+  real   tp_tail_ns;
   real   tp_to_ns;
   int    lat_worst;
   int    lat_probes;
@@ -246,7 +248,11 @@ module isar_sbuf_tb;
     longint unsigned state;
 
     function new();
-      state = 64'h2545_F491_4F6C_DD1D;
+      reseed(0);
+    endfunction
+
+    function void reseed(int value);
+      state = 64'h2545_F491_4F6C_DD1D ^ 64'(value) * 64'h9E37_79B9_7F4A_7C15;
     endfunction
 
     function int unsigned next();
@@ -408,6 +414,12 @@ module isar_sbuf_tb;
           dest = 10'(mix_group(2 + rnd() % 7));
         end
       end
+      TR_WORKLOAD: begin
+        if (rnd() % 2 == 0) begin
+          mcast = 1;
+          dest = 10'(rnd());
+        end
+      end
       TR_PERM: dest[2:0] = 3'(perm_set[(src_seq[i] / 16) % 4][i]);
       TR_HOT: dest[2:0] = 3'(hot_out[i]);
       TR_MCONE: begin
@@ -444,6 +456,10 @@ module isar_sbuf_tb;
     grp_map[G_ZERO_TWO] = 8'h05;
     grp_map[G_LOW4] = 8'h0F;
     grp_map[G_HIGH4] = 8'hF0;
+  endfunction
+
+  function automatic void workload_groups();
+    foreach (grp_map[g]) grp_map[g] = random_bitmap(2 + rnd() % 7);
   endfunction
 
   function automatic bit [31:0] group_word(int w);
@@ -1249,13 +1265,21 @@ module isar_sbuf_tb;
     wait_frames(1);
   endtask
 
-  task automatic throughput_window(input int frames, output real pct);
+  // tp_tail_ns marks the start of the last tail frames
+  task automatic throughput_window(input int frames, output real pct, input int tail = 0);
     wait_slot(0);
     tp_beats = 0;
     tp_cycles = 0;
     tp_on = 1;
     tp_from_ns = $realtime;
-    wait_frames(frames);
+    tp_tail_ns = $realtime;
+    if (tail > 0) begin
+      wait_frames(frames - tail);
+      wait_slot(0);
+      tp_tail_ns = $realtime;
+      wait_frames(tail);
+    end
+    else wait_frames(frames);
     wait_slot(0);
     tp_on = 0;
     tp_to_ns = $realtime;
@@ -1376,23 +1400,52 @@ module isar_sbuf_tb;
   endtask
 
   // WORKLOAD
+  // Every window opens 600 frames after traffic starts, well past the 200 or so frames that
+  // the buffer takes to fill. The figure is the lowest window, and power takes the last
+  // frames of the first one.
+  localparam int WORKLOAD_SEEDS = 4;
+  localparam int WORKLOAD_WARMUP = 600;       // frames
+  localparam int WORKLOAD_WINDOW = 2000;      // frames
+  localparam int POWER_FRAMES = 128;
+
   task automatic test_workload();
     real pct;
-    write_group_words(0, 15);
-    write_group_words(248, 255);
-    traffic = TR_MIX;
-    gen_all(1, 100);
-    wait_frames(48);
-    throughput_window(128, pct);
-    $display("workload window: %0d beats in %0d cycles on 8 outputs", tp_beats, tp_cycles);
-    $display("FIGURE throughput_pct %0.2f", pct);
-    $display("FIGURE window_from_ns %0d", $rtoi(tp_from_ns));
-    $display("FIGURE window_to_ns %0d", $rtoi(tp_to_ns));
-    gen_all(0, 0);
-    wait_frames(3);
-    counters_check(8'hFF, 7'b0011101);
-    drain(200);
-    counters_check(8'hFF, 7'b0000010);
+    real lowest;
+    lowest = 100.0;
+    for (int k = 0; k < WORKLOAD_SEEDS; k++) begin
+      int run_seed;
+      run_seed = seed + k;
+
+      // every seed after the first starts from a core reset
+      if (k > 0) begin
+        core_reset_pulse(20);
+        wait_slot_known();
+        apb_first_after_core_reset($sformatf("workload seed %0d", run_seed));
+      end
+
+      // new table and traffic
+      util.reseed(run_seed);
+      workload_groups();
+      write_group_words(0, 255);
+      traffic = TR_WORKLOAD;
+      gen_all(1, 100);
+      wait_frames(WORKLOAD_WARMUP);
+
+      throughput_window(WORKLOAD_WINDOW, pct, k == 0 ? POWER_FRAMES : 0);
+      $display("workload seed %0d: %0d beats in %0d cycles on 8 outputs, %0.2f %%", run_seed, tp_beats, tp_cycles, pct);
+      if (pct < lowest) lowest = pct;
+      if (k == 0) begin
+        $display("FIGURE power_from_ns %0d", $rtoi(tp_tail_ns));
+        $display("FIGURE power_to_ns %0d", $rtoi(tp_to_ns));
+      end
+
+      gen_all(0, 0);
+      wait_frames(3);
+      counters_check(8'hFF, 7'b0011101);
+      drain(200);
+      counters_check(8'hFF, 7'b0000010);
+    end
+    $display("FIGURE throughput_pct %0.2f", lowest);
   endtask
 
   // PERMUTATION
@@ -2351,7 +2404,8 @@ module isar_sbuf_tb;
     scan_en = 0;
     test_mode = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if ($value$plusargs("seed=%d", seed)) util.state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    seed = 0;
+    if ($value$plusargs("seed=%d", seed)) util.reseed(seed);
     plan_groups();
     reset_all();
     case (test_name)
