@@ -789,8 +789,8 @@ module isar_sbuf_tb;
 
   // WATCHDOG
   initial begin
-    #400000;
-    $display("BENCH FAIL [%s] watchdog: run did not finish within 400 us", test_name);
+    #1000000;
+    $display("BENCH FAIL [%s] watchdog: run did not finish within 1 ms", test_name);
     $finish;
   end
 
@@ -1405,7 +1405,7 @@ module isar_sbuf_tb;
   // frames of the first one.
   localparam int WORKLOAD_SEEDS = 4;
   localparam int WORKLOAD_WARMUP = 600;       // frames
-  localparam int WORKLOAD_WINDOW = 2000;      // frames
+  localparam int WORKLOAD_WINDOW = 8000;      // frames
   localparam int POWER_FRAMES = 128;
 
   task automatic test_workload();
