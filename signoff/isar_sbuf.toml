@@ -20,3 +20,12 @@ plusargs = ["+test=mcast_share"]
 top = "mcast_share_tb"
 files = ["tb/mcast_share_tb.sv"]
 plusargs = ["+test=mcast_share_long"]
+
+# POWER
+# The activity is taken over the last 128 frames of the workload run's first steady-state
+# window, so that the power is that of full load and not of the group writes, resets and
+# drains around the windows.
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
