@@ -171,6 +171,8 @@ module isar_sbuf_tb;
   int    cyc;                   // cycle ending at the next clk edge
   bit    reset_seen;
   bit    in_reset;
+  bit    rst_fell;              // rst_n asserted since the last clk edge
+  bit    check_offers;          // every input offers a first beat after the release
   int    release_cyc;
   bit    slot_known;
   int    frame_base;
@@ -236,7 +238,6 @@ module isar_sbuf_tb;
 
   // TAP bookkeeping
   int    tap_state;
-  int    tap_hold;
   bit    tap_reset_seen;
   bit    tap_sampled;
 
@@ -451,20 +452,26 @@ module isar_sbuf_tb;
   endfunction
 
   // CORE CLOCK CHECKS AND DRIVERS
+  // A pin pulse between two edges is a reset in the cycle that holds it, which is also the
+  // release cycle.
   always @(posedge clk) begin
     int now;
+    bit held;
     now = cyc;
     cyc = cyc + 1;
-    if (!rst_n) core_reset_cycle(now);
-    else begin
-      if (in_reset) begin
-        in_reset = 0;
-        release_cyc = now;
-        ctr_lo = now;
-        ctr_hi = now;
-        ctr_margin = 0;
-      end
-      if (reset_seen) begin
+    held = !rst_n || rst_fell;
+    rst_fell = 0;
+    if (held) core_reset_cycle(now);
+    if (rst_n && in_reset) begin
+      in_reset = 0;
+      release_cyc = now;
+      ctr_lo = now;
+      ctr_hi = now;
+      ctr_margin = 0;
+    end
+    if (rst_n && reset_seen && !held) begin
+      if (now - release_cyc < 4) reset_exit_cycle(now);
+      else begin
         ingress_cycle(now);
         if (slot_known && slot_of(now) == 15 && model.running) step_model(now - 15);
         egress_cycle(now);
@@ -495,10 +502,48 @@ module isar_sbuf_tb;
       mbist_state = 0;
     end
     if (in_ready !== 8'h00) fail($sformatf("in_ready %02h during core reset", in_ready));
-    if (out_valid !== 0 || out_first !== 0 || out_last !== 0 || out_err !== 0 || out_data !== 0 ||
-        out_mcast !== 0 || out_dest !== 0 || out_len !== 0 || out_class !== 0 || out_src !== 0)
-      fail("egress outputs not zero during core reset");
+    if (!egress_zero()) fail("egress outputs not zero during core reset");
   endfunction
+
+  function automatic bit egress_zero();
+    return out_valid === 0 && out_first === 0 && out_last === 0 && out_err === 0 && out_data === 0 &&
+           out_mcast === 0 && out_dest === 0 && out_len === 0 && out_class === 0 && out_src === 0;
+  endfunction
+
+  // Cycle 0 holds the release. The synchronous reset has cleared the core only by cycle 4
+  // (slot 0), so the port gates stay closed in cycles 0 to 3.
+  function automatic void reset_exit_cycle(int now);
+    int       k;
+    int       first;
+    bit [7:0] busy;
+    k = now - release_cyc;
+    if (check_offers && (in_valid & in_first) !== 8'hFF)
+      fail($sformatf("bench: first beats offered at inputs %02h only, in cycle %0d after the core reset release",
+                     in_valid & in_first, k));
+    if ((in_valid & in_ready) !== 8'h00) begin
+      fail($sformatf("beats taken at inputs %02h in cycle %0d after the core reset release, still in reset",
+                     in_valid & in_ready, k));
+      check_offers = 0;
+    end
+    else if (in_ready !== 8'h00)
+      fail($sformatf("in_ready %02h in cycle %0d after the core reset release, still in reset", in_ready, k));
+    busy = '0;
+    first = 0;
+    for (int j = 7; j >= 0; j--) begin
+      busy[j] = seen_out(j) !== '0;
+      if (busy[j]) first = j;
+    end
+    if (busy != 0)
+      fail($sformatf("egress outputs %02h active in cycle %0d after the core reset release, still in reset; output %0d: %s",
+                     busy, k, first, describe(seen_out(first))));
+  endfunction
+
+  always @(negedge rst_n) begin
+    rst_fell = 1;
+    #0.01;
+    if (in_ready !== 8'h00 || !egress_zero())
+      fail($sformatf("in_ready %02h or egress outputs still up 10 ps after rst_n asserts", in_ready));
+  end
 
   // INGRESS MONITOR
   function automatic void ingress_cycle(int now);
@@ -520,8 +565,7 @@ module isar_sbuf_tb;
       slot_known = 1;
       model.start((frame_base - release_cyc - 4) >>> 4);
 
-      // two flops release rst_async_n and two more rst_sync_n, so slot 0 is the cycle that
-      // starts at the fourth clk edge after the pin rises
+      // slot 0 is the cycle that starts at the fourth clk edge after the pin rises
       if (((frame_base - release_cyc - 4) & 15) != 0)
         fail($sformatf("slot counter phase: slot 0 falls %0d cycles after the reset release, expected 4 (mod 16)",
                        (frame_base - release_cyc) & 15));
@@ -750,19 +794,14 @@ module isar_sbuf_tb;
     endcase
   endfunction
 
-  // The TAP stays in Test-Logic-Reset for two tck edges after tap_trst_n rises (reset synchronizer).
+  // The TAP follows TMS from the first tck edge after tap_trst_n rises.
   always @(posedge tap_tck) begin
     tap_sampled = tap_tdo;
     if (tap_reset_seen && tap_state != SHDR && tap_state != SHIR && tap_tdo !== 1'b0)
       fail($sformatf("tap_tdo high outside Shift-IR and Shift-DR (state %0d)", tap_state));
     if (!tap_trst_n) begin
       tap_state = TLR;
-      tap_hold = 2;
       tap_reset_seen = 1;
-    end
-    else if (tap_hold > 0) begin
-      tap_hold--;
-      tap_state = TLR;
     end
     else tap_state = tap_next(tap_state, tap_tms);
 
@@ -798,6 +837,8 @@ module isar_sbuf_tb;
   string     rq_what [$];
   int        apb_issued;
   int        apb_completed;
+  int        apb_waits;         // wait states of the last transfer
+  real       apb_setup_ns;      // setup edge of the last transfer
   bit [31:0] rs_data;
   bit        rs_err;
   bit        rs_done;
@@ -896,13 +937,16 @@ module isar_sbuf_tb;
     apb_pwrite = write;
     apb_paddr = addr;
     apb_pwdata = write ? wdata : rnd();
+    // The master shares apb_presetn and drops the transfer as the pin asserts, since a pulse
+    // may hold no clock edge.
     lo = cyc;
-    @(posedge apb_pclk);
+    @(posedge apb_pclk or negedge apb_presetn);
+    apb_setup_ns = $realtime;
     if (apb_presetn) begin
       @(negedge apb_pclk);
       apb_penable = 1;
       forever begin
-        @(posedge apb_pclk);
+        @(posedge apb_pclk or negedge apb_presetn);
         if (!apb_presetn) break;
         if (apb_pready) begin
           done = 1;
@@ -918,7 +962,8 @@ module isar_sbuf_tb;
       end
     end
     hi = cyc;
-    @(negedge apb_pclk);
+    apb_waits = waits;
+    if (apb_presetn) @(negedge apb_pclk);
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 1'(rnd());
@@ -997,6 +1042,36 @@ module isar_sbuf_tb;
         rs_hi = hi;
         rs_id = id;
         apb_completed++;
+      end
+    end
+  end
+
+  // APB RESET MONITOR
+  // outputs low up to the fourth apb_pclk edge after the release
+  bit apb_gate_closed;
+  int apb_release_edges;
+
+  function automatic void apb_gate_check(string when);
+    if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)
+      fail($sformatf("APB slave outputs up %s: pready %0b pslverr %0b prdata %08h", when, apb_pready,
+                     apb_pslverr, apb_prdata));
+  endfunction
+
+  always @(negedge apb_presetn) begin
+    apb_gate_closed = 1;
+    apb_release_edges = 0;
+    #0.01;
+    apb_gate_check("10 ps after apb_presetn asserts");
+  end
+
+  always @(posedge apb_pclk) begin
+    if (apb_gate_closed) begin
+      if (!apb_presetn) apb_gate_check("during the APB reset");
+      else begin
+        apb_release_edges++;
+        apb_gate_check($sformatf("in the apb_pclk cycle before edge %0d after the APB reset release",
+                                 apb_release_edges));
+        if (apb_release_edges == 4) apb_gate_closed = 0;
       end
     end
   end
@@ -1657,6 +1732,7 @@ module isar_sbuf_tb;
     int        hi;
     bit        done;
     int        id;
+    int        pulse_cyc;
     write_group_words(0, 15);
     write_group_words(32, 36);
     write_group_words(248, 255);
@@ -1749,6 +1825,28 @@ module isar_sbuf_tb;
     group_check(0, 15, "group word kept over core resets");
     wait_frames(20);
 
+    // pin pulse between two clk edges, mid-cell at line rate
+    traffic = TR_UNI;
+    wait_frames(4);
+    wait_slot(7);
+    @(posedge clk);
+    #0.05;
+    if (out_valid == 0 || in_valid != 8'hFF) fail("bench: ports idle at the core reset pulse");
+    pulse_cyc = cyc;
+    rst_n = 0;
+    #0.25;
+    rst_n = 1;
+
+    // every source drops its cut cell, so a first beat is offered in every cycle from here on
+    for (int i = 0; i < 8; i++) flush_source(i);
+    check_offers = 1;
+    wait_cycles(2);
+    wait_slot_known();
+    check_offers = 0;
+    if (release_cyc != pulse_cyc) fail("bench: the core reset pulse between clk edges was not seen");
+    traffic = TR_MIX;
+    apb_first_after_core_reset("core reset pulse between clk edges");
+
     // a core reset stops an MBIST run (group macro left out, so the table stays valid)
     mbist_request(0);
     apb_raw(1, A_MBIST_CTRL, 32'h03FF_0001, data, err, lo, hi, done);
@@ -1781,6 +1879,27 @@ module isar_sbuf_tb;
   endtask
 
   // APB AND TAP RESETS
+  // IDCODE read from the first tck edge after tap_trst_n rises
+  task automatic tap_reset_exit(input int edges, input real offset_ns);
+    bit [63:0] tdo;
+    bit [31:0] value;
+    tap_bits(1, 64'h1, '0, tdo);
+    @(negedge tap_tck);
+    #2.0;
+    tap_trst_n = 0;
+    tap_state = TLR;
+    repeat (edges) @(posedge tap_tck);
+    #(offset_ns);
+    tap_trst_n = 1;
+
+    // Run-Test/Idle, Select-DR-Scan, Capture-DR, 32 shifts and Update-DR
+    tap_bits(37, (64'h1 << 1) | (64'h1 << 35) | (64'h1 << 36), '0, tdo);
+    value = tdo[35:4];
+    if (value !== IDCODE_VALUE)
+      fail($sformatf("IDCODE from the first tck edge after tap_trst_n (%0d-edge low time, released %0.1f ns after the last edge) shifted out %08h",
+                     edges, offset_ns, value));
+  endtask
+
   task automatic test_apb_tap_reset();
     bit [31:0] data;
     bit [31:0] dout;
@@ -1791,6 +1910,7 @@ module isar_sbuf_tb;
     bit        done;
     int        id;
     bit [63:0] tdo;
+    real       release_ns;
     write_group_words(0, 15);
     write_group_words(32, 36);
     write_group_words(248, 255);
@@ -1842,6 +1962,39 @@ module isar_sbuf_tb;
     apb_expect(A_ID, ID_VALUE, '1, "ID after the second APB reset");
     group_check(0, 3, "group word after APB resets");
 
+    // APB pulse between two pclk edges while a group write waits for the core
+    write_group_words(125, 125);
+    apb_align();
+    fork
+      group_write(125, 32'h6B2D_90E4, err, id);
+      begin
+        @(posedge apb_pclk);
+        #27.0;
+        apb_presetn = 0;
+        #0.2;
+        apb_presetn = 1;
+        release_ns = $realtime;
+      end
+    join
+
+    // MBIST_CTRL read set up at the second pclk edge after the release
+    apb_raw(0, A_MBIST_CTRL, '0, data, err, lo, hi, done);
+    if (apb_setup_ns - release_ns < 10.0 || apb_setup_ns - release_ns > 20.0)
+      fail($sformatf("bench: MBIST_CTRL read set up %0.1f ns after the APB reset release", apb_setup_ns - release_ns));
+    if (!done) fail("MBIST_CTRL read after an APB reset pulse did not complete");
+    else if (err) fail("MBIST_CTRL read after an APB reset pulse ended with pslverr");
+    else if (data !== 32'h07FF_0000)
+      fail($sformatf("MBIST_CTRL read after an APB reset pulse gave %08h, expected 07ff0000", data));
+
+    // The slave is held in reset up to the fourth pclk edge after the release and takes the read
+    // at the fifth. The request and its acknowledge then cross two flops each, so the read
+    // needs six wait states or more.
+    $display("MBIST_CTRL read after an APB reset pulse: %0d wait states", apb_waits);
+    if (done && apb_waits < 6)
+      fail($sformatf("MBIST_CTRL read after an APB reset pulse ended after %0d wait states, before the crossing",
+                     apb_waits));
+    group_settle(id, 125);
+
     // TAP reset in the middle of Shift-IR
     tap_logic_reset();
     tap_check_idcode("IDCODE after Test-Logic-Reset");
@@ -1876,7 +2029,18 @@ module isar_sbuf_tb;
 
     wait_frames(10);
     drain(200);
-    counters_check(8'hFF, 7'b1111111);
+
+    // TAP leaving Test-Logic-Reset on the first tck edge after tap_trst_n rises, run beside the
+    // counter reads because the TAP shares nothing with them
+    fork
+      counters_check(8'hFF, 7'b1111111);
+      begin
+        tap_reset_exit(1, 0.1);
+        tap_reset_exit(2, 1.9);
+        tap_reset_exit(3, 1.0);
+        tap_reset_exit(1, 1.9);
+      end
+    join
   endtask
 
   // APB
@@ -2296,6 +2460,8 @@ module isar_sbuf_tb;
     cyc = 0;
     reset_seen = 0;
     in_reset = 0;
+    rst_fell = 0;
+    check_offers = 0;
     release_cyc = 0;
     slot_known = 0;
     frame_base = 0;
@@ -2320,8 +2486,11 @@ module isar_sbuf_tb;
     ctr_lo = 0;
     ctr_hi = 0;
     ctr_margin = 0;
+    apb_gate_closed = 0;
+    apb_release_edges = 0;
+    apb_waits = 0;
+    apb_setup_ns = 0.0;
     tap_state = TLR;
-    tap_hold = 2;
     tap_reset_seen = 0;
     tap_sampled = 0;
     for (int i = 0; i < 8; i++) begin
