@@ -327,6 +327,20 @@ by the workload run. A unicast permutation at line rate must give 100% with no
 drop, since each output then needs exactly one cell a slot and the buffer holds
 only a few cells per input.
 
+The workload run measures in steady state. It writes all 1,024 groups with
+bitmaps of two to eight outputs (the count uniform, the outputs uniform),
+sends half of the cells multicast to a uniform group and the rest unicast to a
+uniform output, and waits 600 frames after traffic starts, well past the 200
+or so frames in which the buffer fills. It then counts egress beats over
+8,000 frames, for four seeds, each with its own group table after a core
+reset, and reports the lowest. The four windows gave 98.95%, 97.68%, 98.40% and
+98.25%, so the block misses the goal at 97.68%. The cause is argued from the
+rules and was not traced in the runs. The window releases multicast first and
+unicast heads fill the rest, so the outputs that the multicast bitmaps cover
+least find their lists empty while the lists of the others hold the buffer.
+A list has no length limit, and nothing reserves buffer for an output whose
+list is short. The miss stands in ``signoff/pending``.
+
 Clocks
 ======
 
@@ -692,8 +706,8 @@ PASS`` and gave byte-identical databases, so its figures are the same.
    * - throughput
      - 99% of egress beats in the workload, 100% with no drop under unicast
        permutation
-     - 99.71% in ``workload``, 100% with no drop in
-       ``permutation`` (run18 sign-off)
+     - 97.68% in ``workload`` (lowest of four steady-state windows, goal
+       missed), 100% with no drop in ``permutation`` (bench)
 
 The plan put the cost of a multicast queue entry at about 65 cells. The two
 syntheses measure about 150 (65,936 cells at a depth of 64 against 61,151 at
