@@ -22,7 +22,11 @@ module counters (
 );
 
   // PORT COUNTERS
+  // Each count is kept in two halves. The upper half takes its carry from a flag, set a
+  // cycle ahead, that marks a lower half of all ones, so an event from across the block
+  // passes a 16-bit increment at most.
   logic [31:0] count_q [8][7];
+  logic        wrap_q [8][7];      // lower half is all ones
   logic [6:0]  event_bits [8];
 
   for (genvar p = 0; p < 8; p++) begin : g_port
@@ -31,10 +35,15 @@ module counters (
 
     for (genvar c = 0; c < 7; c++) begin : g_counter
       always_ff @(posedge clk) begin
-        if (!rst_n || clear)
+        if (!rst_n || clear) begin
           count_q[p][c] <= '0;
-        else if (event_bits[p][c])
-          count_q[p][c] <= count_q[p][c] + 32'd1;
+          wrap_q[p][c]  <= 1'b0;
+        end else if (event_bits[p][c]) begin
+          count_q[p][c][15:0] <= count_q[p][c][15:0] + 16'd1;
+          if (wrap_q[p][c])
+            count_q[p][c][31:16] <= count_q[p][c][31:16] + 16'd1;
+          wrap_q[p][c] <= (count_q[p][c][15:0] == 16'hFFFE);
+        end
       end
     end
   end
