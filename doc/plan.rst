@@ -810,6 +810,17 @@ core at 38,470 um2, 239.868 by 160.380 um (3:2), and the die at 242.028 by
 change needs a reason from a report, a review or a failing test, named in its
 commit, and the outline follows it only if the scan-inserted area moves.
 
+Release 1.2 changes the RTL for three such reasons. It carries release 1.1's
+room rule (Multicast queue room) in the RTL, it repairs two reset exits that
+bench cases showed (Resets), and it splits each event counter. The counters
+take their events from ports across the block, and in run25 synthesis rippled
+a 32-bit carry with the event at its head, which missed setup by 105.6 ps at
+global route. Each count now keeps its upper half's carry in a flag that is
+set a cycle ahead and marks a lower half of all ones, so an event passes a
+16-bit increment at most, and the count read over APB is unchanged. The
+flag's carry is reached only after 65,536 events on one counter, which no
+bench run reaches, as with the upper half of the count before.
+
 Multicast queue room
 ====================
 
