@@ -300,3 +300,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - clean
      - as run22
      - release 1.1.1: SIGNOFF PASS (28, 29 and ``--release`` 30 passed), own checks 10 of 10 and views on both releases; every database byte-identical to run22's; every model within +2.5 / -8.0 ps of the block, the shift model with ``rst_n`` and ``apb_presetn`` as combinational arcs; chains within 0.35 ps; the writer's models fail
+   * - `run25 <run25_counters.rst>`_
+     - ``make final`` from a fresh clone at ``d20918b`` (release 1.2's first RTL), stopped at global route
+     - -105.6 (global route)
+     - -1,134.1
+     - -7.9 (FF, global route)
+     - -
+     - -
+     - -
+     - ABC rippled the cell-out counters' carry behind the events' long wires; the counters take a registered upper-half carry (``e472d49``), and run26 starts again from synthesis
