@@ -255,18 +255,16 @@ list, and the other rows were read from the reports and records named.
        outputs (one to four cells released a frame) input 6 drops none, input
        7 drops 36 and inputs 0 to 5 drop 57 to 59 of 64. Buffer-full drops in
        the same run are fair (74 to 104 of 710 an input).
-     - It is release 1.0.3's specified outcome (Isar-SBUF interface, Drops),
-       and release 1.0.3's RTL is frozen. Fixed in release 1.1's RTL
-       (``eco/rtl.patch``): freed entries are offered in place order from the
-       rotating first input. In run21 the share bench on the patched copy
-       passes all three overload runs (51 to 53 of 417 and 46 to 53 of 390
-       multicast-queue-full drops an input) and its 512-frame run, and
-       release 1.1 is signed off (run21, and from a fresh clone in run22).
-     - ``make bench-mcast-share``, which fails on both multicast runs of the
-       frozen RTL and stays in as release 1.0.3's listed miss; the ECO
-       configuration's extra benches on the patched copy. The bench case
-       ``drops`` prints the same shares but fails only when there are no
-       drops at all.
+     - Fixed. Freed entries are offered in place order from the rotating
+       first input (the plan, Multicast queue room). Release 1.1 made the
+       change as an ECO on release 1.0.3's routed database, and release 1.2
+       builds it from the RTL. In run21 the share bench passed all three
+       overload runs (51 to 53 of 417 and 46 to 53 of 390
+       multicast-queue-full drops an input) and its 512-frame run.
+     - ``make bench-mcast-share`` and the two extra benches of the sign-off
+       configuration, which failed on both multicast runs of release
+       1.0.3's RTL. The bench case ``drops`` prints the same shares but fails
+       only when there are no drops at all.
    * - W2
      - The queue manager pipeline model is cut down
      - ``qm_pipeline.m`` has three cells, inputs 0 and 5, outputs 0 and 7 and
@@ -578,4 +576,63 @@ Each finding below was shown by a failing case.
        inputs.
      - fixed
      - the shift model checks at SS and FF
+
+Release 1.2 review
+==================
+
+Release 1.2 builds the block from the RTL with release 1.1's rule, and
+repairs what bench cases written from the interface notes showed in the
+released RTL. Each finding below was shown by a failing case or a report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 16 16
+
+   * - #
+     - Finding and failing case
+     - Fix
+     - Status
+     - Covered by
+   * - R1
+     - A ``rst_n`` or ``apb_presetn`` pulse that holds no rising clock edge
+       opened ``in_ready``, the egress outputs, the APB outputs and the APB
+       request for one cycle before the synchronous reset cleared the flops
+       behind them. The port gate was released from the synchronizer's
+       output, at the edge at which ``rst_sync_n`` only fell. On the released
+       RTL, ``in_ready`` read 0xFF and every egress port sent a beat of a cut
+       cell in the cycle from the second edge after the release, and an
+       MBIST_CTRL read set up in the second ``apb_pclk`` cycle after the
+       release completed at once with 0.
+     - Two more stages, reset by the synchronizer's output, release the gate
+       at the edge that releases ``rst_sync_n`` (the plan, Resets).
+     - fixed
+     - bench ``core_reset`` and ``apb_tap_reset``
+   * - R2
+     - After ``tap_trst_n`` the TAP ignored TMS on the first two rising
+       ``tap_tck`` edges, because its flops took the release of a reset
+       synchronizer. A scan of IDCODE started at the first edge read 0.
+     - The TAP flops take ``tap_trst_n`` itself, timed for recovery and
+       removal against ``tap_tck``. The falling-edge TDO flop takes its
+       reset from a rising-edge flop that follows the pin.
+     - fixed
+     - bench ``apb_tap_reset``, four release offsets
+   * - R3
+     - The workload run measured throughput 48 frames after traffic started,
+       while the buffer was still filling, and on 96 groups. In steady state,
+       on 1,024 groups as the plan defines the workload, the lowest of four
+       8,000-frame windows is 97.68% against the 99% goal.
+     - The workload run measures in steady state (the plan, Throughput).
+       No design change is made for the miss.
+     - open, in ``signoff/pending``
+     - bench ``workload``
+   * - R4
+     - The first layout of this RTL (run25) missed setup by 105.6 ps at
+       global route on the cell-out counters, because synthesis rippled the
+       32-bit carry behind the events' long wires. The same RTL had 130 ps
+       more slack on that path in release 1.1.1's synthesis, so the margin
+       rested on ABC's choices.
+     - Each counter's upper half takes its carry from a flag set a cycle
+       ahead (the plan, RTL freeze).
+     - fixed
+     - run26's timing
 
