@@ -296,6 +296,7 @@ module isar_sbuf_tb;
   localparam int SRC_CELL = 0;
   localparam int SRC_FRAGMENT = 1;
   localparam int SRC_IDLE = 2;
+  localparam int SRC_GAPPED = 3;
 
   int        cq_kind [8][$];
   int        cq_seq [8][$];
@@ -331,6 +332,11 @@ module isar_sbuf_tb;
   // beats without a first flag, as left over from a broken cell (n in the bubble field)
   function automatic void push_fragment(int i, int n);
     post(i, SRC_FRAGMENT, 0, '0, 16'(n), '0);
+  endfunction
+
+  // cell with in_valid low in place of the beats marked in gaps (beat 0 is always sent)
+  function automatic void push_gapped(int i, int j, bit [15:0] gaps);
+    post(i, SRC_GAPPED, 0, {7'(rnd()), 3'(j)}, gaps & 16'hFFFE, '0);
   endfunction
 
   function automatic void push_idle(int i, int n);
@@ -382,6 +388,7 @@ module isar_sbuf_tb;
         b = '0;
         b.bubble = 1;
         src_q[i].push_back(b);
+        if (kind == SRC_GAPPED) continue;
       end
       b.bubble = 0;
       b.first  = (k == 0) || first[k];
@@ -1755,6 +1762,49 @@ module isar_sbuf_tb;
     gen_all(0, 0);
     drain(30);
     counters_check(8'hFF, 7'b1100011);
+
+    // counters across the 16-bit boundary
+    // Cells with beats 1 to 15 missing raise COUNT[p][5] by 15 a frame, so 4,369 of them
+    // leave its lower half at all ones with the wrap flag set.
+    counters_clear();
+    wrap_cells(4369, 16'hFFFE);
+    wrap_expect(32'h0000_FFFF, 4369, "lower half full");
+
+    // clear with the flag set
+    counters_clear();
+    for (int p = 0; p < 8; p++)
+      for (int c = 0; c < 7; c++) counter_expect(p, c, 0, "after a clear with the wrap flag set");
+    wrap_cells(1, 16'h0002);
+    wrap_expect(32'h0000_0001, 1, "first event after a clear with the wrap flag set");
+
+    // carry into the upper half
+    wrap_cells(4369, 16'hFFFE);
+    wrap_expect(32'h0001_0000, 4370, "carry into the upper half");
+    wrap_cells(1, 16'hFFFE);
+    wrap_expect(32'h0001_000F, 4371, "after the carry");
+  endtask
+
+  task automatic counter_expect(input int p, input int c, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    counter_value(p, c, data);
+    if (data !== value) fail($sformatf("%s: COUNT[%0d][%0d] reads %08h, expected %08h", what, p, c, data, value));
+  endtask
+
+  // each input sends to its own output, which keeps the drop counters at zero
+  task automatic wrap_cells(input int n, input bit [15:0] gaps);
+    at_frame_start();
+    for (int i = 0; i < 8; i++)
+      for (int k = 0; k < n; k++) push_gapped(i, i, gaps);
+    drain(n + 40);
+  endtask
+
+  task automatic wrap_expect(input bit [31:0] missing, input int cells_in, input string what);
+    for (int p = 0; p < 8; p++) begin
+      counter_expect(p, C_IN, cells_in, what);
+      counter_expect(p, C_OUT, cells_in, what);
+      counter_expect(p, C_MISSING, missing, what);
+      counter_expect(p, C_MISALIGNED, 0, what);
+    end
   endtask
 
   // CORE RESET
