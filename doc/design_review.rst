@@ -205,9 +205,15 @@ the case or report that shows it.
 Surviving mutants
 =================
 
-Three of the 30 mutants drawn by the sign-off run over all modules survive
-every bench run. Each was read against the specification, and none changes
-what the ports show, so no test can catch it.
+On release 1.2's RTL, four of the 30 mutants drawn by the sign-off run over
+all modules survive every bench run, and one of the 20 in control logic. Two
+were read against the specification and change nothing that the ports show,
+so no test can catch them. The other three sit in the wrap flags of the event
+counters, and the ports show them only after 65,536 events on one counter.
+The bench carries the missing-beat counters of every port across that
+boundary (``ingress_errors``), but the misaligned-beat and no-buffer-drop
+counters count at most one event a frame, so a run would need about a
+million cycles to reach them. Those three stand as a weakness of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +234,17 @@ what the ports show, so no test can catch it.
      - a cell dropped for a zero bitmap still writes its error flag
      - the address is free, and its next owner writes the flag before any
        output samples it
+   * - ``counters.sv``, bit 0 of the flag index stuck at 0 in the count's
+       increment; a bit of the flag's write address inverted
+     - the misaligned-beat counter of one port takes another counter's flag
+       (draws 9 and 23)
+     - the ports show it only after 65,536 misaligned beats at one port,
+       which no bench run reaches
+   * - ``counters.sv``, a no-buffer-drop event stuck at 0 in the flag's clear
+       (control logic)
+     - port 2's no-buffer-drop flag is not cleared by a clear or reset with
+       no drop in the same cycle (draw 95)
+     - the ports show it only after 65,535 no-buffer drops at port 2
 
 Open weaknesses
 ===============
