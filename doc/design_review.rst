@@ -240,10 +240,10 @@ million cycles to reach them. Those three stand as a weakness of the bench.
        (draws 9 and 23)
      - the ports show it only after 65,536 misaligned beats at one port,
        which no bench run reaches
-   * - ``counters.sv``, a no-buffer-drop event stuck at 0 in the flag's clear
-       (control logic)
-     - port 2's no-buffer-drop flag is not cleared by a clear or reset with
-       no drop in the same cycle (draw 95)
+   * - ``counters.sv``, a no-buffer-drop event stuck at 0 in the enable of
+       the flag's write (control logic)
+     - port 2's no-buffer-drop flag is never set, so the upper half of that
+       count never increments (draw 95)
      - the ports show it only after 65,535 no-buffer drops at port 2
 
 Open weaknesses
