@@ -106,11 +106,13 @@ $(VIEWS_NETLIST_CHECK_LOGS): $(VIEWS_LOGS)/check_%.log: $(VIEWS) FORCE
 # Each mode and corner is timed as the chip sees it, once on the routed netlist with its
 # SPEF and once on the model that serves the mode, and the figures are compared.
 MODEL_CHECK_RUN = $(VIEWS_RUN) VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*))
+# The pipe status is set outside the group, which runs in a subshell of its own, so that a
+# failing step is not hidden behind tee.
 $(VIEWS_LOGS)/check_model_%.log: $(VIEWS) FORCE
-	{ $(MODEL_CHECK_RUN) MODEL_CHECK_STEP=block $(OPENROAD_VIEWS) flow/model_check.tcl \
+	set -o pipefail; { $(MODEL_CHECK_RUN) MODEL_CHECK_STEP=block $(OPENROAD_VIEWS) flow/model_check.tcl \
 	  && $(MODEL_CHECK_RUN) MODEL_CHECK_STEP=model $(OPENROAD_VIEWS) flow/model_check.tcl \
 	  && $(MODEL_CHECK_RUN) MODEL_CHECK_STEP=compare $(OPENROAD_VIEWS) flow/model_check.tcl; } 2>&1 | tee $@
-	! grep -E '^\[(ERROR|WARNING)' $@
+	! grep -E '^(\[(ERROR|WARNING)|Error)' $@
 
 # The failing case: the writer's functional models, latest arcs alone, in func and shift at
 # both corners, against the block's figures of the check above. Each comparison must fail,
