@@ -13,13 +13,12 @@ the content of its inputs changes. Ports and registers are specified in the
 Isar-SBUF interface notes, and clocks, power, bumps and the keep-out in the
 Isar-SBUF integration notes.
 
-Every figure here names the run that measured it. Most come from run18,
-which is release 1.0.2, and a figure that run18 did not measure again keeps
-the run that did. run19, release 1.0.3, is ``make signoff`` from an empty
-``build/`` at ``e93f162``. Its databases, netlists, Liberty, LEF and flat SDC
-are byte-identical to run18's, and its SPEF differ only in the date line. Its
-sign-off gave the same verdicts and figures (``runs/run19_closure.rst``), so
-run18's figures here are the release's.
+Every figure here names the run that measured it. run26 is release 1.2, built
+from the RTL by ``make signoff`` from an empty ``build/`` (``runs/run26_release.rst``),
+and its figures are the block's. A figure that run26 did not measure again
+keeps the earlier run that did, run18 for most, and describes release
+1.0.3's block, whose ports, pins, pin order, outline and floorplan release
+1.2 keeps.
 
 Views
 =====
@@ -50,27 +49,6 @@ Views
      - flat constraints of the block, one file per mode
    * - ``scan_chains.txt`` (in ``build/flow/``)
      - the order of every scan chain, written by ``make scan``
-
-Release 1.1 views
------------------
-
-Release 1.1 is a functional ECO on release 1.0.3's routed database
-(``doc/plan.rst``, Release 1.1). ``make eco-change`` writes its database,
-DEF, GDS and netlist into ``build/eco/`` (``6_final.*``), and ``make
-eco-views`` and ``make eco-views-check`` write and read back the same set of
-views as above in ``build/eco/views/``, from the ECO's final database. The
-outline, pins, pin order, ports, clock tree and scan chains are those of
-release 1.0.3 (sign-off's frozen check on ports, pins, pin order, outline and
-clock tree, run21), and run21's ECO abstract is byte-identical to release
-1.0.3's; the flat ``func`` SDC differs only in the register clock pin that
-the port delays name as reference pin, and
-``build/eco/scan_chains.txt`` is a copy of the release's chain list. The
-netlist differs in the multicast queue's room compare (37 cells added, 2
-removed) and in four release cells swapped to SLVT on the touched paths; the
-timing models and SPEF are those of the changed block. Release 1.1 is signed
-off (run21, and again from a fresh clone in run22, where its views and
-views-check passed once more), and a chip that takes it replaces every view of release 1.0.3 by
-the ECO's.
 
 Pin order
 =========
@@ -329,20 +307,18 @@ two-flop synchronizers, which are not scanned.
   a chain of n flops leaves ``scan_out`` inverted when n - i is odd. A flush
   through a chain of odd length comes out inverted.
 
-Chains of run18
+Chains of run26
 ---------------
 
-The table is taken from run18's ``scan_chains.txt``. We traced every chain on
-run18's ``6_final.v`` from ``scan_in[k]`` through the SI pins, the buffers
-that the repairs put between them and the two latches to ``scan_out[k]``, and
-the trace agrees with the file flop by flop. Positions count from 0 next to
-``scan_in``, and a latch sits between the position given and the next. In all,
-9,941 flops and 2 latches, with the ``apb_pclk`` run of 83 flops in chain 1.
-run18 routes the placed netlist of run14 to run17, so its ``scan_chains.txt``
-is identical to theirs. The ECO of run18 put an ``HB1xp67`` in front of 126 SI
-pins, every one that had less than 15 ps of hold in ``shift`` after the hold
-repair (2 to 16 a chain), and its hold stage added none. The buffers change
-no order.
+The table is taken from run26's ``scan_chains.txt``. The scan shift
+simulation of the own checks shifts a pattern through every chain of run26's
+``6_final.v`` from ``scan_in[k]`` to ``scan_out[k]``, through the buffers that
+the repairs put between the SI pins and the two latches. Positions count from
+0 next to ``scan_in``, and a latch sits between the position given and the
+next. In all, 9,997 flops and 2 latches, with the ``apb_pclk`` run of 83 flops
+in chain 1. The ECO of run26 put a hold buffer in front of the 122 SI pins
+that had less than 15 ps of hold in ``shift`` after its hold repair, and its
+hold stage added none. The buffers change no order.
 
 .. list-table::
    :header-rows: 1
@@ -356,117 +332,117 @@ no order.
      - Lockup latches
      - Flush
    * - ``scan_in[0]``, ``scan_out[0]``
-     - 621
-     - ``g_bank[1].u_bank.wdata_q[75]$_DFF_P_``
-     - ``g_ingress[2].u_ingress.beat_q[45]$_DFFE_PP_``
+     - 624
+     - ``g_bank[0].u_bank.wdata_in[918]$_DFFE_PP_``
+     - ``g_ingress[0].u_ingress.beat_q[5]$_DFFE_PP_``
      - ``clk``
      - none
-     - inverted
+     - true
    * - ``scan_in[1]``, ``scan_out[1]``
-     - 621
-     - ``u_control.access[40]$_DFFE_PP_``
-     - ``g_bank[0].u_bank.wdata_in[337]$_DFFE_PP_``
+     - 625
+     - ``g_bank[0].u_bank.wdata_in[435]$_DFFE_PP_``
+     - ``g_bank[0].u_bank.wdata_in[662]$_DFFE_PP_``
      - ``clk``, ``apb_pclk`` (8 to 90), ``clk``
      - ``scan_lockup_1_0`` (``clk``) after 7, ``scan_lockup_1_1`` (``apb_pclk``) after 90
      - inverted
    * - ``scan_in[2]``, ``scan_out[2]``
-     - 621
-     - ``g_bank[0].u_bank.wdata_in[635]$_DFFE_PP_``
-     - ``u_control.u_counters.count_q[1][177]$_SDFFCE_PN0P_``
+     - 625
+     - ``g_bank[0].u_bank.wdata_in[691]$_DFFE_PP_``
+     - ``u_control.u_counters.count_q[1][54]$_SDFFCE_PN0P_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[3]``, ``scan_out[3]``
-     - 622
-     - ``u_control.u_counters.count_q[4][83]$_SDFFCE_PN0P_``
-     - ``g_bank[0].u_bank.wdata_in[258]$_DFFE_PP_``
+     - 625
+     - ``g_bank[3].u_bank.wdata_q[21]$_DFF_P_``
+     - ``g_bank[0].u_bank.wdata_in[256]$_DFFE_PP_``
      - ``clk``
      - none
-     - true
+     - inverted
    * - ``scan_in[4]``, ``scan_out[4]``
-     - 621
-     - ``g_bank[0].u_bank.wdata_in[266]$_DFFE_PP_``
-     - ``g_ingress[0].u_ingress.ev_misaligned$_SDFF_PN0_``
+     - 625
+     - ``g_bank[0].u_bank.wdata_in[261]$_DFFE_PP_``
+     - ``u_control.u_counters.wrap_q[2][6]$_SDFFCE_PN0P_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[5]``, ``scan_out[5]``
-     - 621
-     - ``u_control.u_counters.count_q[0][34]$_SDFFCE_PN0P_``
-     - ``u_control.u_counters.count_q[1][46]$_SDFFCE_PN0P_``
-     - ``clk``
-     - none
-     - inverted
-   * - ``scan_in[6]``, ``scan_out[6]``
-     - 622
-     - ``u_qm.list_head[42]$_DFFE_PP_``
-     - ``u_control.u_counters.count_q[0][194]$_SDFFCE_PN0P_``
+     - 624
+     - ``u_control.u_counters.count_q[2][173]$_SDFFCE_PN0P_``
+     - ``u_control.u_counters.count_q[2][46]$_SDFFCE_PN0P_``
      - ``clk``
      - none
      - true
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - 625
+     - ``u_qm.list_length[13]$_DFFE_PP_``
+     - ``u_control.u_counters.count_q[2][47]$_SDFFCE_PN0P_``
+     - ``clk``
+     - none
+     - inverted
    * - ``scan_in[7]``, ``scan_out[7]``
-     - 621
-     - ``u_group.cfg_word_q[2]$_DFFE_PP_``
-     - ``u_qm.list_head[44]$_DFFE_PP_``
+     - 625
+     - ``u_control.counter_data[16]$_SDFF_PN0_``
+     - ``u_qm.list_length[24]$_DFFE_PP_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[8]``, ``scan_out[8]``
-     - 621
-     - ``bank_rdata[147]$_DFFE_PP_``
-     - ``u_group.cfg_word_q[0]$_DFFE_PP_``
+     - 625
+     - ``bank_rdata[413]$_DFFE_PP_``
+     - ``bank_rdata[398]$_DFFE_PP_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[9]``, ``scan_out[9]``
-     - 622
-     - ``bank_rdata[658]$_DFFE_PP_``
-     - ``u_qm.u_allocator.pending_q[181]$_SDFFE_PP0P_``
-     - ``clk``
-     - none
-     - true
-   * - ``scan_in[10]``, ``scan_out[10]``
-     - 621
-     - ``u_qm.u_allocator.free_q[222]$_SDFF_PP1_``
-     - ``u_qm.u_allocator.free_q[178]$_SDFF_PP1_``
+     - 625
+     - ``u_qm.error_flag_q[86]$_DFFE_PP_``
+     - ``bank_rdata[411]$_DFFE_PP_``
      - ``clk``
      - none
      - inverted
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - 624
+     - ``u_qm.drop_addr_q[2][0]$_DFFE_PP_``
+     - ``u_qm.error_flag_q[168]$_DFFE_PP_``
+     - ``clk``
+     - none
+     - true
    * - ``scan_in[11]``, ``scan_out[11]``
-     - 621
-     - ``eg_desc[100]$_DFFE_PP_``
-     - ``u_qm.u_allocator.pending_q[178]$_SDFFE_PP0P_``
+     - 625
+     - ``eg_desc[147]$_DFFE_PP_``
+     - ``u_qm.u_allocator.free_q[210]$_SDFF_PP1_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[12]``, ``scan_out[12]``
-     - 622
-     - ``g_egress[3].u_egress.desc_q[10]$_SDFFE_PN0P_``
-     - ``g_egress[4].u_egress.desc_q[23]$_SDFFE_PN0P_``
+     - 625
+     - ``g_egress[3].u_egress.data_q[40]$_SDFF_PN0_``
+     - ``g_egress[5].u_egress.desc_q[22]$_SDFFE_PN0P_``
      - ``clk``
      - none
-     - true
+     - inverted
    * - ``scan_in[13]``, ``scan_out[13]``
-     - 621
-     - ``eg_desc[85]$_DFFE_PP_``
-     - ``bank_rdata[188]$_DFFE_PP_``
+     - 625
+     - ``g_egress[3].u_egress.data_q[39]$_SDFF_PN0_``
+     - ``bank_rdata[383]$_DFFE_PP_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[14]``, ``scan_out[14]``
-     - 621
-     - ``u_control.u_counters.count_q[7][184]$_SDFFCE_PN0P_``
-     - ``bank_rdata[504]$_DFFE_PP_``
+     - 625
+     - ``u_control.resp_data[27]$_DFFE_PP_``
+     - ``bank_rdata[126]$_DFFE_PP_``
      - ``clk``
      - none
      - inverted
    * - ``scan_in[15]``, ``scan_out[15]``
-     - 622
-     - ``g_egress[0].u_egress.data_q[23]$_SDFF_PN0_``
-     - ``u_control.u_counters.count_q[7][185]$_SDFFCE_PN0P_``
+     - 625
+     - ``g_egress[0].u_egress.data_q[6]$_SDFF_PN0_``
+     - ``u_control.resp_data[29]$_DFFE_PP_``
      - ``clk``
      - none
-     - true
+     - inverted
 
 ``flow/scan.tcl`` (``make scan``) stitches the chains on the placed database
 and writes ``scan_chains.txt``. Each chain has a line
@@ -497,7 +473,7 @@ Pin                             Shift, capture
                                 TAP is not scanned
 ==============================  ==============================================
 
-``make scan-sim`` shifted random bits through all 16 chains of run18's netlist
+``make scan-sim`` shifted random bits through all 16 chains of run26's netlist
 at 10 ns with the pins held so, and measured each length and inversion as in
 the table (``SCAN SHIFT PASS``). ``make scan-sim-broken`` cuts chain 3 in the
 netlist, and the same simulation failed on that chain alone. Both are
@@ -597,7 +573,7 @@ cycles of the requesting clock and a few core cycles before the start pulse.
      - RTL, derived
    * - APB start write to the status read that saw done
      - 2,752
-     - bench ``tap_mbist`` (run18 sign-off)
+     - bench ``tap_mbist`` (run26 sign-off)
    * - limit
      - 5,000
      - specification
@@ -614,7 +590,7 @@ APB the same results read 0x0000_0001 and 0x0400_0001.
 routed netlist and read MBIST_STATUS through the TAP, with the core clock at
 1 ns and no cell delays. The fault case replaces the group table model with
 ``tests/cases/fakeram7_256x32_stuck.v``, whose read data bit 8 is stuck at 1,
-and expects macro 10 alone to fail. Both passed on run18's netlist. The
+and expects macro 10 alone to fail. Both passed on run26's netlist. The
 simulations print the status and not the cycle count:
 
 .. list-table::
@@ -622,7 +598,7 @@ simulations print the status and not the cycle count:
    :widths: 22 56 22
 
    * - Check
-     - run18
+     - run26
      - Expected fail bits
    * - ``mbist-sim``
      - done 1, fail 000, macros 0 to 10 pass
@@ -686,76 +662,45 @@ and are estimates.
 Status
 ======
 
-run18 is release 1.0.2, and the block is signed off. run18 took run17's
-routed block and ran the ECO and every stage after it at commit ``25ed815``.
-Its sign-off of the final database, at commit ``d7b1365``, passed every check
-that applies, and so did the ``--release`` run on the same database, whose
-``record`` check found every recorded figure of the first run again within
-its tolerance:
+run26 is release 1.2, and the block is not signed off. Its recorded sign-off
+of the final database passed every check but one goal, the workload's
+steady-state throughput, which stands in the pending list:
 
 .. code-block:: text
 
-   SIGNOFF PASS isar_sbuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS isar_sbuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN isar_sbuf (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL isar_sbuf (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The views were written from the final database of run18, to which its hold
-stage made no change, and ``make views-check`` read them back in nine
-sessions without an error or a warning. The abstract left the keep-out open,
-and each model agreed with the block within 5 ps in all of its 93 figures at
-SS and in all 93 at FF (1.3 ps at most, at ``apb_pready`` at FF). Those were
-the writer's models with the latest arcs alone, which release 1.1.1 replaces
-(Timing models). The present check is described under Checks, and run24 gives
-its figures.
+The second line is the ``--release`` run, which fails on the open goal,
+since nothing may be open at a release. The own checks passed 10 of 10 on
+run26's netlist. The views were written from run26's final database, and
+every model agreed with the routed block within 5 ps optimistic and 20 ps
+pessimistic in every mode and corner except shift at SS, where 69 figures
+(the earliest fall of the APB outputs at one driver point) are 5.1 ps
+optimistic. That miss stands in the pending list. The two-slice scan case
+passed on all 16 chains, and the writer's models failed both checks.
 
-The netlist with its SPEF gave these worst slacks, with sign-off's figures of
-run18 beside them:
+Worst slack in run26's sign-off, every mode at SS and FF:
 
-=================  ===========  ===========  ===============================
-Session            Setup (ps)   Hold (ps)    Sign-off, setup / hold (ps)
-=================  ===========  ===========  ===============================
-func at SS         +17.1        +35.1        +17.1 / +35.1
-mbist at SS        +17.1        +35.1        +17.1 / +35.1
-shift at SS        +516.6       +32.3        +516.6 / +32.3
-capture at SS      +17.1        +35.1        +17.1 / +35.1
-func at FF         +205.0       +6.5         +208.3 / +6.5
-=================  ===========  ===========  ===============================
+=================  ===========  ===========
+Mode               Setup (ps)   Hold (ps)
+=================  ===========  ===========
+func at SS         +23.0        +29.3
+mbist at SS        +23.0        +29.3
+shift at SS        +455.4       +29.3
+capture at SS      +23.0        +29.3
+func at FF         +213.9       +2.9
+mbist at FF        +213.9       +2.9
+shift at FF        +690.7       +0.02
+capture at FF      +223.9       +2.9
+=================  ===========  ===========
 
-Every figure at SS matches sign-off, and at FF in ``func`` the hold figures
-agree. The flat SDC gives 3.3 ps less setup at FF than sign-off (0.7 ps in
-run16, 1.6 ps in run15). The cause was traced on run18's views with
-``report_checks`` on the FF netlist and SPEF: the worst FF setup path in both
-is ``u_core_reset.u_async_second`` to ``out_data[427]``, with the same data
-arrival (543.8 ps). The mode SDC names as ``-reference_pin`` the register
-nearest the mean clock arrival of the corner that is loaded. The flat SDC is
-written at SS and keeps the SS choice,
-``u_qm.u_multicast.bitmap_q[26][2]`` (258.8 ps at FF). Sign-off reads the
-mode SDC at FF and chooses ``u_control.u_counters.count_q[2][65]``, whose clock
-arrives 3.3 ps later. So the flat SDC's FF output budgets can differ from
-sign-off's by the spread of the registers near the mean, which is a few
-picoseconds. In run14 the same check gave hold -2.0 ps at FF against +4.5 ps in
-sign-off. That difference has not appeared since, and its cause was not
-traced.
-
-Setup and hold are met in every mode and corner of run18's sign-off. The worst
-setup is +17.1 ps at SS in ``func``, ``mbist`` and ``capture``, and the worst
-hold +0.9 ps at FF in ``shift``, on the D pin of ``u_control.access[41]``
-(run16: +2.9 ps after its hold stage). The ECO of run18 held every cell on a
-clock net in place (11,049 cells), so every clock net kept its wire through
-its three sessions. After its hold repair the shift session put an
-``HB1xp67`` in front of each of the 126 scan-in pins with less than 15 ps of
-hold. The threshold-swap stage took setup at SS from -8.9 ps after the ECO
-route to +17.1 ps. It made 68 cells one flavour faster in ``func`` (46 LVT to
-SLVT, 22 RVT to LVT, 21 of them scan flops) and 3 slower for hold in
-``shift``, so 71 cells changed flavour in place. It swapped no driver for
-slew, because the ECO had already repaired the nets near the limit on the
-extracted wires (166 nets, 239 buffers). No scan-in pin was then under the
-hold stage's 2 ps margin, so the hold stage added no buffer and routed
-nothing, and every wire of the final database comes from the full ECO route.
-The final stage's own extraction gives +17.1 ps of setup and +5.2 ps of hold
-in ``func``.
-
-The checks that run16 failed, and the limits that the chip relies on, stand
-so in run18's sign-off:
+The worst setup path runs from ``u_qm.list_length[24]`` to ``scan_out[7]``
+and the worst hold in ``func`` from ``in_valid[0]`` to
+``g_ingress[0].u_ingress.taken_q``. Hold in ``shift`` at FF passes by 0.017 ps.
+The flow's hold stage buffers only scan-in pins, and it left two endpoints at
+0.0 ps in ``shift`` on its own extraction (``grp_cfg_wdata[24]`` and
+``[25]``, from ``u_control.apb_req_data``).
 
 .. list-table::
    :header-rows: 1
@@ -763,31 +708,29 @@ so in run18's sign-off:
 
    * - Check
      - Limit
-     - run18
+     - run26
    * - router's check of the final database (``routing``)
      - none
-     - no marker, no open in 68,363 signal nets, no short (run16: 9
-       corner spacings on wires of its hold stage's route)
+     - no marker, no open in 69,723 signal nets, no short
    * - DRC rules that stock blocks do not break (``drc``)
      - none
-     - no marker in the 85 windows that the deck drew (run16: 3 M3.S.6)
+     - no marker in the 85 windows that the deck drew
    * - LVS
      - clean
      - passes, and the GDS holds every shape of the database
    * - slew
      - 320 ps
-     - no pin over, worst 318.3 ps at SS
+     - no pin over, worst 300.8 ps at SS
    * - clock pin slew at TT
      - 60 ps
-     - 53.4 ps
+     - 53.8 ps
    * - ``clk`` port register spread from the mean
      - 47.15 ps
-     - 29.8 ps at SS, 25.8 ps at TT, 23.4 ps at FF
+     - 46.7 ps at SS, 39.1 ps at TT, 42.6 ps at FF
    * - static drop at the workload's power
      - 2.4%
-     - VDD 1.81% (12.7 mV), VSS 1.51% (10.6 mV)
+     - VDD 2.38% (16.7 mV), VSS 1.94% (13.6 mV) (estimate)
 
-The pending list of the sign-off configuration still holds the cell count,
-which is the project's own row and no check of sign-off. run18's final
-database has 66,402 standard cells (66,280 in run16) against the 50,000 first
-planned, which the plan corrects to about 71,000.
+The pending list also holds the cell count, which is the project's own row
+and no check of sign-off. run26's final database has 67,762 standard cells
+against the 50,000 first planned, which the plan corrects to about 71,000.

@@ -12,36 +12,31 @@ and memory BIST in the Isar-SBUF hand-off notes, and the design in the plan.
 Status
 ======
 
-The block is routed, its views are written, and it is signed off. run18 is
-release 1.0.2, and its sign-off ended ``SIGNOFF PASS`` with 28 checks passed
-and none failed. The ``--release`` run on the same database ended
-``SIGNOFF PASS`` as well, with 29 checks passed. run19, release 1.0.3, rebuilt
-the block by ``make signoff`` from an empty ``build/`` at ``e93f162`` with the
-same two verdicts. Its databases and views are byte-identical to run18's
-(``runs/run19_closure.rst``). The figures below come from run18 and name it,
-and they are also run19's. A figure that run18 did not measure again keeps the run
-that did. Figures that rest on the SRAM macros (their timing, power and supply
+Release 1.2 is built from the RTL by one ``make signoff`` from an empty
+``build/`` (run26, ``runs/run26_release.rst``). It carries the place-order
+rule for multicast-queue entries that release 1.1 made as an ECO, repairs two
+reset exits (the port gates after a short ``rst_n`` or ``apb_presetn`` pulse,
+and the TAP's first edges after ``tap_trst_n``), and splits each event
+counter's carry. Ports, pins, pin order and outline are those of the earlier
+releases. The block is not signed off: the workload's steady-state
+throughput misses its goal (97.68% against 99%) and stands in
+``signoff/pending``, so the sign-off verdict is ``SIGNOFF OPEN`` and the
+``--release`` run fails. Every other check of the recorded run passed, and
+so did the own checks. Figures below name the run that measured them. Those of run18 are
+release 1.0.3's block, and run26 measured release 1.2's where it gives a
+figure. Figures that rest on the SRAM macros (their timing, power and supply
 drop) come from the kit's typical-only views and are estimates.
-
-run21 rebuilt release 1.0.3 from an empty ``build/`` on another machine and
-signed it off again (``SIGNOFF PASS``, 28 passed). Release 1.1, a functional
-ECO that shares multicast-queue-full drops over the inputs, changes no port,
-pin, outline or clock, and was signed off in run21 (``SIGNOFF PASS``, 29
-passed); its views replace release 1.0.3's (Isar-SBUF hand-off, Release 1.1
-views). Its setup slack at SS is +6.0 ps, against +17.1 ps in release 1.0.3.
-run22, one ``make signoff`` from a fresh clone with an empty ``build/``,
-signed off both releases again with the same figures, and ran every own
-check and the views on both routed netlists.
 
 Hand-off views
 ==============
 
 ``make views`` writes the views from the final database, and ``make
-views-check`` reads them back (Isar-SBUF hand-off, Checks). In run24, the
-release pass of both releases from a fresh clone, every model agreed with the
-routed block as the chip times it, at most 2.5 ps optimistic and 8.0 ps
-pessimistic, and the two-slice scan case agreed within 0.4 ps on every
-chain.
+views-check`` reads them back (Isar-SBUF hand-off, Checks). In run26 every
+model agreed with the routed block as the chip times it, at most 4.9 ps
+optimistic and 15.0 ps pessimistic, except the shift model at SS, which is
+5.1 ps optimistic in 69 figures (the earliest fall of the APB outputs at one
+driver point) against the 5.0 ps tolerance. The two-slice scan case agreed
+within 0.41 ps on every chain.
 
 .. list-table::
    :header-rows: 1

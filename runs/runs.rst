@@ -309,3 +309,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - -
      - -
      - ABC rippled the cell-out counters' carry behind the events' long wires; the counters take a registered upper-half carry (``e472d49``), and run26 starts again from synthesis
+   * - `run26 <run26_release.rst>`_
+     - ``make signoff THREADS=12`` from a fresh clone, empty ``build/``, flow at ``e472d49``, sign-off at ``c6edf87``: release 1.2
+     - +23.0
+     - 0
+     - +0.02 (shift, FF)
+     - 0
+     - clean
+     - 21,929
+     - release 1.2 from the RTL in 1 h 51 min to the final stage; ``SIGNOFF OPEN`` (27 passed; open: the steady-state throughput goal, 97.68%) and ``--release`` FAIL on that goal; own checks 10 of 10; views-check misses on the shift model at SS (5.1 ps optimistic, 69 figures), which a fault of its recipe first hid; not signed off
