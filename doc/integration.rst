@@ -318,21 +318,18 @@ turns those arcs off.
 Power
 =====
 
-Full load is the workload: all ports at line rate, half of the cells
-multicast. Sign-off annotates the routed netlist with the activity of the bench
-case ``workload`` and reports the power at TT. The figures are estimates,
-because the macros have typical-only views, and the activity comes from a run
-without cell delays, which leaves out glitch power.
+Sign-off takes the activity over the last 128 frames of the workload run's
+first steady-state window (146,265 to 148,197 ns of the run, every input at
+line rate with the buffer full). Release 1.0.3's figure of run18 was taken
+over the whole workload run, group writes and drains included.
 
 ===========================================  ================
-Workload power, run18 (estimate)             mW
+Workload power, run26 (estimate)             mW
 ===========================================  ================
-total                                        106.11
-standard cells                               30.34
-of which clock, sequential, combinational    7.63, 13.76, 8.95
-macros                                       75.77
-of which from the macros' Liberty views      38.77
-of which the stated macro power              37.00
+total                                        115.56
+standard cells                               39.62
+of which clock, sequential, combinational    7.88, 15.55, 16.19
+macros                                       75.93
 ===========================================  ================
 
 The stated macro power (4.0 mW a bank, 2.0 mW a link or descriptor macro,
@@ -340,10 +337,8 @@ The stated macro power (4.0 mW a bank, 2.0 mW a link or descriptor macro,
 adds it to what the kit's macro views report, so a bank counts 7.0 mW and the
 link macro 7.8 mW, in the power and in the drop analysis alike. If the stated
 figure was meant to replace the views' own, the macros are counted twice and
-the total is high by 37 mW. Thirty-two slices draw about 3.4 W at full load on
-this estimate. The shorter clock tree of run15 draws 1.10 mW less than
-run14's (8.73 mW), and the total fell from 107.29 mW. run16 draws the same
-106.10 mW as run15, and run18 106.11 mW.
+the total is high by 37 mW. Thirty-two slices draw about 3.7 W at full load on
+this estimate.
 
 Supply drop
 ===========
@@ -356,23 +351,20 @@ to the bumps adds to the slice's, so the chip's budget must leave the slice
 this 3%.
 
 ======  ======  ==============================================  =====
-Rail    Limit   run18                                           State
+Rail    Limit   run26                                           State
 ======  ======  ==============================================  =====
-VDD     2.4%    1.81% (12.7 mV) at the clock buffer             met
-                ``clock_split_420008`` (120.5, 106.1)
-VSS     2.4%    1.51% (10.6 mV) at the descriptor macro         met
-                ``u_qm.u_descriptor.u_regfile`` (78.4, 144.4)
+VDD     2.4%    2.38% (16.7 mV) at the clock buffer             met
+                ``clkbuf_leaf_173_clk_regs`` (121.1, 106.1)
+VSS     2.4%    1.94% (13.6 mV) at the clock buffer             met
+                ``clock_split_1420611`` (21.5, 22.1)
 ======  ======  ==============================================  =====
 
-Both rails meet the limit with the same figures as in run16, as they did in
-run15 (VDD 1.80%, VSS 1.51%) and run14 (VDD 1.91%, VSS 1.66%). In run13 VDD
-was over it at 2.87% (20.1 mV) at the link macro ``u_qm.u_link.u_regfile``,
-whose own supply path carried about 8 mV, and the north 37.5 um of the block
-lies beyond the last row of VDD bumps. run14 gave the link, descriptor and
-group macros a grid of their own. The worst VSS point of run18 lies on the
-descriptor macro, 0.89% inside the limit. Sign-off feeds each bump as a 16 um
-landing pad, which is our assumption of the bump size, and draws the current
-of the workload power above, including the link macro's 7.8 mW (see Power).
+Both rails meet the limit, VDD by 0.02 points. The drop rose from run18's
+1.81% and 1.51% with the power, which is now taken in steady state at full
+load (see Power). Sign-off feeds each bump as a 16 um landing pad, which is
+our assumption of the bump size, and draws the current of the workload power
+above, including the link macro's 7.8 mW. Figures that rest on the macros are
+estimates.
 
 Bumps and slice pitch
 =====================

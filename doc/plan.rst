@@ -653,11 +653,12 @@ less current, so the 0.63 V derivation is the tighter one. Full load is about
 specification's, and the macros have typical-only views, so every macro share of
 power or timing is an estimate.
 
-Sign-off measured 106.11 mW (estimate) for the workload on the routed block of
-run18 (106.10 mW in run15 and run16, 107.29 mW in run14, 107.67 mW in run08),
-37 mW of it the macros' stated power, so the logic draws about 70 mW, above
-the 30 to 50 mW estimated here. That is 2.8 W/mm2 over the core, and the
-grid's budget is correspondingly tighter (about 0.09 ohm per rail).
+Sign-off measured 115.56 mW (estimate) for the workload on the routed block of
+run26, with the activity of the last 128 frames of the workload run's first
+steady-state window (146,265 to 148,197 ns of the run). 37 mW of it is the
+macros' stated power, so the logic draws about 79 mW, above the 30 to 50 mW
+estimated here, and the VDD drop is 2.38% against the 2.4% limit. Release
+1.0.3's 106.11 mW (run18) was taken over the whole workload run.
 
 Budgets
 =======
