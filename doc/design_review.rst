@@ -652,4 +652,23 @@ released RTL. Each finding below was shown by a failing case or a report.
        ahead (the plan, RTL freeze).
      - fixed
      - run26's timing
+   * - R5
+     - views-check reported a failed model comparison as passed. Each model
+       check ran its steps in a brace group piped into ``tee``, whose exit
+       status the step took, and its log grep read only ``[ERROR`` and
+       ``[WARNING`` lines. In run26 the shift model's compare at SS ended in
+       an error and views-check still reported every check passed.
+     - The pipe status is set outside the group, and the grep also reads
+       ``Error`` lines.
+     - fixed
+     - the shift model check at SS on run26's views
+   * - R6
+     - The shift model at SS is 5.1 ps optimistic, against the 5.0 ps
+       tolerance, in the earliest fall of ``apb_prdata``, ``apb_pready`` and
+       ``apb_pslverr`` at one driver point of the check (69 figures). Every
+       other model and corner agrees within 4.9 ps optimistic and 15.0 ps
+       pessimistic, where run24 agreed within 2.5 and 8.0 ps.
+     - none yet; the cause was not traced
+     - open, in ``signoff/pending``
+     - ``make views-check``
 
