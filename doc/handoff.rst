@@ -634,9 +634,8 @@ that shows it (Isar-SBUF design review, Open weaknesses):
 ======  ====================================================================
 Row     Weakness
 ======  ====================================================================
-W1      Under multicast overload input 6 never drops for a full multicast
-        queue, and the other inputs take those drops.
-        ``make bench-mcast-share`` fails on it.
+W1      Fixed: freed multicast-queue entries are offered in place order
+        (interface notes, Drops).
 W2      The queue manager pipeline model is cut down.
 W3      The SS and FF parasitics are the same.
 W4      One RTL compare point rests on random cycles, and the comparison is
@@ -650,8 +649,8 @@ W9      Only the group table fault is run on the netlist.
 W10     The netlist simulations carry no delays.
 W11     The bump model is an assumption.
 W12     Fixed: the routing and DRC items open at run16 pass in run18.
-W13     The timing model has no earliest clock-to-output, so a chip hold
-        check on the egress pins with it is optimistic.
+W13     Fixed: each mode and corner has a pair of models, with the
+        earliest and the latest arcs (Timing models).
 W14     The port register spread of ``clk`` was over its limit at TT and FF
         in run14. run15 to run18 meet it at every corner.
 ======  ====================================================================
