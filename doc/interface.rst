@@ -184,12 +184,11 @@ A cell accepted at its first beat is never refused later. It may still be
 dropped and counted, at input p, for one of three reasons:
 
 * No buffer: nothing is allocatable when input p allocates (cycle 2p+1 of its
-  frame). Cells freed at a scheduling point join the allocatable set in the
-  next frame just before input r allocates, and r advances by one at every
-  point, so under overload each input is first in line once in eight frames.
-  A list has no length limit, so a sustained overload of one output can fill
-  the buffer with its cells, and cells for every output are then dropped for
-  no buffer.
+  frame), or the cell is unicast and its output already holds its share (see
+  Unicast share below). Cells freed at a scheduling point join the allocatable
+  set in the next frame just before input r allocates, and r advances by one
+  at every point, so under overload each input is first in line once in eight
+  frames.
 * Zero bitmap: the group's bitmap read at lookup is zero. This is counted as
   a zero bitmap even when the multicast queue is also full.
 * Multicast queue full: the queue has no room for input p when it pushes
@@ -219,6 +218,29 @@ The place advances whether or not an input sends, so when only some inputs
 are overloaded the input after a run of idle ones is first more often, and the
 drops among the overloaded inputs follow their positions: the evenness above
 holds for overload on every input, not for a subset.
+
+Unicast share
+-------------
+
+Each output has a share of 24 cells of the buffer for its unicast list
+(UC_LIMIT, a parameter of the queue manager). A unicast cell counts against
+its output from its allocation until the scheduling point that takes it off
+the list as that output's cell for the frame; a multicast cell never counts.
+A unicast cell whose output holds 24 cells when input p allocates is dropped
+for no buffer and takes no buffer cell, even when cells are free. The cells
+that a point takes off the lists leave their outputs' counts in the next
+frame just before input r allocates, at the same moment as the buffer cells
+returned at that point join the allocatable set; until then they still count.
+Inputs allocate in the order 0 to 7 within a frame, and a cell allocated
+earlier in the frame counts for those after it. The counts are cleared by a
+core reset and while MBIST holds the queue manager.
+
+The shares keep the lists from filling the buffer between them: eight lists
+hold at most 192 cells, which leaves the multicast queue and the cells in
+flight their room. Under sustained overload every list then stays near its
+share, so an output that no released multicast cell covers finds a unicast
+head. Inputs sending to an output at its share take its refusals in turn,
+since the room freed at a point goes first to input r.
 
 Egress
 ======
