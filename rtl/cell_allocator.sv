@@ -15,7 +15,10 @@ module cell_allocator (
   input  logic [127:0] return_addr,
 
   // FIRST INPUT OF THE FRAME, for the multicast queue's room rule
-  output logic [2:0]   first_input
+  output logic [2:0]   first_input,
+
+  // HIGH IN THE EVEN CYCLE BEFORE THAT INPUT'S ALLOCATION, for the unicast share
+  output logic         merge
 );
 
   // Positions 0 to 15 whose index has bit k set
@@ -54,6 +57,7 @@ module cell_allocator (
   end
 
   assign search = merge_now ? (free_q | pending_q) : free_q;
+  assign merge  = merge_now;
 
   for (genvar g = 0; g < 16; g++) begin : g_group
     assign first_bit[16*g] = search[16*g];

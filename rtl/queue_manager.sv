@@ -1,6 +1,7 @@
 // Queue manager: buffer allocation, unicast lists, multicast queue, frame scheduling and the bank command stream.
 module queue_manager #(
-  parameter int MCQ_DEPTH = 32
+  parameter int MCQ_DEPTH = 32,
+  parameter int UC_LIMIT  = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -98,17 +99,66 @@ module queue_manager #(
   logic [127:0] return_addr;
   logic [2:0]   first_input;
 
+  // UNICAST SHARE
+  // A unicast cell is held against its output from its allocation until the scheduling
+  // point that takes it off the list. An output that holds UC_LIMIT cells takes no more,
+  // so the unicast lists cannot fill the buffer between them and one output's backlog
+  // does not leave the others with empty lists. The room that a point frees in a share
+  // joins in the even cycle before input r's allocation, as the returned cells do, so
+  // that the inputs sending to a busy output take its refusals in turn. The full flag is
+  // set up from the next count, so the allocation reads a flop.
+  logic [7:0] uc_held_q [8];
+  logic [7:0] uc_taken_q;
+  logic [7:0] uc_full_q;
+  logic       uc_refused;
+  logic       request;
+  logic       merge;
+  logic [7:0] sched_unicast;
+
+  assign uc_refused = !header_mcast && uc_full_q[header_dest[2:0]];
+  assign request    = header_any && !uc_refused;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      uc_taken_q <= '0;
+      uc_full_q  <= '0;
+      for (int j = 0; j < 8; j++)
+        uc_held_q[j] <= 8'd0;
+    end else begin
+      if (point)
+        uc_taken_q <= sched_unicast;
+      else if (merge)
+        uc_taken_q <= '0;
+      for (int j = 0; j < 8; j++) begin
+        logic add;
+        logic take;
+        add  = grant && !header_mcast && header_dest[2:0] == 3'(j);
+        take = merge && uc_taken_q[j];
+        if (add && !take) begin
+          uc_held_q[j] <= uc_held_q[j] + 8'd1;
+          uc_full_q[j] <= uc_held_q[j] >= 8'(UC_LIMIT - 1);
+        end else if (take && !add) begin
+          uc_held_q[j] <= uc_held_q[j] - 8'd1;
+          uc_full_q[j] <= uc_held_q[j] >= 8'(UC_LIMIT + 1);
+        end else begin
+          uc_full_q[j] <= uc_held_q[j] >= 8'(UC_LIMIT);
+        end
+      end
+    end
+  end
+
   cell_allocator u_allocator (
     .clk          (clk),
     .rst_n        (rst_n),
     .slot         (slot),
     .flush        (flush),
-    .request      (header_any),
+    .request      (request),
     .grant        (grant),
     .grant_addr   (grant_addr),
     .return_valid (return_valid),
     .return_addr  (return_addr),
-    .first_input  (first_input)
+    .first_input  (first_input),
+    .merge        (merge)
   );
 
   always_ff @(posedge clk) begin
@@ -148,7 +198,6 @@ module queue_manager #(
   // UNICAST LISTS
   logic [7:0]  sched_valid;
   logic [63:0] sched_addr;
-  logic [7:0]  sched_unicast;
   logic [2:0]  sched_release;
 
   logic [63:0] list_head;
