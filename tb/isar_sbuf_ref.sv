@@ -4,6 +4,7 @@ package isar_sbuf_ref_pkg;
   localparam int PORTS     = 8;
   localparam int CELLS     = 256;
   localparam int MCQ_DEPTH = 32;
+  localparam int UC_SHARE  = 24;      // unicast cells an output may hold
   localparam int WINDOW    = 4;
   localparam int GROUP_WORDS = 256;
 
@@ -160,6 +161,8 @@ package isar_sbuf_ref_pkg;
     int        reading;               // distinct cells read in the current frame
     bit [7:0]  rmask;                 // possible offsets of r against the frame count
     int        frame;
+    int        share_held [PORTS];    // unicast cells counted against each output
+    int        share_leaving [PORTS]; // taken off at the last point, leave at input r
 
     sbuf_cell  ulist [PORTS][$];
     sbuf_cell  mcq_cell [$];
@@ -197,6 +200,10 @@ package isar_sbuf_ref_pkg;
       chosen     = 0;
       need       = 0;
       foreach (drops[p, k]) drops[p][k] = 0;
+      foreach (share_held[j]) begin
+        share_held[j]    = 0;
+        share_leaving[j] = 0;
+      end
     endfunction
 
     function sbuf_model clone();
@@ -212,6 +219,8 @@ package isar_sbuf_ref_pkg;
         m.ulist[j]     = ulist[j];
         m.out_cell[j]  = out_cell[j];
         m.out_start[j] = out_start[j];
+        m.share_held[j]    = share_held[j];
+        m.share_leaving[j] = share_leaving[j];
         for (int k = 0; k < 3; k++) m.drops[j][k] = drops[j][k];
       end
       m.drop_log = drop_log;
@@ -278,22 +287,28 @@ package isar_sbuf_ref_pkg;
     endfunction
 
     // Allocation of one frame, inputs in phase order. The batch returned at the last point
-    // joins the allocatable set just before input r picks.
-    local function bit [7:0] allocate(int r, bit [7:0] req);
+    // joins the allocatable set just before input r picks, and the unicast cells taken off
+    // at that point leave their outputs' shares at the same moment.
+    local function bit [7:0] allocate(int r, bit [7:0] req, bit [7:0] unicast, bit [2:0] target [PORTS]);
       int       avail;
       int       late;
+      int       held [PORTS];
       bit [7:0] ok;
       avail = free_cells;
       late  = pending;
       ok    = '0;
+      foreach (held[j]) held[j] = share_held[j];
       for (int i = 0; i < PORTS; i++) begin
         if (i == r) begin
           avail += late;
           late = 0;
+          foreach (held[j]) held[j] -= share_leaving[j];
         end
+        if (req[i] && unicast[i] && held[target[i]] >= UC_SHARE) continue;
         if (req[i] && avail > 0) begin
           ok[i] = 1;
           avail--;
+          if (unicast[i]) held[target[i]]++;
         end
       end
       return ok;
@@ -304,6 +319,8 @@ package isar_sbuf_ref_pkg;
     // needs a fork (the instance is then left half-stepped and must be dropped).
     function int frame_step(int fs, group_table groups, bit stop_window);
       bit [7:0] req;
+      bit [7:0] unicast_req;
+      bit [2:0] target [PORTS];
       bit [7:0] outcome [8];
       bit [7:0] distinct [$];
       bit [7:0] ok;
@@ -321,9 +338,17 @@ package isar_sbuf_ref_pkg;
 
       // allocation outcome for every possible phase of r
       req = '0;
-      foreach (fl_cell[k]) if (fl_cell[k].t0 >= fs && fl_cell[k].t0 + 1 <= last_slot) req[fl_cell[k].port] = 1;
+      unicast_req = '0;
+      foreach (target[i]) target[i] = '0;
+      foreach (fl_cell[k]) begin
+        if (fl_cell[k].t0 >= fs && fl_cell[k].t0 + 1 <= last_slot) begin
+          req[fl_cell[k].port] = 1;
+          unicast_req[fl_cell[k].port] = !fl_cell[k].mcast;
+          target[fl_cell[k].port] = fl_cell[k].dest[2:0];
+        end
+      end
       for (int o = 0; o < 8; o++) begin
-        outcome[o] = allocate((frame + o) % 8, req);
+        outcome[o] = allocate((frame + o) % 8, req, unicast_req, target);
         if (rmask[o]) begin
           bit seen;
           seen = 0;
@@ -337,6 +362,13 @@ package isar_sbuf_ref_pkg;
       for (int o = 0; o < 8; o++) if (outcome[o] != ok) rmask[o] = 0;
       free_cells = free_cells + pending - $countones(ok);
       pending = 0;
+
+      // shares after the frame, whatever the phase of r
+      for (int j = 0; j < PORTS; j++) begin
+        share_held[j] -= share_leaving[j];
+        share_leaving[j] = 0;
+      end
+      for (int i = 0; i < PORTS; i++) if (ok[i] && unicast_req[i]) share_held[target[i]]++;
 
       // cell events in time order (allocate t0+1, lookup t0+2, link t0+3, push t0+4)
       for (int k = 0; k < fl_cell.size(); k++) begin
@@ -412,7 +444,10 @@ package isar_sbuf_ref_pkg;
         void'(mcq_map.pop_front());
       end
       for (int j = 0; j < PORTS; j++) begin
-        if (sched[j] != null && !taken[j]) void'(ulist[j].pop_front());
+        if (sched[j] != null && !taken[j]) begin
+          void'(ulist[j].pop_front());
+          share_leaving[j] = 1;
+        end
         if (sched[j] != null) begin
           out_cell[j].push_back(sched[j]);
           out_start[j].push_back(fs + 16 + 2*j + 4);
@@ -500,6 +535,10 @@ package isar_sbuf_ref_pkg;
       returns = 0;
       reading = 0;
       stopped = 0;
+      foreach (share_held[j]) begin
+        share_held[j]    = 0;
+        share_leaving[j] = 0;
+      end
 
       // r is held at 0 through the hold, and a point may pass before the first port reopens
       for (int o = 0; o < 8; o++) rmask[o] = (frame + o) % 8 <= 1;

@@ -1721,6 +1721,51 @@ module isar_sbuf_tb;
     counters_check(8'hFF, 7'b0011111);
   endtask
 
+  // UNICAST SHARE
+  // Every input sends SHARE_CELLS cells back to back to one output. They come to fewer than
+  // the buffer holds, so no buffer cell can run out, and every drop for no buffer is the
+  // output's share refusing a cell.
+  localparam int SHARE_CELLS = 20;            // a port
+  localparam int SHARE_OUTPUT = 5;
+
+  task automatic test_unicast_share();
+    bit [31:0] cells_in [8];
+    bit [31:0] refused [8];
+    bit [31:0] sent;
+    int        total_in;
+    int        total_refused;
+
+    at_frame_start();
+    for (int i = 0; i < 8; i++)
+      for (int k = 0; k < SHARE_CELLS; k++) push_unicast(i, SHARE_OUTPUT);
+    wait_frames(SHARE_CELLS + 3);
+
+    // allocation is over, egress still running
+    total_in = 0;
+    total_refused = 0;
+    for (int p = 0; p < 8; p++) begin
+      counter_value(p, C_IN, cells_in[p]);
+      counter_value(p, C_NOBUF, refused[p]);
+      total_in += int'(cells_in[p]);
+      total_refused += int'(refused[p]);
+    end
+    for (int p = 0; p < 8; p++)
+      $display("unicast share, input %0d: %0d cells in, %0d dropped for no buffer", p, cells_in[p], refused[p]);
+    $display("unicast share: %0d cells in, %0d dropped, at most %0d in the buffer at once", total_in,
+             total_refused, total_in - total_refused);
+    if (total_in != 8 * SHARE_CELLS) fail($sformatf("unicast share: %0d cells in, expected %0d", total_in, 8 * SHARE_CELLS));
+    if (total_in >= CELLS) fail("unicast share: traffic large enough to fill the buffer");
+    if (total_refused == 0) fail("unicast share: no drops for no buffer under overload of one output");
+    for (int p = 0; p < 8; p++)
+      if (refused[p] == 0) fail($sformatf("unicast share: input %0d took no refusal", p));
+
+    drain(8 * SHARE_CELLS);
+    counter_value(SHARE_OUTPUT, C_OUT, sent);
+    if (int'(sent) != total_in - total_refused)
+      fail($sformatf("unicast share: %0d cells out, expected %0d", sent, total_in - total_refused));
+    counters_check(8'hFF, 7'b0011111);
+  endtask
+
   // INGRESS ERRORS
   // A missing beat leaves one source beat over, which arrives at the next phase as a
   // misaligned beat, so every port also realigns after each of these cells.
@@ -2633,6 +2678,7 @@ module isar_sbuf_tb;
       "latency":       test_latency();
       "mcast_order":   test_mcast_order();
       "drops":         test_drops();
+      "unicast_share": test_unicast_share();
       "ingress_errors": test_ingress_errors();
       "core_reset":    test_core_reset();
       "apb_tap_reset": test_apb_tap_reset();
