@@ -143,6 +143,25 @@ rule above holds under it as stated. A cell is dropped only when the
 allocatable set is empty at its own allocation cycle, even if a pending batch
 is waiting.
 
+Each output has a unicast share of 24 cells (``UC_LIMIT``). A unicast cell
+counts against its output from its allocation until the point that takes it
+off the list, and a unicast cell for an output at its share is dropped for no
+buffer without taking an address. The counts sit in flops beside the lists,
+with a full flag registered from the next count, so the allocation reads one
+flop through an 8:1 select. The room freed at a point joins with the returned
+addresses, just before input r allocates, so the inputs that send to a busy
+output take its refusals in turn.
+
+The share is sized from both ends. Eight lists at their shares hold 192 cells
+and the multicast queue 32. That leaves 32 for the cells in flight, eight of
+each kind at most: cells being read, cells read in the frame before and not
+yet returned, cells dropped after allocation, and cells not yet linked. The
+lists alone therefore never fill the buffer. A list at
+its share empties only after 24 frames with no unicast arrival for its output.
+With every input at line rate and half of the cells unicast, a frame brings
+none for a given output with probability (15/16)^8 = 0.60, and 24 such frames
+in a row have a probability of about 4e-6.
+
 Unicast and multicast
 ---------------------
 
