@@ -7,6 +7,7 @@ const
   WINDOW: 2;
   BOX: 2;                -- inbox depth of every agent
   DRAIN_FRAMES: 6;       -- idle frames after which every cell must be free again
+  SHARE: 2;              -- unicast cells an output may hold
 
   ALLOC: 0;
   SCHED: 1;
@@ -33,6 +34,7 @@ type
     cell: Cell;
     input: Input;
     output: Output;
+    mcast: boolean;
     bitmap: Bitmap;
     window: array[0..WINDOW-1] of Cell;
     used: 0..WINDOW;
@@ -68,6 +70,8 @@ var
   free: CellSet;
   pending: CellSet;
   returning: CellSet;
+  held: array[Output] of 0..SHARE;       -- unicast cells counted against each output
+  given: Bitmap;                         -- lists that gave a cell at the last point
 
   -- INPUTS
   input: array[Input] of record
@@ -171,6 +175,13 @@ end;
 -- Pending addresses join the allocatable set at input r's allocation.
 procedure Join();
 begin
+  for j: Output do
+    if given[j] then
+      held[j] := held[j] - 1;
+      given[j] := false;
+    endif;
+  endfor;
+
   for c: Cell do
     if pending[c] then
       if owner[c] != G_PENDING then error "joined a cell that is not pending"; endif;
@@ -211,6 +222,27 @@ begin
   return n;
 end;
 
+-- Unicast cells of output j from their grant to the point that takes them off the list.
+-- A granted cell is still unwritten while its grant waits in the input's inbox.
+function Charged(j: Output): 0..CELLS+1;
+var n: 0..CELLS+1;
+begin
+  n := 0;
+  for c: Cell do
+    if (owner[c] = G_ALLOCATED | owner[c] = G_QUEUED) & !isundefined(content[c].mcast) then
+      if !content[c].mcast & content[c].dest = j then n := n + 1; endif;
+    endif;
+  endfor;
+  for i: Input do
+    if box[InputAgent(i)].count > 0 & box[InputAgent(i)].msg[0].kind = GRANT
+       & !input[i].mcast & input[i].dest = j then
+      n := n + 1;
+    endif;
+  endfor;
+  if given[j] then n := n + 1; endif;
+  return n;
+end;
+
 function QueuedCells(): Count;
 var n: Count;
 begin
@@ -229,10 +261,14 @@ begin
     for d: Cell do
       if !found & free[d] then c := d; found := true; endif;
     endfor;
-    if found then
+    if !m.mcast & held[m.output] = SHARE then
+      cover "unicast refused with a cell free" found;
+      SendKind(InputAgent(m.input), NOBUF);
+    elsif found then
       if owner[c] != G_FREE then error "cell handed out while in use"; endif;
       free[c] := false;
       owner[c] := G_ALLOCATED;
+      if !m.mcast then held[m.output] := held[m.output] + 1; endif;
       SendCell(InputAgent(m.input), GRANT, c);
     else
       SendKind(InputAgent(m.input), NOBUF);
@@ -444,6 +480,7 @@ begin
     switch m.kind
     case HEAD_CELL:
       Release(m.cell, m.output);
+      given[m.output] := true;
     case NO_CELL:
     else
       error "scheduler: unexpected message";
@@ -523,6 +560,8 @@ ruleset i: Input; j: Output do
     undefine m;
     m.kind := REQ;
     m.input := i;
+    m.mcast := false;
+    m.output := j;
     Send(ALLOC, m);
   end;
 endruleset;
@@ -541,6 +580,7 @@ ruleset i: Input; group: 0..3 do
     undefine m;
     m.kind := REQ;
     m.input := i;
+    m.mcast := true;
     Send(ALLOC, m);
   end;
 endruleset;
@@ -591,6 +631,7 @@ begin
     owner[c] := G_FREE;
     for j: Output do readers[c][j] := false; expected[c][j] := false; endfor;
   endfor;
+  for j: Output do held[j] := 0; given[j] := false; endfor;
   undefine input;
   for i: Input do input[i].state := IN_IDLE; endfor;
   undefine list;
@@ -628,3 +669,6 @@ invariant "every cell free after idle frames"
   quiet = DRAIN_FRAMES & slot = INPUTS ->
     forall c: Cell do owner[c] = G_FREE | owner[c] = G_PENDING endforall
     & mcq_count = 0 & list[0].length = 0 & list[1].length = 0;
+
+invariant "unicast share counts its cells"
+  forall j: Output do held[j] = Charged(j) endforall;
