@@ -785,12 +785,19 @@ the empty state after seven idle frames.
 =====================  ==================================  ==========  ======  ========
 Model                  Size                                States      Time    Result
 =====================  ==================================  ==========  ======  ========
-``buffer_protocol.m``  2 inputs, 2 outputs, 4 cells,       8,750,116   78 s    no error
-                       queue of 2, window of 2
-``qm_pipeline.m``      inputs 0 and 5, outputs 0 and 7,    430,224     39 s    no error
+``buffer_protocol.m``  2 inputs, 2 outputs, 4 cells,       8,437,542   61 s    no error
+                       queue of 2, window of 2, share of 2
+``qm_pipeline.m``      inputs 0 and 5, outputs 0 and 7,    479,956     34 s    no error
                        3 cells, queue of 2, window of 2,
                        r = 0
 =====================  ==================================  ==========  ======  ========
+
+The figures are from ``make model`` on two threads at this release. The
+protocol model holds each output's unicast count to its cells in an invariant,
+and a cover fails the run if a unicast refusal with a cell free is never
+reached. With two outputs the two shares of 2 make up the whole buffer, so
+the model does not show the room that the full-size shares leave for the
+multicast queue. The pipeline model has no share.
 
 The pipeline model did not finish within five minutes at four cells, so it was
 cut down. It leaves out:
