@@ -336,13 +336,12 @@ stop at the first conflict), not a target.
 The workload that measures throughput and power draws bitmaps of two to eight
 outputs uniformly (mean 5). For that mix the window releases about 1.05 cells
 and 5.1 outputs a slot, so unicast has to fill about 2.9 outputs a slot while 4
-unicast cells arrive. The unicast lists therefore grow until the buffer is
-full. The multicast queue holds at most ``MCQ_DEPTH`` (32) cells, so about 220
-cells remain for the unicast lists, about 28 an output, and we expect an output
-to find its list empty only rarely. The window releases the same cells whatever
-the depth, so the depth changes only how many multicast cells wait and how many
-are dropped. The goal is 99% of egress beats, measured
-by the workload run. A unicast permutation at line rate must give 100% with no
+unicast cells arrive. Each unicast list therefore grows to its share of 24
+cells and stays there (Allocation), so an output that the released bitmaps
+miss finds a unicast head. The window releases the same cells whatever the
+multicast queue's depth, so the depth changes only how many multicast cells
+wait and how many are dropped. The goal is 99% of egress beats, measured by
+the workload run. A unicast permutation at line rate must give 100% with no
 drop, since each output then needs exactly one cell a slot and the buffer holds
 only a few cells per input.
 
@@ -352,13 +351,13 @@ sends half of the cells multicast to a uniform group and the rest unicast to a
 uniform output, and waits 600 frames after traffic starts, well past the 200
 or so frames in which the buffer fills. It then counts egress beats over
 8,000 frames, for four seeds, each with its own group table after a core
-reset, and reports the lowest. The four windows gave 98.95%, 97.68%, 98.40% and
-98.25%, so the block misses the goal at 97.68%. The cause is argued from the
-rules and was not traced in the runs. The window releases multicast first and
-unicast heads fill the rest, so the outputs that the multicast bitmaps cover
-least find their lists empty while the lists of the others hold the buffer.
-A list has no length limit, and nothing reserves buffer for an output whose
-list is short. The miss stands in ``signoff/pending``.
+reset, and reports the lowest. Three seeds sent every beat and the fourth all
+but 16 of 1,024,000, so the figure is 100.00%.
+
+Without the shares the lists had no length limit, and the same run gave
+98.95%, 97.68%, 98.40% and 98.25%. The lists' lengths then wandered over the
+whole buffer, and an output whose list had run empty idled wherever multicast
+missed it.
 
 Clocks
 ======
@@ -726,8 +725,8 @@ PASS`` and gave byte-identical databases, so its figures are the same.
    * - throughput
      - 99% of egress beats in the workload, 100% with no drop under unicast
        permutation
-     - 97.68% in ``workload`` (lowest of four steady-state windows, goal
-       missed), 100% with no drop in ``permutation`` (bench)
+     - 100.00% in ``workload`` (lowest of four steady-state windows, with
+       the unicast shares), 100% with no drop in ``permutation`` (bench)
 
 The plan put the cost of a multicast queue entry at about 65 cells. The two
 syntheses measure about 150 (65,936 cells at a depth of 64 against 61,151 at
