@@ -1,7 +1,7 @@
 // Queue manager: buffer allocation, unicast lists, multicast queue, frame scheduling and the bank command stream.
 module queue_manager #(
   parameter int MCQ_DEPTH = 32,
-  parameter int UC_LIMIT  = 24
+  parameter int UC_LIMIT  = 28
 ) (
   input  logic         clk,
   input  logic         rst_n,

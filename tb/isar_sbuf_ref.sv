@@ -4,7 +4,7 @@ package isar_sbuf_ref_pkg;
   localparam int PORTS     = 8;
   localparam int CELLS     = 256;
   localparam int MCQ_DEPTH = 32;
-  localparam int UC_SHARE  = 24;      // unicast cells an output may hold
+  localparam int UC_SHARE  = 28;      // unicast cells an output may hold
   localparam int WINDOW    = 4;
   localparam int GROUP_WORDS = 256;
 
