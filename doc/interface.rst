@@ -222,11 +222,11 @@ holds for overload on every input, not for a subset.
 Unicast share
 -------------
 
-Each output has a share of 24 cells of the buffer for its unicast list
+Each output has a share of 28 cells of the buffer for its unicast list
 (UC_LIMIT, a parameter of the queue manager). A unicast cell counts against
 its output from its allocation until the scheduling point that takes it off
 the list as that output's cell for the frame; a multicast cell never counts.
-A unicast cell whose output holds 24 cells when input p allocates is dropped
+A unicast cell whose output holds 28 cells when input p allocates is dropped
 for no buffer and takes no buffer cell, even when cells are free. The cells
 that a point takes off the lists leave their outputs' counts in the next
 frame just before input r allocates, at the same moment as the buffer cells
@@ -235,10 +235,10 @@ Inputs allocate in the order 0 to 7 within a frame, and a cell allocated
 earlier in the frame counts for those after it. The counts are cleared by a
 core reset and while MBIST holds the queue manager.
 
-The shares keep the lists from filling the buffer between them: eight lists
-hold at most 192 cells, which leaves the multicast queue and the cells in
-flight their room. Under sustained overload every list then stays near its
-share, so an output that no released multicast cell covers finds a unicast
+Eight shares and a full multicast queue make up the whole buffer (8 x 28 +
+32 = 256). Under sustained overload the buffer fills, and seven lists at their
+shares hold 196 cells, so the eighth keeps cells unless more than 28 are in
+flight. An output that no released multicast cell covers then finds a unicast
 head. Inputs sending to an output at its share take its refusals in turn,
 since the room freed at a point goes first to input r.
 

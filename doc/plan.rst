@@ -143,7 +143,7 @@ rule above holds under it as stated. A cell is dropped only when the
 allocatable set is empty at its own allocation cycle, even if a pending batch
 is waiting.
 
-Each output has a unicast share of 24 cells (``UC_LIMIT``). A unicast cell
+Each output has a unicast share of 28 cells (``UC_LIMIT``). A unicast cell
 counts against its output from its allocation until the point that takes it
 off the list, and a unicast cell for an output at its share is dropped for no
 buffer without taking an address. The counts sit in flops beside the lists,
@@ -152,15 +152,15 @@ flop through an 8:1 select. The room freed at a point joins with the returned
 addresses, just before input r allocates, so the inputs that send to a busy
 output take its refusals in turn.
 
-The share is sized from both ends. Eight lists at their shares hold 192 cells
-and the multicast queue 32. That leaves 32 for the cells in flight, eight of
-each kind at most: cells being read, cells read in the frame before and not
-yet returned, cells dropped after allocation, and cells not yet linked. The
-lists alone therefore never fill the buffer. A list at
-its share empties only after 24 frames with no unicast arrival for its output.
-With every input at line rate and half of the cells unicast, a frame brings
-none for a given output with probability (15/16)^8 = 0.60, and 24 such frames
-in a row have a probability of about 4e-6.
+The share is sized from the buffer. Eight shares and a full multicast queue
+make up the whole buffer (8 x 28 + 32 = 256), so every cell can be used and a
+single busy output can hold 28. Under the workload the buffer is full and the
+multicast queue holds 32 cells, so the lists share what the cells in flight
+leave (cells being read, read and not yet returned, dropped after allocation,
+or not yet linked, eight of each kind at most). Seven lists at their shares
+hold 196 cells, so the eighth runs empty only when more than 28 cells are in
+flight at once. With a share of 24 the lists and the queue could never fill
+the buffer, and its top cells stayed idle.
 
 Unicast and multicast
 ---------------------
@@ -336,8 +336,8 @@ stop at the first conflict), not a target.
 The workload that measures throughput and power draws bitmaps of two to eight
 outputs uniformly (mean 5). For that mix the window releases about 1.05 cells
 and 5.1 outputs a slot, so unicast has to fill about 2.9 outputs a slot while 4
-unicast cells arrive. Each unicast list therefore grows to its share of 24
-cells and stays there (Allocation), so an output that the released bitmaps
+unicast cells arrive. Each unicast list therefore grows to near its share of
+28 cells and stays there (Allocation), so an output that the released bitmaps
 miss finds a unicast head. The window releases the same cells whatever the
 multicast queue's depth, so the depth changes only how many multicast cells
 wait and how many are dropped. The goal is 99% of egress beats, measured by
@@ -351,8 +351,8 @@ sends half of the cells multicast to a uniform group and the rest unicast to a
 uniform output, and waits 600 frames after traffic starts, well past the 200
 or so frames in which the buffer fills. It then counts egress beats over
 8,000 frames, for four seeds, each with its own group table after a core
-reset, and reports the lowest. Three seeds sent every beat and the fourth all
-but 16 of 1,024,000, so the figure is 100.00%.
+reset, and reports the lowest. Every seed sent all 1,024,000 beats, so the
+figure is 100.00%.
 
 Without the shares the lists had no length limit, and the same run gave
 98.95%, 97.68%, 98.40% and 98.25%. The lists' lengths then wandered over the
