@@ -639,9 +639,12 @@ released RTL. Each finding below was shown by a failing case or a report.
        on 1,024 groups as the plan defines the workload, the lowest of four
        8,000-frame windows is 97.68% against the 99% goal.
      - The workload run measures in steady state (the plan, Throughput).
-       No design change is made for the miss.
-     - open, in ``signoff/pending``
-     - bench ``workload``
+       The lists had no length limit, so their lengths wandered over the
+       whole buffer and an output whose list ran empty idled where multicast
+       missed it. Each output now has a unicast share of 28 cells (the plan,
+       Allocation), and every seed sends every beat.
+     - fixed
+     - bench ``workload`` and ``unicast_share``
    * - R4
      - The first layout of this RTL (run25) missed setup by 105.6 ps at
        global route on the cell-out counters, because synthesis rippled the
