@@ -2539,6 +2539,72 @@ module isar_sbuf_tb;
     counters_check(8'hFF, 7'b1111111);
   endtask
 
+  // MBIST AND THE UNICAST SHARE
+  // Output 3 sits at its share when the run takes the queue manager. Afterwards one share's
+  // worth of cells goes to the same output, and a count cleared by the run takes all of them.
+  localparam int HELD_OUTPUT = 3;
+
+  task automatic test_mbist_share();
+    bit [31:0] base;
+    bit [31:0] value;
+    int        refused;
+    int        burst_in;
+    int        sent;
+
+    // every input overloads one output
+    for (int i = 0; i < 8; i++) hot_out[i] = HELD_OUTPUT;
+    traffic = TR_HOT;
+    gen_all(1, 100);
+    wait_frames(8);
+    refused = 0;
+    for (int p = 0; p < 8; p++) begin
+      counter_value(p, C_NOBUF, value);
+      refused += int'(value);
+    end
+    $display("mbist share: %0d cells dropped for no buffer before the run", refused);
+    if (refused == 0) fail($sformatf("mbist share: output %0d never reached its share", HELD_OUTPUT));
+
+    // run started under the overload
+    discards_value(base);
+    mbist_apb_start(11'h3FF);
+    wait_cycles(400);
+
+    // Empty the sources while ingress is closed, or their leftover overload cells would go in
+    // ahead of the burst when the ports reopen.
+    if (mbist_state != 2) fail("mbist share: ingress not closed 400 cycles into the run");
+    gen_all(0, 0);
+    for (int i = 0; i < 8; i++) begin
+      if (ing_beat[i] != 0) fail($sformatf("mbist share: input %0d inside a cell 400 cycles into the run", i));
+      flush_source(i);
+    end
+    mbist_wait_done(0, "mbist share");
+    discards_check(base);
+
+    // one share spread over the inputs
+    counters_clear();
+    wait_frames(2);
+    at_frame_start();
+    for (int k = 0; k < UC_SHARE; k++) push_unicast(k % 8, HELD_OUTPUT);
+    drain(2 * UC_SHARE);
+
+    // counts judged against the reference
+    refused = 0;
+    burst_in = 0;
+    for (int p = 0; p < 8; p++) begin
+      counter_value(p, C_IN, value);
+      burst_in += int'(value);
+      counter_value(p, C_NOBUF, value);
+      refused += int'(value);
+    end
+    counter_value(HELD_OUTPUT, C_OUT, value);
+    sent = int'(value);
+    $display("mbist share: %0d cells in after the run, %0d dropped for no buffer, %0d out of output %0d",
+             burst_in, refused, sent, HELD_OUTPUT);
+    if (burst_in != UC_SHARE) fail($sformatf("mbist share: %0d cells in after the run, expected %0d", burst_in, UC_SHARE));
+    if (refused != 0) fail($sformatf("mbist share: %0d cells of one share dropped for no buffer after the run", refused));
+    if (sent != burst_in) fail($sformatf("mbist share: %0d cells out of output %0d, expected %0d", sent, HELD_OUTPUT, burst_in));
+  endtask
+
   // MODEL CASES
   // Each case repeats on a period of five frames, so that the returned address joins at every
   // phase of r and goes to each of the inputs that follow.
@@ -2686,6 +2752,7 @@ module isar_sbuf_tb;
       "tap_mbist":     test_tap_mbist();
       "model_cases":   test_model_cases();
       "mbist_faults":  test_mbist_faults();
+      "mbist_share":   test_mbist_share();
       default:         fail({"unknown test ", test_name});
     endcase
 
