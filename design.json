@@ -83,7 +83,9 @@
       "+test=apb",
       "+test=tap_mbist",
       "+test=model_cases",
-      "+test=mbist_faults"
+      "+test=mbist_faults",
+      "+test=unicast_share",
+      "+test=mbist_share"
     ]
   },
   "spec": "doc/plan.rst",
