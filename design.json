@@ -85,7 +85,8 @@
       "+test=model_cases",
       "+test=mbist_faults",
       "+test=unicast_share",
-      "+test=mbist_share"
+      "+test=mbist_share",
+      "+test=drop_counters_wrap"
     ]
   },
   "spec": "doc/plan.rst",

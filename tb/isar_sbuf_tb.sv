@@ -835,8 +835,8 @@ module isar_sbuf_tb;
 
   // WATCHDOG
   initial begin
-    #1000000;
-    $display("BENCH FAIL [%s] watchdog: run did not finish within 1 ms", test_name);
+    #2000000;
+    $display("BENCH FAIL [%s] watchdog: run did not finish within 2 ms", test_name);
     $finish;
   end
 
@@ -1852,6 +1852,44 @@ module isar_sbuf_tb;
     end
   endtask
 
+  // DROP COUNTERS ACROSS THE 16-BIT BOUNDARY
+  // Input 0 sends a multicast cell for WRAP_OUTPUT in every frame, and each is released at
+  // the point of its own frame, so that output never takes a unicast head. Once inputs 4 to
+  // 7 have filled its list to the share, every cell that input 2 sends to it is dropped for
+  // no buffer. The other inputs stay idle to keep the run short.
+  localparam int WRAP_DROPS = 65540;
+  localparam int WRAP_OUTPUT = 3;
+
+  task automatic test_drop_counters_wrap();
+    int covered;
+    string what;
+    what = "drop counters wrap";
+    covered = WRAP_DROPS + 10;
+    write_group_words(32, 32);
+
+    // cover the output, then fill its share
+    at_frame_start();
+    for (int k = 0; k < covered; k++) push_cell(0, 1, 10'(G_ONE + WRAP_OUTPUT));
+    for (int i = 4; i < 8; i++) begin
+      push_idle(i, 16);
+      for (int k = 0; k < UC_SHARE / 4; k++) push_unicast(i, WRAP_OUTPUT);
+    end
+
+    // input 2 starts two frames after the share is full
+    push_idle(2, 16 * 9);
+    for (int k = 0; k < WRAP_DROPS; k++) push_unicast(2, WRAP_OUTPUT);
+    drain(covered + 60);
+    $display("%s: %0d cells from input 2, %0d multicast cells from input 0", what, WRAP_DROPS, covered);
+
+    counter_expect(2, C_IN, WRAP_DROPS, what);
+    counter_expect(2, C_NOBUF, WRAP_DROPS, what);
+    for (int c = 0; c < 7; c++)
+      if (c != C_IN && c != C_NOBUF) counter_expect(2, c, 0, what);
+    counter_expect(0, C_IN, covered, what);
+    counter_expect(WRAP_OUTPUT, C_OUT, covered + UC_SHARE, what);
+    counters_check(8'hF9, 7'b0011111);
+  endtask
+
   // CORE RESET
   task automatic apb_first_after_core_reset(input string what);
     bit [31:0] data;
@@ -2746,6 +2784,7 @@ module isar_sbuf_tb;
       "drops":         test_drops();
       "unicast_share": test_unicast_share();
       "ingress_errors": test_ingress_errors();
+      "drop_counters_wrap": test_drop_counters_wrap();
       "core_reset":    test_core_reset();
       "apb_tap_reset": test_apb_tap_reset();
       "apb":           test_apb();
