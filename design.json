@@ -76,17 +76,14 @@
       "+test=permutation",
       "+test=latency",
       "+test=mcast_order",
-      "+test=drops",
-      "+test=ingress_errors",
+      "+test=drops,unicast_share",
+      "+test=ingress_errors,drop_counters_wrap",
       "+test=core_reset",
       "+test=apb_tap_reset",
       "+test=apb",
-      "+test=tap_mbist",
+      "+test=tap_mbist,mbist_share",
       "+test=model_cases",
-      "+test=mbist_faults",
-      "+test=unicast_share",
-      "+test=mbist_share",
-      "+test=drop_counters_wrap"
+      "+test=mbist_faults"
     ]
   },
   "spec": "doc/plan.rst",

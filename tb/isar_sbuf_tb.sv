@@ -167,6 +167,7 @@ module isar_sbuf_tb;
 
   // RUN STATE
   string test_name;
+  string test_names [$];
   int    seed;
   int    errors;
   int    cyc;                   // cycle ending at the next clk edge
@@ -832,6 +833,18 @@ module isar_sbuf_tb;
     #2;
     if (tap_reset_seen && tap_trst_n && tap_tdo !== tap_sampled) fail("tap_tdo changed after a rising tck edge");
   end
+
+  // TEST LIST
+  function automatic void split_list(input string text, ref string names [$]);
+    int start;
+    start = 0;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == ",") begin
+        names.push_back(text.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+  endfunction
 
   // WATCHDOG
   initial begin
@@ -2776,24 +2789,36 @@ module isar_sbuf_tb;
     if ($value$plusargs("seed=%d", seed)) util.reseed(seed);
     plan_groups();
     reset_all();
-    case (test_name)
-      "workload":      test_workload();
-      "permutation":   test_permutation();
-      "latency":       test_latency();
-      "mcast_order":   test_mcast_order();
-      "drops":         test_drops();
-      "unicast_share": test_unicast_share();
-      "ingress_errors": test_ingress_errors();
-      "drop_counters_wrap": test_drop_counters_wrap();
-      "core_reset":    test_core_reset();
-      "apb_tap_reset": test_apb_tap_reset();
-      "apb":           test_apb();
-      "tap_mbist":     test_tap_mbist();
-      "model_cases":   test_model_cases();
-      "mbist_faults":  test_mbist_faults();
-      "mbist_share":   test_mbist_share();
-      default:         fail({"unknown test ", test_name});
-    endcase
+    // A run may name several tests, comma separated. Each after the first starts from a
+    // core reset, which clears the counters, the queue manager and the reference model.
+    split_list(test_name, test_names);
+    foreach (test_names[n]) begin
+      string name;
+      name = test_names[n];
+      if (n > 0) begin
+        core_reset_pulse(20);
+        wait_slot_known();
+        apb_first_after_core_reset(name);
+      end
+      case (name)
+        "workload":      test_workload();
+        "permutation":   test_permutation();
+        "latency":       test_latency();
+        "mcast_order":   test_mcast_order();
+        "drops":         test_drops();
+        "unicast_share": test_unicast_share();
+        "ingress_errors": test_ingress_errors();
+        "drop_counters_wrap": test_drop_counters_wrap();
+        "core_reset":    test_core_reset();
+        "apb_tap_reset": test_apb_tap_reset();
+        "apb":           test_apb();
+        "tap_mbist":     test_tap_mbist();
+        "model_cases":   test_model_cases();
+        "mbist_faults":  test_mbist_faults();
+        "mbist_share":   test_mbist_share();
+        default:         fail({"unknown test ", name});
+      endcase
+    end
 
     wait_cycles(40);
     $display("%0d cells in, %0d cycles checked, at most %0d reference histories open at once", cells.size(), cyc, max_alive);
