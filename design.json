@@ -78,7 +78,7 @@
       "+test=mcast_order",
       "+test=drops,unicast_share",
       "+test=ingress_errors,drop_counters_wrap",
-      "+test=core_reset",
+      "+test=core_reset,misaligned_wrap",
       "+test=apb_tap_reset",
       "+test=apb",
       "+test=tap_mbist,mbist_share",

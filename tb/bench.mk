@@ -4,7 +4,7 @@ BENCH_RTL    := $(shell python3 -c "import json;print(' '.join(json.load(open('d
 BENCH_TB     := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_PERIOD := $(shell python3 -c "import json;print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 BENCH_MODELS := $(wildcard sim/models/*.v)
-BENCH_TESTS  ?= workload permutation latency mcast_order drops,unicast_share ingress_errors,drop_counters_wrap core_reset \
+BENCH_TESTS  ?= workload permutation latency mcast_order drops,unicast_share ingress_errors,drop_counters_wrap core_reset,misaligned_wrap \
                 apb_tap_reset apb tap_mbist,mbist_share model_cases mbist_faults
 BENCH_ARGS   ?=
 

@@ -1903,6 +1903,26 @@ module isar_sbuf_tb;
     counters_check(8'hF9, 7'b0011111);
   endtask
 
+  // MISALIGNED BEATS ACROSS THE 16-BIT BOUNDARY
+  // Every source holds a beat with in_first low, which an idle port takes only at its phase,
+  // so each input counts one misaligned beat a frame and no cell ever starts.
+  localparam int WRAP_MISALIGNED = 65540;
+
+  task automatic test_misaligned_wrap();
+    string what;
+    what = "misaligned wrap";
+    counters_clear();
+
+    at_frame_start();
+    for (int i = 0; i < 8; i++)
+      for (int k = 0; k < WRAP_MISALIGNED; k++) push_fragment(i, 1);
+    drain(WRAP_MISALIGNED + 40);
+    $display("%s: %0d misaligned beats at each input", what, WRAP_MISALIGNED);
+
+    for (int p = 0; p < 8; p++) counter_expect(p, C_MISALIGNED, WRAP_MISALIGNED, what);
+    counters_check(8'hFF, 7'b0111111);
+  endtask
+
   // CORE RESET
   task automatic apb_first_after_core_reset(input string what);
     bit [31:0] data;
@@ -2809,6 +2829,7 @@ module isar_sbuf_tb;
         "unicast_share": test_unicast_share();
         "ingress_errors": test_ingress_errors();
         "drop_counters_wrap": test_drop_counters_wrap();
+        "misaligned_wrap": test_misaligned_wrap();
         "core_reset":    test_core_reset();
         "apb_tap_reset": test_apb_tap_reset();
         "apb":           test_apb();
