@@ -2611,37 +2611,69 @@ module isar_sbuf_tb;
   endtask
 
   // MBIST AND THE UNICAST SHARE
-  // Output 3 sits at its share when the run takes the queue manager. Afterwards one share's
-  // worth of cells goes to the same output, and a count cleared by the run takes all of them.
-  localparam int HELD_OUTPUT = 3;
+  // Input 7 sends multicast to every output in every frame, and a released multicast cell goes
+  // before any unicast head, so no unicast cell leaves while inputs 0 to 6 fill the lists.
+  // Every share is full when the run takes the queue manager. Afterwards each output in turn
+  // takes one share's worth of cells, all of which a cleared count accepts.
+  localparam int SHARE_EXCESS = 3;            // cells offered past the share, an output
 
   task automatic test_mbist_share();
     bit [31:0] base;
     bit [31:0] value;
-    int        refused;
+    bit [31:0] filled [8];
+    int        refused [8];
     int        burst_in;
+    int        burst_refused;
     int        sent;
 
-    // every input overloads one output
-    for (int i = 0; i < 8; i++) hot_out[i] = HELD_OUTPUT;
-    traffic = TR_HOT;
-    gen_all(1, 100);
-    wait_frames(8);
-    refused = 0;
-    for (int p = 0; p < 8; p++) begin
-      counter_value(p, C_NOBUF, value);
-      refused += int'(value);
-    end
-    $display("mbist share: %0d cells dropped for no buffer before the run", refused);
-    if (refused == 0) fail($sformatf("mbist share: output %0d never reached its share", HELD_OUTPUT));
+    // egress held by multicast to every output
+    write_group_words(32, 36);
+    hot_group = G_ALL;
+    traffic = TR_MCONE;
+    gen_on[7] = 1;
+    gen_load[7] = 100;
+    wait_frames(3);
 
-    // run started under the overload
+    // outputs 0 to 6 from their own inputs
+    at_frame_start();
+    for (int i = 0; i < 7; i++)
+      for (int k = 0; k < UC_SHARE + SHARE_EXCESS; k++) push_unicast(i, i);
+    wait_frames(UC_SHARE + SHARE_EXCESS + 3);
+    for (int p = 0; p < 7; p++) begin
+      counter_value(p, C_NOBUF, filled[p]);
+      refused[p] = int'(filled[p]);
+    end
+
+    // output 7 from all of them
+    at_frame_start();
+    for (int k = 0; k < UC_SHARE + SHARE_EXCESS; k++) push_unicast(k % 7, 7);
+    wait_frames((UC_SHARE + SHARE_EXCESS) / 7 + 4);
+    refused[7] = 0;
+    for (int p = 0; p < 7; p++) begin
+      counter_value(p, C_NOBUF, value);
+      refused[7] += int'(value - filled[p]);
+    end
+
+    // every share full, by the counters and the reference
+    for (int j = 0; j < 8; j++) begin
+      $display("mbist share: output %0d refused %0d of %0d cells before the run", j, refused[j],
+               UC_SHARE + SHARE_EXCESS);
+      if (refused[j] != SHARE_EXCESS)
+        fail($sformatf("mbist share: output %0d refused %0d cells before the run, expected %0d", j, refused[j],
+                       SHARE_EXCESS));
+      foreach (model.alive[k])
+        if (model.alive[k].share_held[j] != UC_SHARE)
+          fail($sformatf("mbist share: reference holds %0d cells against output %0d, expected %0d",
+                         model.alive[k].share_held[j], j, UC_SHARE));
+    end
+
+    // run started with every share full
     discards_value(base);
     mbist_apb_start(11'h3FF);
     wait_cycles(400);
 
-    // Empty the sources while ingress is closed, or their leftover overload cells would go in
-    // ahead of the burst when the ports reopen.
+    // Empty the sources while ingress is closed, or their leftover cells would go in ahead of
+    // the bursts when the ports reopen.
     if (mbist_state != 2) fail("mbist share: ingress not closed 400 cycles into the run");
     gen_all(0, 0);
     for (int i = 0; i < 8; i++) begin
@@ -2651,29 +2683,33 @@ module isar_sbuf_tb;
     mbist_wait_done(0, "mbist share");
     discards_check(base);
 
-    // one share spread over the inputs
-    counters_clear();
-    wait_frames(2);
-    at_frame_start();
-    for (int k = 0; k < UC_SHARE; k++) push_unicast(k % 8, HELD_OUTPUT);
-    drain(2 * UC_SHARE);
+    // one share to each output in turn
+    for (int j = 0; j < 8; j++) begin
+      counters_clear();
+      wait_frames(2);
+      at_frame_start();
+      for (int k = 0; k < UC_SHARE; k++) push_unicast(k % 8, j);
+      drain(2 * UC_SHARE);
 
-    // counts judged against the reference
-    refused = 0;
-    burst_in = 0;
-    for (int p = 0; p < 8; p++) begin
-      counter_value(p, C_IN, value);
-      burst_in += int'(value);
-      counter_value(p, C_NOBUF, value);
-      refused += int'(value);
+      burst_in = 0;
+      burst_refused = 0;
+      for (int p = 0; p < 8; p++) begin
+        counter_value(p, C_IN, value);
+        burst_in += int'(value);
+        counter_value(p, C_NOBUF, value);
+        burst_refused += int'(value);
+      end
+      counter_value(j, C_OUT, value);
+      sent = int'(value);
+      $display("mbist share: output %0d took %0d cells after the run, %0d dropped for no buffer, %0d out",
+               j, burst_in, burst_refused, sent);
+      if (burst_in != UC_SHARE)
+        fail($sformatf("mbist share: %0d cells in for output %0d after the run, expected %0d", burst_in, j, UC_SHARE));
+      if (burst_refused != 0)
+        fail($sformatf("mbist share: %0d cells of one share to output %0d dropped for no buffer after the run",
+                       burst_refused, j));
+      if (sent != burst_in) fail($sformatf("mbist share: %0d cells out of output %0d, expected %0d", sent, j, burst_in));
     end
-    counter_value(HELD_OUTPUT, C_OUT, value);
-    sent = int'(value);
-    $display("mbist share: %0d cells in after the run, %0d dropped for no buffer, %0d out of output %0d",
-             burst_in, refused, sent, HELD_OUTPUT);
-    if (burst_in != UC_SHARE) fail($sformatf("mbist share: %0d cells in after the run, expected %0d", burst_in, UC_SHARE));
-    if (refused != 0) fail($sformatf("mbist share: %0d cells of one share dropped for no buffer after the run", refused));
-    if (sent != burst_in) fail($sformatf("mbist share: %0d cells out of output %0d, expected %0d", sent, HELD_OUTPUT, burst_in));
   endtask
 
   // MODEL CASES
