@@ -70,9 +70,44 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin_ps -
 }
 utl::info FLW 111 "[dict size $targets] scan-in pins under $hold_margin_ps ps of hold."
 
+# SLEW ON THE ROUTED WIRES
+# The ECO route lays every wire again from the guides, so a net that the ECO
+# mended on its own estimate can come out longer, and the threshold swaps
+# cannot help a driver that is SLVT already. run28's block kept two BUFx2 nets
+# of eight loads each at up to 339.7 ps at SS after those stages. The buffer
+# that drives a net with a pin over the limit becomes the BUFx6f of its
+# flavour, the placer legalises it, and its nets are routed again with the
+# hold nets. A miss behind any other driver is only reported.
+set upsized [dict create]
+report_check_types -max_slew -violators > $report_dir/hold_slew_before.rpt
+set channel [open $report_dir/hold_slew_before.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+    continue
+  }
+  set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+  if {$net eq "NULL"} {
+    utl::error FLW 117 "No net found for the slew miss on $pin."
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+      utl::warn FLW 118 "Slew miss at $pin ($slew ps) behind [$inst getName] ($master) is not behind a buffer; left."
+      continue
+    }
+    dict set upsized [$inst getName] [list $inst BUFx6f_ASAP7_75t_$flavour $pin $slew]
+  }
+}
+close $channel
+utl::info FLW 119 "[dict size $upsized] buffers drive nets over the slew limit."
+
 # With no pin to mend, the database goes on as it is, fillers and all, and
 # flow/eco_route.tcl finds nothing to route.
-if {[dict size $targets] == 0} {
+if {[dict size $targets] == 0 && [dict size $upsized] == 0} {
   utl::info FLW 113 "Hold stage: 0 buffers, 0 nets to route again."
   write_db $flow_dir/6_hold_place.odb
   exit
@@ -92,6 +127,11 @@ dict for {name slack} $targets {
     -buffer_name hold_eco_$count -net_name hold_eco_net_$count
   utl::info FLW 112 [format "Hold buffer hold_eco_$count before %s (%.1f ps)." $name [expr {$slack * 1e12}]]
   incr count
+}
+dict for {name entry} $upsized {
+  lassign $entry inst master pin slew
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  utl::info FLW 120 "$name becomes $master for $pin ($slew ps)."
 }
 detailed_placement
 
