@@ -594,12 +594,14 @@ Each finding below was shown by a failing case.
      - fixed
      - the shift model checks at SS and FF
 
-Release 1.2 review
-==================
+Release 1.2 and 1.3 review
+==========================
 
 Release 1.2 builds the block from the RTL with release 1.1's rule, and
 repairs what bench cases written from the interface notes showed in the
-released RTL. Each finding below was shown by a failing case or a report.
+released RTL. Release 1.3 adds each output's unicast share, which closes R3,
+and the fixes R7 to R9. Each finding below was shown by a failing case or a
+report.
 
 .. list-table::
    :header-rows: 1
@@ -675,3 +677,31 @@ released RTL. Each finding below was shown by a failing case or a report.
      - open, in ``signoff/pending``
      - ``make views-check``
 
+   * - R7
+     - The first unicast share of 24 cells left the buffer short of full:
+       eight lists at 24 and a full multicast queue hold 224 cells, and the
+       cells in flight never made up the rest, so the allocator's path for
+       an empty free set could not be reached at ``MCQ_DEPTH`` 32 and the
+       top addresses stayed idle. A stuck term in the allocator's take
+       logic, which leaks one address, then passed every bench case.
+     - The share is 28 cells, so eight shares and the queue make up the
+       whole buffer (the plan, Allocation).
+     - fixed
+     - bench ``workload`` and ``drops``
+   * - R8
+     - The ECO route lays every wire again from its guides, and in run28 it
+       left two BUFx2 nets of eight loads at up to 339.7 ps at SS, over
+       the 320 ps limit. The threshold swaps cannot speed up an SLVT driver.
+     - The hold stage makes such a buffer a BUFx6f of its flavour and
+       routes its nets with the hold nets.
+     - fixed
+     - the final timing report of run28
+   * - R9
+     - No bench case carried the misaligned-beat counters, or port 2's
+       cells-in and no-buffer counters, past 65,535, and no case filled a
+       unicast share before MBIST. A lost upper-half carry of those
+       counters, or share counts kept across MBIST, passed the bench.
+     - Cases ``misaligned_wrap``, ``drop_counters_wrap`` and
+       ``mbist_share``, each run after another case in the same run.
+     - fixed
+     - the mutant draw of the sign-off run
