@@ -59,7 +59,66 @@ Stages
      - +19.0 ps setup, +3.9 ps hold; 16 pins on two BUFx2 nets over the
        320 ps slew limit (worst 339.7 ps)
    * - hold stage with the slew repair, final
-     - see Sign-off
+     - 17:15
      - no scan-in pin under 2 ps of hold; the two buffers become BUFx6f
        and 12 nets are routed again with 0 markers; the final report has
        no pin over 320 ps, +19.0 ps setup and +3.9 ps hold
+   * - recorded sign-off run
+     - 18:13 (58 min)
+     - ``SIGNOFF FAIL isar_sbuf (not signed off): 26 passed; failed: routing, ir``
+
+Sign-off
+========
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 3193 s
+           fail drop/VDD: 2.4567 % (at most 2.4), 17.2 mV at clkbuf_leaf_168_clk_regs (119.61, 106.11)
+   FAIL  routing      5 of 10 items passed, 3241 s
+           fail rules/Corner_Spacing/M2: 3 ... net17678 and net17972 at 228.161 92.205 um
+           fail rules/Corner_Spacing/M3: 9 ... _006566_ and net17761 at 219.123 128.959 um ...
+           fail rules/Corner_Spacing/M4: 1 ... net16784 and net17672 at 226.471 83.844 um
+           fail rules/Lef58EolKeepOut/M3: 3 ... net15561 and net17761 at 159.192 114.523 um
+           fail rules/Lef58SpacingEndOfLine/M3: 1 ... net15561 and net17761 at 159.201 114.523 um
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL isar_sbuf (not signed off): 26 passed; failed: routing, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===================================  ==================  ==================
+Figure                               run26 (release 1.2)  run28 (release 1.3)
+===================================  ==================  ==================
+workload throughput                  97.68%              100.00%
+setup, SS                            +23.0 ps            +19.0 ps
+hold                                 +0.017 ps           +5.3 ps
+power, TT (estimate)                 115.56 mW           115.34 mW
+static IR drop, VDD (estimate)       2.38%               2.46% (fails)
+router markers                       0                   17 (fails)
+coverage, lines and branches         99.6%, 97.6%        99.6%, 97.7%
+mutants, all and control             26 of 30, 19 of 20  27 of 30, 19 of 20
+synthesized cells                    62,975              63,646
+===================================  ==================  ==================
+
+``runs/signoff.csv`` was written by this recorded run.
+
+Open
+====
+
+* VDD drop: 2.46% against 2.4%, at a clock leaf buffer near the middle of
+  the core, at nearly the same power as run26. The margin was 0.02 points in
+  run26, and this placement lost it. Not traced further.
+* Routing: 17 markers. At least seven name the nets of the two buffers that
+  the hold stage upsized (``net17678``, ``net17761``), routed again beside
+  held wires; the flow's own check after that route reported 0 markers. The
+  others were not traced. run16 had the same kind of markers beside hold
+  buffers.
+* Our floorplan rule fails on this netlist: netlist cells and macros fill
+  53.52% of the fixed core against 53% +- 0.5. The die is at its locked
+  limit, so the outline cannot grow. A 5-bit share count (28 needs no more)
+  would take 24 flops out; that is not made.
+* Mutant survivors: 14 (the queue's address register write, proved
+  equivalent in an earlier draw and undecided in this one), 18 and 27 (we
+  argue both change no output, not proved), 95 (the reset of one share count
+  loses its priority over the update, while the reset write still comes
+  last; not proved).
+* The ``--release`` run, the views, views-check and the own checks ran after
+  the recorded run; their results are not part of this record unless added
+  below.

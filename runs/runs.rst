@@ -318,3 +318,21 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - clean
      - 21,929
      - release 1.2 from the RTL in 1 h 51 min to the final stage; ``SIGNOFF OPEN`` (27 passed; open: the steady-state throughput goal, 97.68%) and ``--release`` FAIL on that goal; own checks 10 of 10; views-check misses on the shift model at SS (5.1 ps optimistic, 69 figures), which a fault of its recipe first hid; not signed off
+   * - run27
+     - ``make final THREADS=12`` from a fresh clone at ``6e093fb`` (unicast share of 24), stopped in detailed routing
+     - +9.9 (clock tree)
+     - 0
+     - +14.6 (clock tree)
+     - -
+     - -
+     - -
+     - stopped once the share went to 28, since 24 left the buffer short of full (design review, R7); run28 starts again from synthesis
+   * - `run28 <run28_share.rst>`_
+     - ``make final THREADS=12`` from a fresh clone at ``a45468c``, then ``make signoff THREADS=12`` at ``d232533`` (hold stage with the slew repair): release 1.3
+     - +19.0
+     - 0
+     - +5.3
+     - 0
+     - 17 router markers
+     - -
+     - workload throughput 100.00%; ``SIGNOFF FAIL`` (26 passed; failed: routing with 17 spacing markers near the hold stage's upsized buffers, and IR at 2.46% on VDD); the floorplan rule fails at 53.52%; not signed off

@@ -8,50 +8,51 @@ multicast group table and reads the counters, and an IEEE 1149.1 TAP or APB star
 BIST. The block is hardened flat as `isar_sbuf` in ASAP7 at 1.06 GHz (0.943 ns) with our own Yosys
 and OpenROAD scripts, driven by make.
 
-![Routed block, run26 (release 1.2), with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run26_final.png)
+![Routed block, run28 (release 1.3), with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run28_final.png)
 
-**Release 1.2 is built from the RTL by one `make signoff THREADS=12` at commit `c6edf87` (run26), in
-a fresh clone beside the project's folder with an empty `build/`, and it is not signed off.** Its
-RTL carries release 1.1's multicast-queue room rule, which release 1.1 made as an ECO, and repairs
-two reset exits: after a `rst_n` or `apb_presetn` pulse that holds no clock edge the port gates now
-stay closed until the synchronous reset has acted, and the TAP leaves Test-Logic-Reset from the
-first `tap_tck` edge after `tap_trst_n`. Each event counter's upper half takes its carry from a flag
-set a cycle ahead, because the first layout of this RTL (run25) missed setup on the counters at
-global route. The workload run now measures throughput in steady state, where the block gives
-97.68% against the 99% goal; that miss stands in `signoff/pending`. The recorded sign-off run
-ended `SIGNOFF OPEN isar_sbuf (not signed off): 27 passed; open: goals`, with every check but that
-goal passed, and the `--release` run `SIGNOFF FAIL isar_sbuf (not signed off): 28 passed; failed: goals`, since
-nothing may be open at a release. The own checks passed 10 of 10 on the routed netlist. The views
-were written, and views-check fails one of its checks: the shift model at SS is 5.1 ps optimistic
-for the earliest fall of the APB outputs at one driver point, against a 5.0 ps tolerance (69
-figures), while every other model and corner, the two-slice scan case and both failing cases pass.
-A fault in the check's own recipe first hid that miss and is corrected; the miss stands in
-`signoff/pending` (`runs/run26_release.rst`). The flow took
-1 h 51 min from synthesis to the final stage. Ports, pins, pin order, outline and floorplan are
-those of the earlier releases. The table gives each target of the specification against run26's
-figure; the bench figures come from the RTL.
+**Release 1.3 is built from the RTL by `make signoff THREADS=12` in a fresh clone beside the
+project's folder with an empty `build/` (run28): the flow ran at `a45468c`, and the hold stage,
+the final stage and sign-off at `d232533`.** It gives each output a unicast share of 28 cells of
+the buffer, and a unicast cell for an output that holds 28 is dropped for no buffer. Without the
+share the lists' lengths wandered over the whole buffer under overload, and an output whose list
+had run empty idled wherever multicast missed it, so release 1.2 gave 97.68% in the workload run.
+With the share every seed sends every beat (100.00%). The hold stage now also upsizes a buffer
+that drives a net over the slew limit after the ECO route, which left two such nets in run28.
+The recorded sign-off run ended `SIGNOFF FAIL isar_sbuf (not signed off): 26 passed; failed:
+routing, ir`, so release 1.3 is not signed off. The throughput goal now passes, with every
+other goal. Two checks fail. The static drop on VDD is 2.46% (17.2 mV at
+`clkbuf_leaf_168_clk_regs`) against the 2.4% locked at the workload's power, where run26 gave
+2.38% at nearly the same power (115.34 mW against 115.56). The router check finds 17 spacing
+markers on M2 to M4 (corner spacing and end of line). At least seven of them name the nets of
+the two buffers that the hold stage upsized and routed again beside held wires, where the flow's
+own router check had reported 0 markers; the rest were not traced. Our floorplan rule also fails: the share's counters take
+the netlist cells and macros to 53.52% of the fixed core, against the plan's 53% +- 0.5, and the
+outline cannot grow, since the die is at its locked limit. These are open, and the record of the
+run is `runs/run28_share.rst`. The table gives each target of the specification against run28's
+figure where run28 measured it. Rows that name run26 were not read again on run28, and the bench
+figures come from the RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +23.0 ps in func, mbist and capture, +455.4 ps in shift | run26 |
-| hold at SS and FF, every mode | 8 ps uncertainty | +0.02 ps at FF in shift, +2.9 ps at FF in func | run26 |
-| slew | Liberty's 320 ps | no pin over at any corner, worst 300.8 ps at SS | run26 |
+| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +19.0 ps | run28 |
+| hold at SS and FF, every mode | 8 ps uncertainty | +5.3 ps | run28 |
+| slew | Liberty's 320 ps | no pin over at any corner (electrical passes) | run28 |
 | clock pin slew | 60 ps at TT | 53.8 ps worst | run26 |
 | clock spread at port registers | 5% of the period (47.15 ps) from the mean | 46.7 ps at SS, 39.1 ps at TT, 42.6 ps at FF | run26 |
-| static IR drop | 2.4% at the workload's power | VDD 2.38% (16.7 mV), VSS 1.94% (13.6 mV) (estimate) | run26 |
-| DRC, LVS, routing | clean | clean; router markers 0 | run26 |
-| RTL against the netlist | proved | passed; 1 of 32,719 compare points (`u_control.access[41]`) rests on 20,000 random cycles | run26 |
-| global-route overflow | none | 0 | run26 |
-| egress throughput, workload | at least 99% | **97.68%** in steady state, lowest of four seeds (98.95, 97.68, 98.40, 98.25); open in `signoff/pending` | bench `workload` |
+| static IR drop | 2.4% at the workload's power | **VDD 2.46% (17.2 mV), fails** (estimate) | run28 |
+| DRC, LVS, routing | clean | DRC and LVS pass; **17 router spacing markers on M2 to M4, fails** | run28 |
+| RTL against the netlist | proved | passed (equiv, 6 of 6 items) | run28 |
+| global-route overflow | none | 0 | run28 |
+| egress throughput, workload | at least 99% | 100.00% in steady state, every beat on each of four seeds | bench `workload` |
 | throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
 | zero-load cut-through latency | at most 44 cycles | 40 cycles | bench `latency` |
 | MBIST, all eleven macros | under 5,000 core cycles | 2,752 cycles | bench `tap_mbist` |
-| coverage | 90% of lines and branches | 99.6% of lines, 97.6% of branches | run26 |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | run26 |
-| workload power | (input to the IR limit) | 115.56 mW over the last 128 frames of the workload's first steady-state window (146,265 to 148,197 ns) (estimate: typical-only SRAM views) | run26 |
-| utilization at the floorplan | 53% | 53.28% of the fixed core; 56.0% placed | run26 |
-| outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run26 |
-| scan chains | 16, longest within 2% of shortest | 16 of 624 to 625 flops (0.16%), 2 lockup latches; netlist shift passes on all 16 | run26 |
+| coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | run28 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | run28 |
+| workload power | (input to the IR limit) | 115.34 mW over the last 128 frames of the workload's first steady-state window (146,265 to 148,197 ns) (estimate: typical-only SRAM views) | run28 |
+| utilization at the floorplan | 53% | **53.52% of the fixed core, over the own rule's 53% +- 0.5**; 56.2% placed | run28 |
+| outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run28 |
+| scan chains | 16, longest within 2% of shortest | 16 of 629 to 630 flops (0.16%), 2 lockup latches (flow report); netlist shift on run28 not yet read | run28 |
 | SLVT share | at most 35% of cells | 427 of 67,762 cells (0.6%) | run26 |
 | standard cells | about 50,000 planned | 67,762 in the final database; the plan is corrected to about 71,000 | run26 |
 | timing models (the plan, Timing models) | within 5 ps optimistic and 20 ps pessimistic | every model and corner but shift at SS, 69 figures 5.1 ps optimistic; open | run26 |
@@ -106,7 +107,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs the twelve cases |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs, three of which run a second case after a core reset |
 | `make model` | runs both Murphi models (outside CI) |
 | `make place`, `scan`, `cts`, `route`, `eco`, `vt`, `hold`, `final` | the flow stage by stage into `build/flow/` (`vt`: threshold swaps on the routed block; `hold`: hold buffers before scan-in pins, with a route of only the nets that they touch) |
 | `make views` | hand-off views into `build/views/` (LEF, Liberty model pairs per model and corner, SPEF, netlist, flat SDC per mode) |
@@ -123,12 +124,13 @@ To rebuild the block, clone the repository beside the folder that holds the lock
 
 ## Earlier releases
 
-Release 1.2 replaces every earlier release. Each of these is rebuilt by cloning the repository at
+Release 1.3 replaces every earlier release. Each of these is rebuilt by cloning the repository at
 its commit beside the folder that holds the locked limits, linking `build/` to an empty folder and
 running `make signoff THREADS=12`.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
+| 1.2 | `c6edf87` | the block from the RTL with the reset-exit repairs; workload throughput 97.68% (run26) | `SIGNOFF OPEN` 27 (goals), `--release` FAIL |
 | 1.1.1 | `4677c4c` | release 1.1's block with timing models for every mode at SS and FF (run24) | `SIGNOFF PASS` 28 (1.0.3), 29 and `--release` 30 (1.1) |
 | 1.1 | `f24e269` | a functional ECO on release 1.0.3's routed database that shares multicast-queue-full drops over the inputs (run21, run22) | `SIGNOFF PASS` 29, `--release` 30 |
 | 1.0.3 | `e93f162` | the first signed-off block (run19; run18 is the same design as 1.0.2) | `SIGNOFF PASS` 28, `--release` 29 |
