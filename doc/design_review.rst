@@ -694,8 +694,9 @@ report.
        the 320 ps limit. The threshold swaps cannot speed up an SLVT driver.
      - The hold stage makes such a buffer a BUFx6f of its flavour and
        routes its nets with the hold nets.
-     - fixed
-     - the final timing report of run28
+     - open: the slew passes, but sign-off's router check finds spacing
+       markers on those nets (run28)
+     - the final timing report and the sign-off run of run28
    * - R9
      - No bench case carried the misaligned-beat counters, or port 2's
        cells-in and no-buffer counters, past 65,535, and no case filled a

@@ -661,6 +661,13 @@ and are estimates.
 Status
 ======
 
+run28 is release 1.3, and the block is not signed off. Its recorded sign-off
+ended ``SIGNOFF FAIL isar_sbuf (not signed off): 26 passed; failed: routing,
+ir``: 17 router spacing markers on M2 to M4 and a VDD drop of 2.46% against
+2.4% (``runs/run28_share.rst``). Every goal passes, the workload throughput
+at 100.00%. The views and the own checks below are run26's, release 1.2,
+and were not read again on run28.
+
 run26 is release 1.2, and the block is not signed off. Its recorded sign-off
 of the final database passed every check but one goal, the workload's
 steady-state throughput, which stands in the pending list:

@@ -12,17 +12,13 @@ and memory BIST in the Isar-SBUF hand-off notes, and the design in the plan.
 Status
 ======
 
-Release 1.2 is built from the RTL by one ``make signoff`` from an empty
-``build/`` (run26, ``runs/run26_release.rst``). It carries the place-order
-rule for multicast-queue entries that release 1.1 made as an ECO, repairs two
-reset exits (the port gates after a short ``rst_n`` or ``apb_presetn`` pulse,
-and the TAP's first edges after ``tap_trst_n``), and splits each event
-counter's carry. Ports, pins, pin order and outline are those of the earlier
-releases. The block is not signed off: the workload's steady-state
-throughput misses its goal (97.68% against 99%) and stands in
-``signoff/pending``, so the sign-off verdict is ``SIGNOFF OPEN`` and the
-``--release`` run fails. Every other check of the recorded run passed, and
-so did the own checks. Figures below name the run that measured them. Those of run18 are
+Release 1.3 is built from the RTL by ``make signoff`` from an empty
+``build/`` (run28, ``runs/run28_share.rst``). It adds each output's unicast
+share of 28 cells (interface notes, Unicast share) to release 1.2, and the
+workload run now sends every beat. Ports, pins, pin order and outline are
+those of the earlier releases. The block is not signed off: the recorded run
+fails on 17 router spacing markers and on a VDD drop of 2.46% against 2.4%.
+Figures below name the run that measured them. Those of run18 are
 release 1.0.3's block, and run26 measured release 1.2's where it gives a
 figure. Figures that rest on the SRAM macros (their timing, power and supply
 drop) come from the kit's typical-only views and are estimates.
