@@ -119,6 +119,12 @@ Open
   argue both change no output, not proved), 95 (the reset of one share count
   loses its priority over the update, while the reset write still comes
   last; not proved).
-* The ``--release`` run, the views, views-check and the own checks ran after
-  the recorded run; their results are not part of this record unless added
-  below.
+* Own checks after the recorded run: 9 of 10 passed (scan shift on all 16
+  chains, MBIST and reset simulations, SLVT 300 of 67,762 cells, each
+  failing case failing); check-floorplan failed on the utilization rule
+  above.
+* views-check failed: the func model at SS is off the tolerance in 2
+  figures (``model_check.tcl``: optimistic by more than 5.0 ps or
+  pessimistic by more than 20.0 ps), and the checks after it did not run.
+  The two figures were not read further. The ``--release`` run had not
+  printed its verdict when this record was written.

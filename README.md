@@ -27,7 +27,9 @@ markers on M2 to M4 (corner spacing and end of line). At least seven of them nam
 the two buffers that the hold stage upsized and routed again beside held wires, where the flow's
 own router check had reported 0 markers; the rest were not traced. Our floorplan rule also fails: the share's counters take
 the netlist cells and macros to 53.52% of the fixed core, against the plan's 53% +- 0.5, and the
-outline cannot grow, since the die is at its locked limit. These are open, and the record of the
+outline cannot grow, since the die is at its locked limit, so the own checks pass 9 of 10 on run28.
+views-check fails on run28's views: the func model at SS misses the tolerance in 2 figures, and
+the checks after it did not run. These are open, and the record of the
 run is `runs/run28_share.rst`. The table gives each target of the specification against run28's
 figure where run28 measured it. Rows that name run26 were not read again on run28, and the bench
 figures come from the RTL.
@@ -53,7 +55,7 @@ figures come from the RTL.
 | utilization at the floorplan | 53% | **53.52% of the fixed core, over the own rule's 53% +- 0.5**; 56.2% placed | run28 |
 | outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run28 |
 | scan chains | 16, longest within 2% of shortest | 16 of 629 to 630 flops (0.16%), 2 lockup latches (flow report); netlist shift on run28 not yet read | run28 |
-| SLVT share | at most 35% of cells | 427 of 67,762 cells (0.6%) | run26 |
+| SLVT share | at most 35% of cells | 300 of 67,762 cells (0.4%) | run28 |
 | standard cells | about 50,000 planned | 67,762 in the final database; the plan is corrected to about 71,000 | run26 |
 | timing models (the plan, Timing models) | within 5 ps optimistic and 20 ps pessimistic | every model and corner but shift at SS, 69 figures 5.1 ps optimistic; open | run26 |
 
