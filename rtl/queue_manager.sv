@@ -106,8 +106,11 @@ module queue_manager #(
   // does not leave the others with empty lists. The room that a point frees in a share
   // joins in the even cycle before input r's allocation, as the returned cells do, so
   // that the inputs sending to a busy output take its refusals in turn. The full flag is
-  // set up from the next count, so the allocation reads a flop.
-  logic [7:0] uc_held_q [8];
+  // set up from the next count, so the allocation reads a flop. A count rises only while
+  // its full flag is clear, and the flag is set in the cycle that the count reaches
+  // UC_LIMIT, so a count never passes UC_LIMIT and UC_W bits hold it.
+  localparam int UC_W = $clog2(UC_LIMIT + 1);
+  logic [UC_W-1:0] uc_held_q [8];
   logic [7:0] uc_taken_q;
   logic [7:0] uc_full_q;
   logic       uc_refused;
@@ -123,7 +126,7 @@ module queue_manager #(
       uc_taken_q <= '0;
       uc_full_q  <= '0;
       for (int j = 0; j < 8; j++)
-        uc_held_q[j] <= 8'd0;
+        uc_held_q[j] <= '0;
     end else begin
       if (point)
         uc_taken_q <= sched_unicast;
@@ -135,13 +138,13 @@ module queue_manager #(
         add  = grant && !header_mcast && header_dest[2:0] == 3'(j);
         take = merge && uc_taken_q[j];
         if (add && !take) begin
-          uc_held_q[j] <= uc_held_q[j] + 8'd1;
-          uc_full_q[j] <= uc_held_q[j] >= 8'(UC_LIMIT - 1);
+          uc_held_q[j] <= uc_held_q[j] + UC_W'(1);
+          uc_full_q[j] <= uc_held_q[j] >= UC_W'(UC_LIMIT - 1);
         end else if (take && !add) begin
-          uc_held_q[j] <= uc_held_q[j] - 8'd1;
-          uc_full_q[j] <= uc_held_q[j] >= 8'(UC_LIMIT + 1);
+          uc_held_q[j] <= uc_held_q[j] - UC_W'(1);
+          uc_full_q[j] <= uc_held_q[j] >= UC_W'(UC_LIMIT + 1);
         end else begin
-          uc_full_q[j] <= uc_held_q[j] >= 8'(UC_LIMIT);
+          uc_full_q[j] <= uc_held_q[j] >= UC_W'(UC_LIMIT);
         end
       end
     end
