@@ -35,8 +35,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRIDS
 # The macros bring their supply on M4 bars across the whole body; M5 straps
 # over them pick it up and join the M6 straps of the core grid.
+#
+# The core grid keeps off a macro by its halo, and the rows are cut at the
+# placement halo of 1.0 um, so with a grid halo of 1.0 the core M5 straps
+# stopped 14 nm short of the first rail above or below a macro. That rail then
+# had no via to M5 along the macro's width and was fed from its two ends:
+# run26 and run28 read their worst VDD drop (16.7 and 17.2 mV) in the middle
+# of the row above the 34 um wide north-strip macro, against 4 mV in the row
+# above it. Above and below a macro the grid halo is therefore 0.5 um, so the
+# straps cross that rail; beside the pin edges it stays at the placement halo.
+set pdn_halo [list $macro_halo 0.5 $macro_halo 0.5]
 define_pdn_grid -name banks -macro -cells fakeram_256x128 -voltage_domains CORE \
-  -orient {R0 R180 MX MY} -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+  -orient {R0 R180 MX MY} -halo $pdn_halo -grid_over_boundary
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
@@ -47,7 +57,7 @@ add_pdn_connect -grid banks -layers {M5 M6}
 # M5 and M6 at half the pitch, and M7 straps that take the current straight
 # up to the core M8.
 define_pdn_grid -name narrow -macro -cells {fakeregfile_128x64 fakeram7_256x32} -voltage_domains CORE \
-  -orient {R0 R180 MX MY} -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+  -orient {R0 R180 MX MY} -halo $pdn_halo -grid_over_boundary
 add_pdn_stripe -grid narrow -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid narrow -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid narrow -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 0.4
