@@ -336,3 +336,21 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - 17 router markers
      - -
      - workload throughput 100.00%; ``SIGNOFF FAIL`` (26 passed; failed: routing with 17 spacing markers near the hold stage's upsized buffers, and IR at 2.46% on VDD); the floorplan rule fails at 53.52%; not signed off
+   * - `run29 <run29_route.rst>`_
+     - ``make final THREADS=12`` from a fresh clone at ``ba7af87`` (5-bit share counts, grid halo 0.5 um above and below macros, ECO slew mark at 80%), stopped in detailed routing
+     - +4.9 (global route)
+     - 0
+     - +10.4 (global route)
+     - 0
+     - 171 router markers after 16 iterations, then 478
+     - 20,238.9 (synthesis)
+     - the floorplan rule passes at 53.39%; the route did not converge on a window of the allocator's returned-address decode (264 AO222x2 and 226 AO32x1 in 20 x 20 um); no ECO or sign-off
+   * - run29b
+     - run29's floorplan placed again with two sites of padding on masters of six or more signal pins, stopped in detailed routing
+     - +5.2 (global route)
+     - 0
+     - -4.0 (global route)
+     - -
+     - 826 router markers after 7 iterations (run29: 778)
+     - -
+     - the global placer did not follow the padding (the window kept 1,336 cells against 1,332); not kept
