@@ -600,7 +600,7 @@ Release 1.2 and 1.3 review
 Release 1.2 builds the block from the RTL with release 1.1's rule, and
 repairs what bench cases written from the interface notes showed in the
 released RTL. Release 1.3 adds each output's unicast share, which closes R3,
-and the fixes R7 to R9. Each finding below was shown by a failing case or a
+and the fixes R7 to R10; R11 is open. Each finding below was shown by a failing case or a
 report.
 
 .. list-table::
@@ -692,11 +692,44 @@ report.
      - The ECO route lays every wire again from its guides, and in run28 it
        left two BUFx2 nets of eight loads at up to 339.7 ps at SS, over
        the 320 ps limit. The threshold swaps cannot speed up an SLVT driver.
-     - The hold stage makes such a buffer a BUFx6f of its flavour and
-       routes its nets with the hold nets.
-     - open: the slew passes, but sign-off's router check finds spacing
-       markers on those nets (run28)
-     - the final timing report and the sign-off run of run28
+       Both nets were at 268 ps on the route's extraction, under the 288 ps
+       (90% of the limit) at which the ECO notes a pin; the repair round
+       moved their drivers by one row, and the ECO route laid the 75 um
+       nets again with 11% more wire capacitance. The hold stage's repair
+       (a BUFx6f, routed again with the hold nets beside held wires) then
+       left 17 spacing markers that sign-off's router check finds and the
+       flow's own route did not report.
+     - The ECO notes pins from 80% of the limit, and a noted net that the
+       repair round left without a wire is repaired with a margin that aims
+       its extracted slew at 75% of the limit. The hold stage's repair stays
+       as a last resort.
+     - open: in the flow since run29, which stopped in detailed routing
+       before its ECO, so the mark has not yet run
+     - the sign-off routing and electrical checks of the next layout
+   * - R10
+     - The worst VDD drop, 17.2 mV (2.46%, over the 2.4% limit) in run28 and
+       16.7 mV in run26, sat in the middle of the first row above the
+       abutting banks 3 and 4, against 4 mV one row higher. The core grid
+       kept off each macro by the 1.0 um halo, so its M5 straps stopped
+       14 nm short of that row's VDD rail, which had no via to M5 along the
+       banks' 33.5 um and was fed from its two ends.
+     - The core grid's halo is 0.5 um above and below each macro, so its
+       straps cross the first rail there (21 vias on that rail, none
+       before); beside the pin edges it stays at 1.0 um.
+     - open: run29's grid has the vias; no layout with it has reached
+       sign-off's IR check
+     - the sign-off IR check of the next layout
+   * - R11
+     - run29's detailed route did not converge (171 markers after 16
+       iterations, then 478) on one 20 x 20 um window north of bank 5. The
+       window holds 264 AO222x2 and 226 AO32x1 of the allocator's decode of
+       the sixteen returned addresses into its 256-bit returned set, against
+       124 and 122 in run28, whose route converged; the RTL of the decode is
+       the same, and synthesis mapped it into 870 AO222x2 against 824.
+       Padding those masters in placement (run29b) did not move them.
+     - none yet
+     - open
+     - the detailed route's markers by iteration
    * - R9
      - No bench case carried the misaligned-beat counters, or port 2's
        cells-in and no-buffer counters, past 65,535, and no case filled a
