@@ -665,8 +665,15 @@ run28 is release 1.3, and the block is not signed off. Its recorded sign-off
 ended ``SIGNOFF FAIL isar_sbuf (not signed off): 26 passed; failed: routing,
 ir``: 17 router spacing markers on M2 to M4 and a VDD drop of 2.46% against
 2.4% (``runs/run28_share.rst``). Every goal passes, the workload throughput
-at 100.00%. The views and the own checks below are run26's, release 1.2,
-and were not read again on run28.
+at 100.00%. On run28 the own checks passed 9 of 10 (the floorplan rule
+failed at 53.52% of the core), and views-check failed on the func model at
+SS, whose earliest rise of ``tap_tdo`` from ``tap_tck`` fall is 5.2 ps
+optimistic at two driver points; the model checks after it did not run. The
+views and checks described below are run26's, release 1.2.
+
+The RTL after run28 has 5-bit share counts (24 flops fewer), which bring
+the floorplan rule to 53.39%. Its layout, run29, stopped in detailed
+routing (``runs/run29_route.rst``), so no views of it exist yet.
 
 run26 is release 1.2, and the block is not signed off. Its recorded sign-off
 of the final database passed every check but one goal, the workload's

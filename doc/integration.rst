@@ -18,6 +18,8 @@ share of 28 cells (interface notes, Unicast share) to release 1.2, and the
 workload run now sends every beat. Ports, pins, pin order and outline are
 those of the earlier releases. The block is not signed off: the recorded run
 fails on 17 router spacing markers and on a VDD drop of 2.46% against 2.4%.
+The RTL after run28 differs only in the width of the share counts (5 bits),
+which changes no port; its layout (run29) stopped in detailed routing.
 Figures below name the run that measured them. Those of run18 are
 release 1.0.3's block, and run26 measured release 1.2's where it gives a
 figure. Figures that rest on the SRAM macros (their timing, power and supply

@@ -30,9 +30,20 @@ the netlist cells and macros to 53.52% of the fixed core, against the plan's 53%
 outline cannot grow, since the die is at its locked limit, so the own checks pass 9 of 10 on run28.
 views-check fails on run28's views: the func model at SS misses the tolerance in 2 figures, and
 the checks after it did not run. These are open, and the record of the
-run is `runs/run28_share.rst`. The table gives each target of the specification against run28's
-figure where run28 measured it. Rows that name run26 were not read again on run28, and the bench
-figures come from the RTL.
+run is `runs/run28_share.rst`.
+
+**The RTL here differs from run28's in one respect: each share count is 5 bits wide, since a
+count never passes 28, which removes 24 flops.** With it the netlist cells and macros fill 53.39%
+of the core, and the floorplan rule passes (run29, and the flow lane of `make ci`). run29 laid
+out this RTL with two flow fixes, neither yet through sign-off: the core grid now crosses the
+first rail above and below each macro, which had no via to M5 under the abutting banks 3 and 4
+and gave the worst VDD drop in run26 and run28 (design review, R10), and the ECO repairs nets
+near the slew limit that lose their wires, which is where run28's two slew misses came from
+(R8). run29 stopped in detailed routing, which did not converge on one window of the
+allocator's returned-address decode (R11, `runs/run29_route.rst`), so no layout of this RTL has
+reached the final stage. The table gives each target of the specification against run28's
+figure where run28 measured it, on run28's 8-bit share counts. Rows that name run26 were not read
+again on run28, and the bench figures come from the RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,7 +63,7 @@ figures come from the RTL.
 | coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | run28 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | run28 |
 | workload power | (input to the IR limit) | 115.34 mW over the last 128 frames of the workload's first steady-state window (146,265 to 148,197 ns) (estimate: typical-only SRAM views) | run28 |
-| utilization at the floorplan | 53% | **53.52% of the fixed core, over the own rule's 53% +- 0.5**; 56.2% placed | run28 |
+| utilization at the floorplan | 53% | 53.39% of the fixed core, within the own rule's 53% +- 0.5; 56.1% placed (run28, 8-bit counts: 53.52%, failed) | run29 |
 | outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run28 |
 | scan chains | 16, longest within 2% of shortest | 16 of 629 to 630 flops (0.16%), 2 lockup latches (flow report); netlist shift on run28 not yet read | run28 |
 | SLVT share | at most 35% of cells | 300 of 67,762 cells (0.4%) | run28 |
