@@ -180,7 +180,6 @@ if {$eco_step ne "route"} {
   # their pin; a pin that a repair has moved to another net is left out. A
   # pin under 90% of the limit counts only on a net without a wire.
   proc extracted_slew_margins {scan} {
-    set block [ord::get_db_block]
     set margins [dict create]
     set rerouted [dict create]
     dict for {pin entry} $scan {
@@ -193,8 +192,10 @@ if {$eco_step ne "route"} {
       if {$net eq "" || [get_full_name $net] ne $name} {
         continue
       }
-      set db_net [$block findNet $name]
-      if {$db_net eq "NULL"} {
+      # The timer's name has no escapes before the brackets of a hierarchical
+      # name, the database's has, so the net is taken through the timer.
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || $db_net eq ""} {
         utl::error FLW 121 "No net $name in the database for the extracted slew on $pin."
       }
       if {[$db_net getWire] eq "NULL"} {
