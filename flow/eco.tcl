@@ -141,22 +141,11 @@ if {$eco_step ne "route"} {
   # nets that the repair round had just touched (RSZ-0074). The limit
   # is the libraries' 320 ps; pins whose library limit is lower keep theirs,
   # since STA takes the smaller of the two.
-  #
-  # A net that the repair round did not repair but whose driver or loads it
-  # moved loses its wire and is routed again beside the held wires, where its
-  # slew can rise: in run28 two BUFx2 nets of 75 um moved by one row went from
-  # 268 ps on the route's extraction to 339.7 ps after the ECO route (wire
-  # capacitance up 11%), under the 90% mark here and so never noted. So pins
-  # from 80% of the limit are noted as well, and a net among them that has
-  # lost its wire is repaired with a margin that aims its extracted slew at
-  # 75% of the limit, leaving room for that rise.
   set slew_limit_ps 320.0
   set slew_target 0.9
-  set slew_scan_target 0.8
-  set slew_reroute_target 0.75
   proc extracted_slew_scan {} {
     set file [file join $::report_dir eco_${::eco_step}_extracted_slew.rpt]
-    set_max_transition [expr {$::slew_scan_target * $::slew_limit_ps}] [current_design]
+    set_max_transition [expr {$::slew_target * $::slew_limit_ps}] [current_design]
     report_check_types -max_slew -violators > $file
     set_max_transition $::slew_limit_ps [current_design]
     set scan [dict create]
@@ -173,15 +162,13 @@ if {$eco_step ne "route"} {
       }
     }
     close $channel
-    utl::info FLW 87 "[dict size $scan] pins at or over [expr {$::slew_scan_target * $::slew_limit_ps}] ps on the extracted wires."
+    utl::info FLW 87 "[dict size $scan] pins at or over [expr {$::slew_target * $::slew_limit_ps}] ps on the extracted wires."
     return $scan
   }
   # Net name -> slew margin in percent, for the noted nets that still hold
-  # their pin; a pin that a repair has moved to another net is left out. A
-  # pin under 90% of the limit counts only on a net without a wire.
+  # their pin; a pin that a repair has moved to another net is left out.
   proc extracted_slew_margins {scan} {
     set margins [dict create]
-    set rerouted [dict create]
     dict for {pin entry} $scan {
       lassign $entry name extracted
       set sta_pin [get_pins -quiet $pin]
@@ -192,28 +179,13 @@ if {$eco_step ne "route"} {
       if {$net eq "" || [get_full_name $net] ne $name} {
         continue
       }
-      # The timer's name has no escapes before the brackets of a hierarchical
-      # name, the database's has, so the net is taken through the timer.
-      set db_net [sta::sta_to_db_net $net]
-      if {$db_net eq "NULL" || $db_net eq ""} {
-        utl::error FLW 121 "No net $name in the database for the extracted slew on $pin."
-      }
-      if {[$db_net getWire] eq "NULL"} {
-        set target $::slew_reroute_target
-        dict set rerouted $name 1
-      } elseif {$extracted >= $::slew_target * $::slew_limit_ps} {
-        set target $::slew_target
-      } else {
-        continue
-      }
       set estimated [get_property $sta_pin slew_max]
-      set margin [expr {100.0 * (1.0 - $target * $estimated / $extracted)}]
+      set margin [expr {100.0 * (1.0 - $::slew_target * $estimated / $extracted)}]
       set margin [expr {min(75.0, max(10.0, $margin))}]
       if {![dict exists $margins $name] || [dict get $margins $name] < $margin} {
         dict set margins $name $margin
       }
     }
-    utl::info FLW 122 "[dict size $rerouted] noted nets lost their wires to the repair round and are aimed at [expr {$::slew_reroute_target * $::slew_limit_ps}] ps."
     return $margins
   }
   set extracted_slew [extracted_slew_scan]

@@ -354,3 +354,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - 826 router markers after 7 iterations (run29: 778)
      - -
      - the global placer did not follow the padding (the window kept 1,336 cells against 1,332); not kept
+   * - `run30 <run30_eco_slew_trial.rst>`_
+     - the ECO of ``e237b11`` (slew mark at 80%) and the func threshold swaps on run28's routed database, outside make
+     - +14.8
+     - 0
+     - +6.7 (SS, func)
+     - -
+     - 0 ECO route markers
+     - -
+     - 60 pins on 9 nets over the slew limit after the swaps (worst 383.0 ps) against run28's 16 on 2 nets; the mark was taken out of the flow
