@@ -600,7 +600,7 @@ Release 1.2 and 1.3 review
 Release 1.2 builds the block from the RTL with release 1.1's rule, and
 repairs what bench cases written from the interface notes showed in the
 released RTL. Release 1.3 adds each output's unicast share, which closes R3,
-and the fixes R7 to R10; R11 is open. Each finding below was shown by a failing case or a
+and the fixes R7, R9 and R10; R8 and R11 are open. Each finding below was shown by a failing case or a
 report.
 
 .. list-table::
@@ -699,13 +699,16 @@ report.
        (a BUFx6f, routed again with the hold nets beside held wires) then
        left 17 spacing markers that sign-off's router check finds and the
        flow's own route did not report.
-     - The ECO notes pins from 80% of the limit, and a noted net that the
-       repair round left without a wire is repaired with a margin that aims
-       its extracted slew at 75% of the limit. The hold stage's repair stays
-       as a last resort.
-     - open: in the flow since run29, which stopped in detailed routing
-       before its ECO, so the mark has not yet run
-     - the sign-off routing and electrical checks of the next layout
+       A mark at 80% of the limit, with such nets repaired on the placement
+       estimate, was tried on run28's routed block (run30) and left 60 pins
+       on nine nets over the limit (worst 383.0 ps), so it was taken out:
+       the ECO route's slew on a long net varies by more than the estimate
+       sees.
+     - none yet. The hold stage's repair stays; holding the cells of nets
+       near the limit in place through the ECO, so that they keep their
+       wires, has not been tried.
+     - open
+     - the sign-off routing and electrical checks
    * - R10
      - The worst VDD drop, 17.2 mV (2.46%, over the 2.4% limit) in run28 and
        16.7 mV in run26, sat in the middle of the first row above the

@@ -19,9 +19,11 @@ What changed
   release 1.3.
 - **Grid beside macros.** The core grid's halo is 0.5 um above and below
   each macro and 1.0 um beside its pin edges (design review, R10).
-- **ECO slew mark.** The ECO notes pins from 80% of the slew limit, and
-  repairs a noted net that its repair round left without a wire with a margin
-  that aims its extracted slew at 75% of the limit (design review, R8).
+- **ECO slew mark.** The ECO noted pins from 80% of the slew limit, and
+  repaired a noted net that its repair round left without a wire with a
+  margin that aimed its extracted slew at 75% of the limit (design review,
+  R8). run30 tried it on run28's routed block, where it left more slew
+  misses than before, and it was taken out (``runs/run30_eco_slew_trial.rst``).
 
 Stages
 ======
@@ -83,8 +85,7 @@ not kept.
 Not done
 ========
 
-The ECO slew mark and the grid halo are in the flow, and neither has been
-through an ECO or a sign-off run. Release 1.3's recorded figures are still
+The grid halo is in the flow and has not been through a sign-off run. Release 1.3's recorded figures are still
 run28's, whose RTL had 8-bit share counts. The route's hot spot is open:
 the decode's structure or its placement has to change before the next
 layout.

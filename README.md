@@ -35,13 +35,13 @@ run is `runs/run28_share.rst`.
 **The RTL here differs from run28's in one respect: each share count is 5 bits wide, since a
 count never passes 28, which removes 24 flops.** With it the netlist cells and macros fill 53.39%
 of the core, and the floorplan rule passes (run29, and the flow lane of `make ci`). run29 laid
-out this RTL with two flow fixes, neither yet through sign-off: the core grid now crosses the
-first rail above and below each macro, which had no via to M5 under the abutting banks 3 and 4
-and gave the worst VDD drop in run26 and run28 (design review, R10), and the ECO repairs nets
-near the slew limit that lose their wires, which is where run28's two slew misses came from
-(R8). run29 stopped in detailed routing, which did not converge on one window of the
-allocator's returned-address decode (R11, `runs/run29_route.rst`), so no layout of this RTL has
-reached the final stage. The table gives each target of the specification against run28's
+out this RTL with the core grid crossing the first rail above and below each macro, which had
+no via to M5 under the abutting banks 3 and 4 and gave the worst VDD drop in run26 and run28
+(design review, R10); that fix has not yet been through sign-off. run29 stopped in detailed
+routing, which did not converge on one window of the allocator's returned-address decode (R11,
+`runs/run29_route.rst`), so no layout of this RTL has reached the final stage. A mark in the ECO
+against run28's slew misses was tried on run28's routed block and left more of them (run30,
+R8), so it is not in the flow. The table gives each target of the specification against run28's
 figure where run28 measured it, on run28's 8-bit share counts. Rows that name run26 were not read
 again on run28, and the bench figures come from the RTL.
 
