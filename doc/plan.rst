@@ -138,10 +138,9 @@ manager, and increments at every scheduling point, so the batch returned at the
 k-th point after either joins at input k mod 8. Under overload the batch
 returned at one point is therefore offered to inputs r, r+1, ..., 7 and then,
 in the frame after, to 0, ..., r-1. Every input is first in line once in eight
-frames. This is the exact rule, and the drop
-rule above holds under it as stated. A cell is dropped only when the
-allocatable set is empty at its own allocation cycle, even if a pending batch
-is waiting.
+frames. A cell finds the buffer empty only when the allocatable set is empty
+at its own allocation cycle, even if a pending batch is waiting. A unicast
+cell is also dropped for no buffer when its output is at its share (below).
 
 Each output has a unicast share of 28 cells (``UC_LIMIT``). A unicast cell
 counts against its output from its allocation until the point that takes it
@@ -159,8 +158,7 @@ multicast queue holds 32 cells, so the lists share what the cells in flight
 leave (cells being read, read and not yet returned, dropped after allocation,
 or not yet linked, eight of each kind at most). Seven lists at their shares
 hold 196 cells, so the eighth runs empty only when more than 28 cells are in
-flight at once. With a share of 24 the lists and the queue could never fill
-the buffer, and its top cells stayed idle.
+flight at once.
 
 Unicast and multicast
 ---------------------
@@ -339,8 +337,9 @@ and 5.1 outputs a slot, so unicast has to fill about 2.9 outputs a slot while 4
 unicast cells arrive. Each unicast list therefore grows to near its share of
 28 cells and stays there (Allocation), so an output that the released bitmaps
 miss finds a unicast head. The window releases the same cells whatever the
-multicast queue's depth, so the depth changes only how many multicast cells
-wait and how many are dropped. The goal is 99% of egress beats, measured by
+multicast queue's depth. The shares are sized for a depth of 32, and a deeper
+queue can hold cells that they count on, so its lists run empty slightly more
+often. The goal is 99% of egress beats, measured by
 the workload run. A unicast permutation at line rate must give 100% with no
 drop, since each output then needs exactly one cell a slot and the buffer holds
 only a few cells per input.
@@ -353,11 +352,6 @@ or so frames in which the buffer fills. It then counts egress beats over
 8,000 frames, for four seeds, each with its own group table after a core
 reset, and reports the lowest. Every seed sent all 1,024,000 beats, so the
 figure is 100.00%.
-
-Without the shares the lists had no length limit, and the same run gave
-98.95%, 97.68%, 98.40% and 98.25%. The lists' lengths then wandered over the
-whole buffer, and an output whose list had run empty idled wherever multicast
-missed it.
 
 Clocks
 ======
