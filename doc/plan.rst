@@ -100,9 +100,9 @@ The queue manager holds these structures:
    * - Structure
      - Where
      - Size
-   * - free-cell and pending-return bitmaps
+   * - free-cell, pending-return and returning bitmaps
      - flops
-     - 256 + 256 bits
+     - 256 + 256 + 256 bits
    * - error flags
      - flops
      - 256 bits
@@ -201,7 +201,12 @@ settled by slot 10, before the next decision. The successor's link is always
 written before that read, because the list already held the successor at the
 point. The set returned at a point holds every address whose descriptor an
 output took in the frame, so a multicast cell read by several outputs returns
-once.
+once. The allocator gathers the set over the frame in a returning bitmap: the
+address that output j took at the point that began the frame is set in slots j
+and j+8, since it is held until the next point, and a cell dropped after
+allocation is set in the cycle of its drop. At the point the returning bitmap
+becomes the pending set and is cleared, so each cycle decodes at most two
+addresses.
 
 Free rule and reuse margin
 --------------------------

@@ -10,9 +10,13 @@ module cell_allocator (
   output logic        grant,
   output logic [7:0]  grant_addr,
 
-  // RETURNS AT THE SCHEDULING POINT
-  input  logic [15:0]  return_valid,
-  input  logic [127:0] return_addr,
+  // RETURNS
+  // The cells read in a frame, held from the scheduling point that starts the frame to the
+  // point that returns them, and a cell dropped after allocation, in the cycle of its drop
+  input  logic [7:0]   read_valid,
+  input  logic [63:0]  read_addr,
+  input  logic         drop_valid,
+  input  logic [7:0]   drop_addr,
 
   // FIRST INPUT OF THE FRAME, for the multicast queue's room rule
   output logic [2:0]   first_input,
@@ -121,14 +125,31 @@ module cell_allocator (
   end
 
   // RETURNED ADDRESSES
-  logic [255:0] returned;
+  // Gathered over the frame into returning_q, which becomes the pending set at the point.
+  // Read j is taken in slots j and j+8, since the read addresses do not change between
+  // points; a dropped cell is taken in the cycle of its drop. Two one-address decodes
+  // replace a decode of sixteen addresses at the point.
+  logic [255:0] returning_q;
+  logic [255:0] read_hit;
+  logic [255:0] drop_hit;
+  logic [2:0]   read_pick;
+
+  assign read_pick = slot[2:0];
 
   always_comb begin
-    returned = '0;
-    for (int k = 0; k < 16; k++) begin
-      if (return_valid[k])
-        returned[return_addr[8*k +: 8]] = 1'b1;
-    end
+    read_hit = '0;
+    drop_hit = '0;
+    if (read_valid[read_pick])
+      read_hit[read_addr[8*read_pick +: 8]] = 1'b1;
+    if (drop_valid)
+      drop_hit[drop_addr] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || point)
+      returning_q <= '0;
+    else
+      returning_q <= returning_q | read_hit | drop_hit;
   end
 
   // BITMAPS
@@ -140,7 +161,7 @@ module cell_allocator (
     end else begin
       free_q <= (merge_q ? (free_q | pending_q) : free_q) & ~take;
       if (point)
-        pending_q <= returned;
+        pending_q <= returning_q;
       else if (merge_q)
         pending_q <= '0;
       if (point)

@@ -95,8 +95,11 @@ module queue_manager #(
   // ALLOCATION
   logic         grant;
   logic [7:0]   grant_addr;
-  logic [15:0]  return_valid;
-  logic [127:0] return_addr;
+  logic [63:0]  read_addr_flat;
+  logic         drop_return;
+  logic [7:0]   read_valid_q;
+  logic [7:0]   read_addr_q [8];
+  logic [7:0]   push_addr_q;
   logic [2:0]   first_input;
 
   // UNICAST SHARE
@@ -158,8 +161,10 @@ module queue_manager #(
     .request      (request),
     .grant        (grant),
     .grant_addr   (grant_addr),
-    .return_valid (return_valid),
-    .return_addr  (return_addr),
+    .read_valid   (read_valid_q),
+    .read_addr    (read_addr_flat),
+    .drop_valid   (drop_return),
+    .drop_addr    (push_addr_q),
     .first_input  (first_input),
     .merge        (merge)
   );
@@ -265,7 +270,6 @@ module queue_manager #(
   logic [2:0] lookup_src_q;
   logic [1:0] lookup_byte_q;
   logic       push_cell_q;
-  logic [7:0] push_addr_q;
   logic [2:0] push_src_q;
   logic [1:0] push_byte_q;
 
@@ -377,8 +381,6 @@ module queue_manager #(
   );
 
   // CELLS READ IN THIS FRAME
-  logic [7:0] read_valid_q;
-  logic [7:0] read_addr_q [8];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush)
@@ -396,31 +398,11 @@ module queue_manager #(
 
   // RETURNS
   // A cell dropped after allocation goes back at the next point, together with every cell
-  // read in the frame that the point ends.
-  logic [7:0] drop_return_q;
-  logic [7:0] drop_addr_q [8];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush)
-      drop_return_q <= '0;
-    else if (point)
-      drop_return_q <= '0;
-    else if (drop_zero || drop_full)
-      drop_return_q <= drop_return_q | push_input;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if ((drop_zero || drop_full) && push_src_q == 3'(i))
-        drop_addr_q[i] <= push_addr_q;
-    end
-  end
+  // read in the frame that the point ends. The allocator gathers both over the frame.
+  assign drop_return = drop_zero || drop_full;
 
   for (genvar k = 0; k < 8; k++) begin : g_return
-    assign return_valid[k]          = read_valid_q[k];
-    assign return_addr[8*k +: 8]    = read_addr_q[k];
-    assign return_valid[8 + k]      = drop_return_q[k];
-    assign return_addr[64 + 8*k +: 8] = drop_addr_q[k];
+    assign read_addr_flat[8*k +: 8] = read_addr_q[k];
   end
 
   // BANK 0 COMMAND
