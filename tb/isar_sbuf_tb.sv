@@ -160,6 +160,7 @@ module isar_sbuf_tb;
   localparam int TR_MCONE = 4;                // multicast to hot_group
   localparam int TR_SMALL = 5;                // multicast to one to three outputs, some unicast
   localparam int TR_WORKLOAD = 6;             // half multicast over all 1,024 groups
+  localparam int TR_HALVES = 7;               // 40% multicast to outputs 0-3 or 4-7
 
   // TAP STATES
   localparam int TLR = 0, RTI = 1, SELDR = 2, CAPDR = 3, SHDR = 4, EX1DR = 5, PAUDR = 6, EX2DR = 7;
@@ -427,6 +428,12 @@ module isar_sbuf_tb;
         if (rnd() % 2 == 0) begin
           mcast = 1;
           dest = 10'(rnd());
+        end
+      end
+      TR_HALVES: begin
+        if (rnd() % 100 < 40) begin
+          mcast = 1;
+          dest = 10'(G_LOW4 + rnd() % 2);
         end
       end
       TR_PERM: dest[2:0] = 3'(perm_set[(src_seq[i] / 16) % 4][i]);
@@ -1681,16 +1688,26 @@ module isar_sbuf_tb;
   endtask
 
   // DROPS
+  localparam int FULL_FRAMES = 3000;
+  localparam int FULL_BUBBLE_PCT = 30;
+
   task automatic test_drops();
     write_group_words(32, 36);
 
-    // buffer full: every input to outputs 0 and 1, with reuse of every freed cell, and error
-    // flags set and cleared on reused cells
+    // two shares full: every input to outputs 0 and 1
     for (int i = 0; i < 8; i++) hot_out[i] = i % 2;
     traffic = TR_HOT;
     gen_bubble = 10;
     gen_all(1, 100);
     wait_frames(72);
+
+    // buffer full, error flags set and cleared on reused cells
+    // The halves keep the multicast queue full and leave each output to unicast about one
+    // frame in four, so the shares stay full and a freed address is taken again in the next
+    // frame. Over FULL_FRAMES every address carries good and errored cells several times.
+    traffic = TR_HALVES;
+    gen_bubble = FULL_BUBBLE_PCT;
+    wait_frames(FULL_FRAMES);
     gen_all(0, 0);
     gen_bubble = 0;
     wait_frames(3);
