@@ -190,6 +190,54 @@ if {$eco_step ne "route"} {
   }
   set extracted_slew [extracted_slew_scan]
 
+  # NEAR-LIMIT NETS HELD IN PLACE
+  # A net whose extracted slew is near the limit but under the 90% mark is not
+  # repaired, yet it loses its wire when the legalizer moves its driver or a
+  # load, and its new route beside the held wires can be longer. In run28 two
+  # BUFx2 nets at 268 ps on the routed extraction came back at 339.7 ps after
+  # the ECO route, their driver moved by one row; run30 lost nine such nets.
+  # So the driver and loads of every net with a pin from 75% to 90% of the
+  # limit are made FIRM, as the clock cells are: a repair may still resize
+  # them, and the legalizer leaves them where they are.
+  set held_slew_low 0.75
+  set held_file [file join $report_dir eco_${eco_step}_held_slew.rpt]
+  set_max_transition [expr {$held_slew_low * $slew_limit_ps}] [current_design]
+  report_check_types -max_slew -violators > $held_file
+  set_max_transition $slew_limit_ps [current_design]
+  set held_nets [dict create]
+  set channel [open $held_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      set net [get_nets -quiet -of_objects [get_pins $pin]]
+      if {$net eq ""} {
+        utl::error FLW 121 "No net found for the near-limit slew on $pin."
+      }
+      set name [get_full_name $net]
+      if {$slew >= $slew_target * $slew_limit_ps} {
+        dict set held_nets $name 0
+      } elseif {![dict exists $held_nets $name]} {
+        dict set held_nets $name [sta::sta_to_db_net $net]
+      }
+    }
+  }
+  close $channel
+  set held_count 0
+  set held_cells 0
+  dict for {name db_net} $held_nets {
+    if {$db_net eq "0"} {
+      continue
+    }
+    incr held_count
+    foreach iterm [$db_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        incr held_cells
+      }
+    }
+  }
+  utl::info FLW 122 "ECO $eco_step: $held_count nets from [expr {$held_slew_low * $slew_limit_ps}] ps to under [expr {$slew_target * $slew_limit_ps}] ps of slew, $held_cells of their cells made FIRM here."
+
   # Setup is repaired to a margin of 30 ps, since routing the block again from
   # the guides cost up to 27 ps of what the repairs gained (run10). Hold repair
   # keeps 20 ps of setup slack, so that no delay cell goes where its slow-corner
