@@ -205,15 +205,14 @@ the case or report that shows it.
 Surviving mutants
 =================
 
-On release 1.2's RTL, four of the 30 mutants drawn by the sign-off run over
-all modules survive every bench run, and one of the 20 in control logic. Two
-were read against the specification and change nothing that the ports show,
-so no test can catch them. The other three sit in the wrap flags of the event
-counters, and the ports show them only after 65,536 events on one counter.
-The bench carries the missing-beat counters of every port across that
-boundary (``ingress_errors``), but the misaligned-beat and no-buffer-drop
-counters count at most one event a frame, so a run would need about a
-million cycles to reach them. Those three stand as a weakness of the bench.
+On the RTL of ``115f0c2``, the sign-off draw leaves two of the 30 mutants
+over all modules and one of the 20 in control logic. We read each against
+the specification and the netlist that the draw mutates, and argue that none
+changes an output in the modes that the block is specified for. None of the
+three is proved: the draw's proof gave up on each. A third survivor of the
+same draw, a stuck write of error flag 197, showed that no bench case filled
+the buffer with errored cells. The ``drops`` case now does (it reads out
+every address with good and with errored cells), and catches it.
 
 .. list-table::
    :header-rows: 1
@@ -222,29 +221,25 @@ million cycles to reach them. Those three stand as a weakness of the bench.
    * - Mutant
      - Change
      - Why the ports cannot show it
-   * - ``multicast_queue.sv``, the push into an entry stuck off
-     - a push into entry n loses to the shift that a release makes
-     - pushes land on even edges and releases only at the edge ending slot
-       15, so the two never meet
    * - ``unicast_lists.sv``, the output match of an append stuck at 1
+       (draw 18)
      - an append writes the head of every empty list
-     - an empty list's head is never read, and its first append writes it
-   * - ``queue_manager.sv``, the zero-bitmap drop stuck off in the error-flag
-       enable
+     - an empty list's head reaches only reads and address flops whose
+       enable or valid bit is low, and the list's first append writes it
+   * - ``queue_manager.sv``, the zero-bitmap drop stuck off in the
+       error-flag enable (draw 26)
      - a cell dropped for a zero bitmap still writes its error flag
-     - the address is free, and its next owner writes the flag before any
-       output samples it
-   * - ``counters.sv``, bit 0 of the flag index stuck at 0 in the count's
-       increment; a bit of the flag's write address inverted
-     - the misaligned-beat counter of one port takes another counter's flag
-       (draws 9 and 23)
-     - the ports show it only after 65,536 misaligned beats at one port,
-       which no bench run reaches
-   * - ``counters.sv``, a no-buffer-drop event stuck at 0 in the enable of
-       the flag's write (control logic)
-     - port 2's no-buffer-drop flag is never set, so the upper half of that
-       count never increments (draw 95)
-     - the ports show it only after 65,535 no-buffer drops at port 2
+     - the late write lands by cycle 30 of the drop's frame, the address's
+       next owner writes its own flag at cycle 32 or later, and the flag is
+       sampled only at the point after that owner is read
+   * - ``queue_manager.sv``, the reset of the unicast share counts stuck off
+       (draw 94, control logic)
+     - in the netlist only the increment of output 7's count loses its
+       reset, so a grant to output 7 at a reset edge adds one
+     - ``flush`` blocks every grant, and a core reset holds the queue
+       manager for at least two edges, the second of which has no grant and
+       clears the count; only a one-edge reset pulse with ``test_mode`` high
+       shows it, which the integration notes rule out
 
 Open weaknesses
 ===============
@@ -600,7 +595,7 @@ Release 1.2 and 1.3 review
 Release 1.2 builds the block from the RTL with release 1.1's rule, and
 repairs what bench cases written from the interface notes showed in the
 released RTL. Release 1.3 adds each output's unicast share, which closes R3,
-and the fixes R7, R9 and R10; R8 and R11 are open. Each finding below was shown by a failing case or a
+and the fixes R7, R9, R10 and R11; R8 is open. Each finding below was shown by a failing case or a
 report.
 
 .. list-table::
@@ -730,8 +725,12 @@ report.
        124 and 122 in run28, whose route converged; the RTL of the decode is
        the same, and synthesis mapped it into 870 AO222x2 against 824.
        Padding those masters in placement (run29b) did not move them.
-     - none yet
-     - open
+     - The allocator gathers the returned set over the frame in a
+       returning bitmap: read j in slots j and j+8, a drop in its own
+       cycle. Two one-address decodes replace the sixteen, and synthesis
+       keeps 31 AO222x2 against 870 (the plan, Free rule and reuse margin).
+       run31's route left 0 markers after its 8th iteration.
+     - fixed
      - the detailed route's markers by iteration
    * - R9
      - No bench case carried the misaligned-beat counters, or port 2's
