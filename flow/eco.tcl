@@ -236,6 +236,28 @@ if {$eco_step ne "route"} {
       }
     }
   }
+  # A repair may resize a FIRM cell in place, which the legalizer then cannot
+  # move off its neighbours (run31: a BUFx2 grown to BUFx3 beside a held
+  # OA222x2 failed the placement check). Such a cell loses its wires anyway,
+  # so it is made PLACED again before each legalization.
+  set firm_masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      dict set firm_masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  proc release_resized {} {
+    set released 0
+    dict for {name master} $::firm_masters {
+      set inst [$::block findInst $name]
+      if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+        $inst setPlacementStatus PLACED
+        dict unset ::firm_masters $name
+        incr released
+      }
+    }
+    utl::info FLW 126 "ECO $::eco_step: $released resized FIRM cells made PLACED before legalization."
+  }
   utl::info FLW 122 "ECO $eco_step: $held_count nets from [expr {$held_slew_low * $slew_limit_ps}] ps to under [expr {$slew_target * $slew_limit_ps}] ps of slew, $held_cells of their cells made FIRM here."
 
   # Setup is repaired to a margin of 30 ps, since routing the block again from
@@ -384,6 +406,7 @@ if {$eco_step ne "route"} {
       repair_design
     }
   }
+  release_resized
   detailed_placement
   reroute_touched $before repair
   global_connect
@@ -401,6 +424,7 @@ if {$eco_step ne "route"} {
     }
     utl::info FLW 88 "[dict size $slew_margins] nets near the slew limit on the extracted wires repaired on the placement estimate."
     split_long_nets $slew_nets
+    release_resized
     detailed_placement
     reroute_touched $before slew
     global_connect
