@@ -19,7 +19,7 @@ $(FLOW_DIR)/route.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_grt.odb $(BACKEND_SDC_FILE
 $(FLOW_DIR)/eco.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_route.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/eco.tcl
 $(FLOW_DIR)/vt.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_eco.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/eco_vt.tcl
 $(FLOW_DIR)/hold.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_vt_shift.odb $(BACKEND_SDC_FILES) flow/config.tcl \
-  flow/eco_hold.tcl flow/eco_route.tcl
+  flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_check.tcl
 $(FLOW_DIR)/final.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_hold.odb $(BACKEND_SDC_FILES) \
   flow/config.tcl flow/final.tcl flow/layout_picture.tcl scripts/clock_report.tcl
 
@@ -63,10 +63,21 @@ $(FLOW_DIR)/6_vt_shift.odb: $(FLOW_DIR)/vt.stamp
 
 # Hold buffers before the scan-in pins that the threshold swaps could not
 # mend, and a route of the nets that they touch, which holds every other wire.
+# The checker then reads the routed nets' area in a session of its own, and if
+# it finds a marker between a routed and a held net, the whole block is routed
+# again from its guides.
 $(FLOW_DIR)/6_hold.odb: $(FLOW_DIR)/hold.stamp
 	$(FLOW_RUN) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(FLOW_LOGS)/6_11_hold.log
-	$(FLOW_RUN) ECO_ROUTE_INPUT=6_hold_place.odb ECO_ROUTE_OUTPUT=6_hold.odb ECO_ROUTE_REPORT=hold \
+	$(FLOW_RUN) ECO_ROUTE_INPUT=6_hold_place.odb ECO_ROUTE_OUTPUT=6_hold_held.odb ECO_ROUTE_REPORT=hold \
 	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_LOGS)/6_12_hold_route.log
+	$(FLOW_RUN) ECO_CHECK_INPUT=6_hold_held.odb ECO_CHECK_ROUTED=hold_routed.txt \
+	  ECO_CHECK_REPORT=hold_markers $(OPENROAD) flow/eco_route_check.tcl 2>&1 | tee $(FLOW_LOGS)/6_13_hold_check.log
+	$(FLOW_RUN) if [ "$$(cat $(FLOW_DIR)/reports/hold_markers_count.txt)" = 0 ]; then \
+	  cp $(FLOW_DIR)/6_hold_held.odb $(FLOW_DIR)/6_hold.odb; \
+	else \
+	  ECO_ROUTE_FULL=1 ECO_ROUTE_INPUT=6_hold_held.odb ECO_ROUTE_OUTPUT=6_hold.odb ECO_ROUTE_REPORT=hold_full \
+	    $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_LOGS)/6_14_hold_full_route.log; \
+	fi
 
 # The final step runs in an offscreen GUI session, which draws the picture.
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.stamp

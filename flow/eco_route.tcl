@@ -60,6 +60,18 @@ proc net_guides {net} {
   return $guides
 }
 
+# FULL ROUTE
+# With ECO_ROUTE_FULL set, every signal wire is removed and the block is routed
+# again from its guides, as in the ECO's own route, and nothing is held.
+set full_route [expr {[info exists ::env(ECO_ROUTE_FULL)] && $::env(ECO_ROUTE_FULL) eq "1"}]
+if {$full_route} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # A database with a wire on every signal net that has more than one pin has
 # nothing to route (the hold stage when it added no buffer), and is written
 # on as it is.
@@ -72,6 +84,7 @@ foreach net [$block getNets] {
 }
 if {$to_route == 0} {
   utl::info FLW 106 "No net to route; $route_input is written on unchanged."
+  close [open $report_dir/${route_report}_routed.txt w]
   write_db $flow_dir/$route_output
   exit
 }
@@ -90,7 +103,11 @@ foreach net [$block getNets] {
 }
 set bin_size 2000
 set pin_bins [dict create]
-foreach inst [$block getInsts] {
+set changed_candidates {}
+if {!$full_route} {
+  set changed_candidates [$block getInsts]
+}
+foreach inst $changed_candidates {
   set signal_iterms {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -172,18 +189,21 @@ set held_guides [dict create]
 set held_wires [dict create]
 set unrouted 0
 set released 0
+set routed {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   if {[$net getWire] eq "NULL"} {
     incr unrouted
+    lappend routed [$net getName]
     continue
   }
   set shapes [wire_shapes $net]
   if {[crosses_changed_pin $shapes]} {
     odb::dbWire_destroy [$net getWire]
     incr released
+    lappend routed [$net getName]
     continue
   }
   dict set held [$net getName] $shapes
@@ -206,6 +226,9 @@ foreach net [$block getNets] {
   $net setSpecial
 }
 utl::info FLW 101 "[dict size $held] routed nets held, $unrouted nets to route and $released routed again over changed pins."
+set channel [open $report_dir/${route_report}_routed.txt w]
+puts $channel [join $routed "\n"]
+close $channel
 
 # DETAILED ROUTE
 # The router crashed while storing its access points over those that the
