@@ -246,16 +246,26 @@ set reverted 0
 set slowed [dict create]
 for {set round 0} {$round < 8 && [sta::worst_slack_cmd min] < 2e-12} {incr round} {
   set now [masters]
+  # The paths are read into instance names before any swap, because a swap
+  # can rebuild the timing graph's edges under the path objects (run31's func
+  # session aborted on an edge index in this loop).
+  set path_cells {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 2 -group_path_count 1000 -endpoint_path_count 1] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set sta_inst [$pin instance]
+      if {$sta_inst ne "NULL"} {
+        lappend cells [get_full_name $sta_inst]
+      }
+    }
+    lappend path_cells $cells
+  }
+  foreach cells $path_cells {
     set taken_back 0
     set best ""
     set best_slack 40
-    foreach pin [[$path_end path] pins] {
-      set sta_inst [$pin instance]
-      if {$sta_inst eq "NULL"} {
-        continue
-      }
-      set inst [find_db_inst [get_full_name $sta_inst]]
+    foreach cell $cells {
+      set inst [find_db_inst $cell]
       if {![swappable $inst]} {
         continue
       }
