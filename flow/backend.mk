@@ -19,7 +19,7 @@ $(FLOW_DIR)/route.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_grt.odb $(BACKEND_SDC_FILE
 $(FLOW_DIR)/eco.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_route.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/eco.tcl
 $(FLOW_DIR)/vt.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_eco.odb $(BACKEND_SDC_FILES) flow/config.tcl flow/eco_vt.tcl
 $(FLOW_DIR)/hold.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_vt_shift.odb $(BACKEND_SDC_FILES) flow/config.tcl \
-  flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_check.tcl
+  flow/eco_hold_targets.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_check.tcl
 $(FLOW_DIR)/final.stamp: STAMP_INPUTS = $(FLOW_DIR)/6_hold.odb $(BACKEND_SDC_FILES) \
   flow/config.tcl flow/final.tcl flow/layout_picture.tcl scripts/clock_report.tcl
 
@@ -61,12 +61,16 @@ $(FLOW_DIR)/6_vt_shift.odb: $(FLOW_DIR)/vt.stamp
 	$(FLOW_RUN) VT_STEP=capture $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(FLOW_LOGS)/6_9_vt_capture.log
 	$(FLOW_RUN) VT_STEP=shift $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(FLOW_LOGS)/6_10_vt_shift.log
 
-# Hold buffers before the scan-in pins that the threshold swaps could not
-# mend, and a route of the nets that they touch, which holds every other wire.
+# Hold buffers before the pins that the threshold swaps left under 2 ps of hold
+# at FF, as a session of the FF corner alone times them in each mode, and a
+# route of the nets that they touch, which holds every other wire.
 # The checker then reads the routed nets' area in a session of its own, and if
 # it finds a marker between a routed and a held net, the whole block is routed
 # again from its guides.
 $(FLOW_DIR)/6_hold.odb: $(FLOW_DIR)/hold.stamp
+	$(FLOW_RUN) for mode in func mbist capture shift; do \
+	  HOLD_TARGET_MODE=$$mode $(OPENROAD) flow/eco_hold_targets.tcl 2>&1 | tee $(FLOW_LOGS)/6_11_hold_targets_$$mode.log || exit 1; \
+	done
 	$(FLOW_RUN) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(FLOW_LOGS)/6_11_hold.log
 	$(FLOW_RUN) ECO_ROUTE_INPUT=6_hold_place.odb ECO_ROUTE_OUTPUT=6_hold_held.odb ECO_ROUTE_REPORT=hold \
 	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_LOGS)/6_12_hold_route.log

@@ -9,7 +9,9 @@ file mkdir $report_dir
 # between them, and the launching flop is RVT already. run16's block left four
 # such hops under 0 ps at FF in shift (worst -4.1 ps,
 # u_qm.u_allocator.pending_q[102] into pending_q[96], whose clock arrives
-# 55 ps later). Each scan-in pin with less than the margin of hold gets a
+# 55 ps later). run31's block left nine data pins of input ports at up to
+# -2.8 ps at FF, which the stages before had read as +2.1 ps or better. Each pin
+# that flow/eco_hold_targets.tcl lists under the margin at FF gets a
 # hold buffer in front of it, placed at the pin, and the nets that this
 # touches get new guides. flow/eco_route.tcl then routes only those nets and
 # holds every other wire as it is. The session reads the stage's SPEF of the
@@ -27,15 +29,17 @@ foreach lib $libs_ff {
   read_liberty -corner ff $lib
 }
 source $platform_dir/setRC.tcl
+# The SPEF goes in before the SDC: an input budget's reference-pin clock that
+# the SDC has already timed keeps its earlier arrival (run31: 5.3 ps late at
+# FF for the ingress ports, +2.1 ps of hold read where sign-off found -2.8).
+read_spef -corner ss $flow_dir/eco_vt.spef
+read_spef -corner ff $flow_dir/eco_vt.spef
 set ::clock_tree_built 1
 read_sdc flow/sdc/shift.sdc
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.15
-read_spef -corner ss $flow_dir/eco_vt.spef
-read_spef -corner ff $flow_dir/eco_vt.spef
 
-set hold_margin_ps 2.0
 set hold_buffer HB1xp67_ASAP7_75t_R
 
 proc hold_summary {file} {
@@ -56,19 +60,70 @@ proc instance_states {} {
 
 hold_summary $report_dir/hold_before.rpt
 
-# Scan-in pins under the margin, each once. A data pin is only reported:
-# its setup is timed in func, which this session does not read.
+# PINS UNDER THE MARGIN
+# flow/eco_hold_targets.tcl times hold at FF alone in each mode, with the SPEF
+# read before the SDC as sign-off reads them, and lists every pin under 2 ps
+# (run31: 35 pins in func, worst -2.8 ps, where the threshold swaps had read
+# +2.1 ps). A pin gets the worst slack of the modes. A
+# scan-in pin always takes a buffer. A data pin takes one where the func
+# setup slack at its driver's output, as the threshold swaps recorded it,
+# covers the buffer at SS with room; otherwise it is only reported.
+set setup_guard_ps 60.0
+set func_slack [dict create]
+set channel [open $report_dir/vt_func_slack.txt]
+foreach line [split [read $channel] "\n"] {
+  if {[llength $line] == 2} {
+    dict set func_slack {*}$line
+  }
+}
+close $channel
+set pins [dict create]
+foreach target_mode {func mbist capture shift} {
+  set file $report_dir/hold_targets_$target_mode.txt
+  if {![file exists $file]} {
+    utl::error FLW 128 "$file is missing; flow/eco_hold_targets.tcl writes it."
+  }
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      utl::error FLW 129 "Unparsed line in $file: $line"
+    }
+    lassign $line name slack
+    if {![dict exists $pins $name] || $slack < [dict get $pins $name]} {
+      dict set pins $name $slack
+    }
+  }
+  close $channel
+}
 set targets [dict create]
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin_ps -group_path_count 1000 -endpoint_path_count 1] {
-  set end [get_property $path_end endpoint]
-  set name [get_full_name $end]
-  if {![regexp {/SI$} $name]} {
-    utl::warn FLW 110 "Hold miss at $name is not on a scan-in pin; left."
+dict for {name slack} $pins {
+  if {[regexp {/SI$} $name]} {
+    dict set targets $name $slack
     continue
   }
-  dict set targets $name [$path_end slack]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    utl::warn FLW 110 "Hold miss at $name ($slack ps) is not on a cell pin; left."
+    continue
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set driver_slack ""
+  if {[llength $drivers] == 1} {
+    set driver_inst [get_full_name [get_cells -of_objects $drivers]]
+    if {[dict exists $func_slack $driver_inst]} {
+      set driver_slack [dict get $func_slack $driver_inst]
+    }
+  }
+  if {$driver_slack eq "" || ![string is double -strict $driver_slack] || $driver_slack < $setup_guard_ps} {
+    utl::warn FLW 110 "Hold miss at $name ($slack ps): func setup slack at its driver '$driver_slack' is under $setup_guard_ps ps or unknown; left."
+    continue
+  }
+  dict set targets $name $slack
 }
-utl::info FLW 111 "[dict size $targets] scan-in pins under $hold_margin_ps ps of hold."
+utl::info FLW 111 "[dict size $targets] pins under the hold margin take a buffer, of [dict size $pins] listed."
 
 # SLEW ON THE ROUTED WIRES
 # The ECO route lays every wire again from the guides, so a net that the ECO
@@ -125,7 +180,7 @@ dict for {name slack} $targets {
   insert_buffer -buffer_cell $hold_buffer -net $net -load_pins [list $pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name hold_eco_$count -net_name hold_eco_net_$count
-  utl::info FLW 112 [format "Hold buffer hold_eco_$count before %s (%.1f ps)." $name [expr {$slack * 1e12}]]
+  utl::info FLW 112 [format "Hold buffer hold_eco_$count before %s (%.1f ps)." $name $slack]
   incr count
 }
 dict for {name entry} $upsized {

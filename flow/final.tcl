@@ -52,16 +52,19 @@ utl::info FLW 70 "Wrote $flow_dir/6_final.gds ([file size $flow_dir/6_final.gds]
 # FINAL TIMING
 # Parasitics from the routed wires, with the platform's extraction rules. The
 # kit has one rule set, and the SPEF is read for each corner, because
-# extraction alone annotates only the first.
+# extraction alone annotates only the first. The SDC comes after the SPEF, as
+# sign-off reads them: an input budget's reference-pin clock that the SDC has
+# already timed keeps its earlier arrival (run31: +2.1 ps of hold here, -2.8
+# ps at sign-off).
 source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $backend_sdc
 set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
 read_spef -corner ss $flow_dir/6_final.spef
 read_spef -corner ff $flow_dir/6_final.spef
+set ::clock_tree_built 1
+read_sdc $backend_sdc
 report_worst_slack -max -digits 1 > $report_dir/final_timing.rpt
 report_tns -max -digits 1 >> $report_dir/final_timing.rpt
 report_worst_slack -min -digits 1 >> $report_dir/final_timing.rpt
