@@ -589,13 +589,13 @@ Each finding below was shown by a failing case.
      - fixed
      - the shift model checks at SS and FF
 
-Release 1.2 and 1.3 review
-==========================
+Release 1.2 to 1.4 review
+=========================
 
 Release 1.2 builds the block from the RTL with release 1.1's rule, and
 repairs what bench cases written from the interface notes showed in the
 released RTL. Release 1.3 adds each output's unicast share, which closes R3,
-and the fixes R7, R9, R10 and R11; R8 is open. Each finding below was shown by a failing case or a
+and releases 1.3 and 1.4 add the fixes R7 to R12. R6 and R13 are open. Each finding below was shown by a failing case or a
 report.
 
 .. list-table::
@@ -667,8 +667,14 @@ report.
        tolerance, in the earliest fall of ``apb_prdata``, ``apb_pready`` and
        ``apb_pslverr`` at one driver point of the check (69 figures). Every
        other model and corner agrees within 4.9 ps optimistic and 15.0 ps
-       pessimistic, where run24 agreed within 2.5 and 8.0 ps.
-     - none yet; the cause was not traced
+       pessimistic, where run24 agreed within 2.5 and 8.0 ps. On views of
+       run31's first final database the func model at SS missed in 11
+       figures, all at the two driver points and on inputs with long port
+       nets: ``apb_pwrite`` hold up to 11.5 ps optimistic and setup 28.1 ps
+       pessimistic, ``apb_presetn`` and ``rst_n`` recovery and removal.
+     - none yet. The figures point at the lumped port capacitance of the
+       models, which a driver sees in place of the shielded RC net; this
+       was not traced further
      - open, in ``signoff/pending``
      - ``make views-check``
 
@@ -699,10 +705,15 @@ report.
        on nine nets over the limit (worst 383.0 ps), so it was taken out:
        the ECO route's slew on a long net varies by more than the estimate
        sees.
-     - none yet. The hold stage's repair stays; holding the cells of nets
-       near the limit in place through the ECO, so that they keep their
-       wires, has not been tried.
-     - open
+     - The ECO makes the driver and loads of each net from 75% to under
+       90% of the limit on the routed extraction FIRM, so that they keep
+       their place and wires, and a resized FIRM cell is made PLACED before
+       each legalization. The hold stage's route is read by the router's
+       checker in a session of its own, and a marker between a routed net
+       and another sends the block to a full route from its guides.
+     - fixed: in run31 electrical passed on both sign-offs and the router
+       check found no marker; the second hold stage found 19 markers and
+       its full route left 0 after 36 iterations
      - the sign-off routing and electrical checks
    * - R10
      - The worst VDD drop, 17.2 mV (2.46%, over the 2.4% limit) in run28 and
@@ -714,8 +725,8 @@ report.
      - The core grid's halo is 0.5 um above and below each macro, so its
        straps cross the first rail there (21 vias on that rail, none
        before); beside the pin edges it stays at 1.0 um.
-     - open: run29's grid has the vias; no layout with it has reached
-       sign-off's IR check
+     - fixed: run31, the first layout with these vias, met the 2.4% drop
+       limit on both rails (estimate)
      - the sign-off IR check of the next layout
    * - R11
      - run29's detailed route did not converge (171 markers after 16
@@ -732,6 +743,37 @@ report.
        run31's route left 0 markers after its 8th iteration.
      - fixed
      - the detailed route's markers by iteration
+   * - R12
+     - run31's first sign-off found nine hold misses at FF, up to -2.8 ps,
+       from ``in_data[12]`` into ``g_ingress[0].u_ingress.beat_q[12]`` and
+       other ingress port pins, where the flow had read +2.1 ps or better.
+       Every flow session read the SDC before the SPEF, and the clock at an
+       input budget's reference pin, once the SDC had timed it, kept its
+       earlier arrival: 276.5 ps against 271.2 ps at FF. The same netlist
+       and SPEF gave -2.8 ps with the SPEF read first.
+     - The hold stage takes its pins from a session per mode with the FF
+       libraries alone and the SPEF read first, and buffers data pins as
+       well as scan-in pins; the final report reads the SPEF first. The ECO
+       and threshold-swap sessions still read the SDC first.
+     - fixed: run31's second sign-off met hold in every mode and corner
+       (+2.5 ps at FF), after 35 hold buffers
+     - the sign-off slack check
+   * - R13
+     - run31's sign-off failed the port skew of ``clk`` at every corner (up
+       to 83.2 ps from the mean at TT, against 47.15 ps) and the clock-pin
+       slew at TT (82.6 ps at ``u_qm.u_link.bist_sel``, against 60). Thirteen
+       leaves of the register tree beside banks 4 and 5, each fed from
+       ``clkbuf_0_clk`` through five BUFx4, clock their registers about
+       85 ps before the port registers' mean at SS and 90 ps at FF: the tree
+       step balanced them on its wire estimate, and the routed trunk of the
+       register tree came out about 100 ps slower. The slow pins lie at the
+       far end of a leaf wire of the MBIST gated clock.
+     - none yet. Delaying those leaves by about 50 ps at FF would meet the
+       skew limit, but hold into their registers at FF is only 33.6 to
+       45.6 ps, so hold repair must go with it; a buffer beside the far
+       pins of the MBIST leaf would mend the slew.
+     - open, in ``signoff/pending``
+     - the sign-off clocks check
    * - R9
      - No bench case carried the misaligned-beat counters, or port 2's
        cells-in and no-buffer counters, past 65,535, and no case filled a

@@ -363,3 +363,12 @@ figure, which from run14 on extracts with the same via resistances as sign-off.
      - 0 ECO route markers
      - -
      - 60 pins on 9 nets over the slew limit after the swaps (worst 383.0 ps) against run28's 16 on 2 nets; the mark was taken out of the flow
+   * - `run31 <run31_returning.rst>`_
+     - ``make final`` and ``make signoff THREADS=12`` from an empty ``build/`` at ``cc9c9eb`` (returning bitmap, near-limit nets held in the ECO, hold-stage check), then ``make signoff`` at ``dbff100`` (hold pins timed at FF with the SPEF first), which redid the hold stage, the final stage and sign-off
+     - +16.8 (sign-off, SS)
+     - 0
+     - +2.5 (sign-off, FF)
+     - 0
+     - 0 router violations; the hold stage's full route 0 markers after 36 iterations
+     - 21,811.6 (cells and macros, sign-off)
+     - hold misses from the SDC read before the SPEF mended (R12); routing, IR drop and slew pass; clocks fail on early register-tree leaves (R13), ``SIGNOFF FAIL`` 25 passed
