@@ -667,11 +667,11 @@ report.
        tolerance, in the earliest fall of ``apb_prdata``, ``apb_pready`` and
        ``apb_pslverr`` at one driver point of the check (69 figures). Every
        other model and corner agrees within 4.9 ps optimistic and 15.0 ps
-       pessimistic, where run24 agreed within 2.5 and 8.0 ps. On views of
-       run31's first final database the func model at SS missed in 11
-       figures, all at the two driver points and on inputs with long port
-       nets: ``apb_pwrite`` hold up to 11.5 ps optimistic and setup 28.1 ps
-       pessimistic, ``apb_presetn`` and ``rst_n`` recovery and removal.
+       pessimistic, where run24 agreed within 2.5 and 8.0 ps. On run31's
+       views the func model at SS missed in 11 figures, all at the two driver points and on inputs with long port
+       nets: ``apb_pwrite`` hold up to 11.4 ps optimistic and setup 28.0 ps
+       pessimistic, ``apb_presetn`` and ``rst_n`` recovery and removal; the
+       checks after it did not run.
      - none yet. The figures point at the lumped port capacitance of the
        models, which a driver sees in place of the shielded RC net; this
        was not traced further

@@ -661,19 +661,24 @@ and are estimates.
 Status
 ======
 
+run31 is release 1.4, and the block is not signed off. Its recorded sign-off
+ended ``SIGNOFF FAIL isar_sbuf (not signed off): 25 passed; failed: routing,
+ir, clocks``. Routing and IR failed only on pending rows left from run28,
+under which nothing failed: the router check finds no violation and the worst
+static drop is 1.78% (``runs/run31_returning.rst``). The clocks check fails:
+two port registers of ``clk`` beside bank 5 lie up to 83.1 ps from the mean
+against 47.15 ps, and five clock pins of one MBIST leaf reach 82.8 ps of slew
+at TT against 60 (design review, R13). Slack, electrical and every goal pass.
+views-check on run31's views passed the abstract, the physical netlist and
+the netlist sessions of every mode, and failed the func model at SS in 11
+figures at the two driver points, on inputs with long port nets (design
+review, R6); the model checks after it did not run. The views and checks
+described below are run26's, release 1.2.
+
 run28 is release 1.3, and the block is not signed off. Its recorded sign-off
 ended ``SIGNOFF FAIL isar_sbuf (not signed off): 26 passed; failed: routing,
 ir``: 17 router spacing markers on M2 to M4 and a VDD drop of 2.46% against
-2.4% (``runs/run28_share.rst``). Every goal passes, the workload throughput
-at 100.00%. On run28 the own checks passed 9 of 10 (the floorplan rule
-failed at 53.52% of the core), and views-check failed on the func model at
-SS, whose earliest rise of ``tap_tdo`` from ``tap_tck`` fall is 5.2 ps
-optimistic at two driver points; the model checks after it did not run. The
-views and checks described below are run26's, release 1.2.
-
-The RTL after run28 has 5-bit share counts (24 flops fewer), which bring
-the floorplan rule to 53.39%. Its layout, run29, stopped in detailed
-routing (``runs/run29_route.rst``), so no views of it exist yet.
+2.4% (``runs/run28_share.rst``).
 
 run26 is release 1.2, and the block is not signed off. Its recorded sign-off
 of the final database passed every check but one goal, the workload's

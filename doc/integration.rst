@@ -12,15 +12,15 @@ and memory BIST in the Isar-SBUF hand-off notes, and the design in the plan.
 Status
 ======
 
-Release 1.3 is built from the RTL by ``make signoff`` from an empty
-``build/`` (run28, ``runs/run28_share.rst``). It adds each output's unicast
-share of 28 cells (interface notes, Unicast share) to release 1.2, and the
-workload run now sends every beat. Ports, pins, pin order and outline are
-those of the earlier releases. The block is not signed off: the recorded run
-fails on 17 router spacing markers and on a VDD drop of 2.46% against 2.4%.
-The RTL after run28 differs only in the width of the share counts (5 bits),
-which changes no port; its layout (run29) stopped in detailed routing.
-Figures below name the run that measured them. Those of run18 are
+Release 1.4 is built from the RTL by ``make signoff`` from an empty
+``build/`` (run31, ``runs/run31_returning.rst``). Ports, pins, pin order and
+outline are those of the earlier releases; inside, the allocator gathers the
+returned addresses in a bitmap, and the unicast share counts are 5 bits wide.
+The block is not signed off: the recorded run fails the clocks check, with
+two port registers of ``clk`` up to 83.1 ps from the mean against 47.15 ps
+and five clock pins of one MBIST leaf at 82.8 ps of slew at TT, and two
+pending rows that no longer matched a failure. Slack, routing, IR drop
+(1.78%) and every goal pass. Figures below name the run that measured them. Those of run18 are
 release 1.0.3's block, and run26 measured release 1.2's where it gives a
 figure. Figures that rest on the SRAM macros (their timing, power and supply
 drop) come from the kit's typical-only views and are estimates.

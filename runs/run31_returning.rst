@@ -168,7 +168,18 @@ bench, coverage (99.6% of lines, 97.7% of branches), mutants (28 of 30,
 19 of 20 in control logic), equiv, LVS, DRC, crossings and goals (workload
 throughput 100%) pass.
 
-SIGNOFF_AFTER_TEXT
+After the recorded run, ``make signoff`` ran the views, views-check and the
+own checks beside the ``--release`` run. The own checks passed 10 of 10
+(floorplan rules with 53.05% for the netlist cells and macros and chains of
+639 to 640 flops, SLVT 592 of 67,236 cells, clock report, scan shift on all
+16 chains, MBIST and reset simulations of the routed netlist, and each
+failing case). views-check passed the abstract, the physical netlist and the
+netlist sessions of every mode, and failed the func model at SS in the same
+11 figures as on the first database (``apb_pwrite`` hold 11.4 ps optimistic,
+setup 28.0 ps pessimistic); the model checks after it did not run.
+The ``--release`` run had not ended when this record was written; the
+checks that it had finished (lock to mutants, DRC, LVS, power, macros)
+passed, and its verdict is not given here.
 
 Trials on run28's databases
 ===========================

@@ -8,67 +8,57 @@ multicast group table and reads the counters, and an IEEE 1149.1 TAP or APB star
 BIST. The block is hardened flat as `isar_sbuf` in ASAP7 at 1.06 GHz (0.943 ns) with our own Yosys
 and OpenROAD scripts, driven by make.
 
-![Routed block, run28 (release 1.3), with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run28_final.png)
+![Routed block, run31 (release 1.4), with every net hidden: the bank row in R180/MX pairs, the link, descriptor and group macros north of it, the keep-out north-west](runs/run31_final.png)
 
-**Release 1.3 is built from the RTL by `make signoff THREADS=12` in a fresh clone beside the
-project's folder with an empty `build/` (run28): the flow ran at `a45468c`, and the hold stage,
-the final stage and sign-off at `d232533`.** It gives each output a unicast share of 28 cells of
-the buffer, and a unicast cell for an output that holds 28 is dropped for no buffer. Without the
-share the lists' lengths wandered over the whole buffer under overload, and an output whose list
-had run empty idled wherever multicast missed it, so release 1.2 gave 97.68% in the workload run.
-With the share every seed sends every beat (100.00%). The hold stage now also upsizes a buffer
-that drives a net over the slew limit after the ECO route, which left two such nets in run28.
-The recorded sign-off run ended `SIGNOFF FAIL isar_sbuf (not signed off): 26 passed; failed:
-routing, ir`, so release 1.3 is not signed off. The throughput goal now passes, with every
-other goal. Two checks fail. The static drop on VDD is 2.46% (17.2 mV at
-`clkbuf_leaf_168_clk_regs`) against the 2.4% locked at the workload's power, where run26 gave
-2.38% at nearly the same power (115.34 mW against 115.56). The router check finds 17 spacing
-markers on M2 to M4 (corner spacing and end of line). At least seven of them name the nets of
-the two buffers that the hold stage upsized and routed again beside held wires, where the flow's
-own router check had reported 0 markers; the rest were not traced. Our floorplan rule also fails: the share's counters take
-the netlist cells and macros to 53.52% of the fixed core, against the plan's 53% +- 0.5, and the
-outline cannot grow, since the die is at its locked limit, so the own checks pass 9 of 10 on run28.
-views-check fails on run28's views: the func model at SS misses the tolerance in 2 figures, and
-the checks after it did not run. These are open, and the record of the
-run is `runs/run28_share.rst`.
-
-**The RTL here differs from run28's in one respect: each share count is 5 bits wide, since a
-count never passes 28, which removes 24 flops.** With it the netlist cells and macros fill 53.39%
-of the core, and the floorplan rule passes (run29, and the flow lane of `make ci`). run29 laid
-out this RTL with the core grid crossing the first rail above and below each macro, which had
-no via to M5 under the abutting banks 3 and 4 and gave the worst VDD drop in run26 and run28
-(design review, R10); that fix has not yet been through sign-off. run29 stopped in detailed
-routing, which did not converge on one window of the allocator's returned-address decode (R11,
-`runs/run29_route.rst`), so no layout of this RTL has reached the final stage. A mark in the ECO
-against run28's slew misses was tried on run28's routed block and left more of them (run30,
-R8), so it is not in the flow. The table gives each target of the specification against run28's
-figure where run28 measured it, on run28's 8-bit share counts. Rows that name run26 were not read
-again on run28, and the bench figures come from the RTL.
+**Release 1.4 is built from the RTL by `make signoff THREADS=12` in a fresh clone beside the
+project's folder with an empty `build/` (run31): the flow ran at `cc9c9eb`, and the hold stage,
+the final stage and sign-off at `dbff100`.** The allocator gathers the returned addresses over
+the frame in a bitmap, which took the router from a window that did not converge in run29 to 0
+markers; the ECO holds the cells of nets near the slew limit so that they keep their wires; the
+hold stage times hold at FF as sign-off does, with the SPEF read before the SDC, and falls back to
+a full route when its route leaves a marker beside a held net. The recorded sign-off run ended
+`SIGNOFF FAIL isar_sbuf (not signed off): 25 passed; failed: routing, ir, clocks`, so release 1.4
+is not signed off. Routing and IR failed only because their pending rows, which run28's misses had
+put there, no longer matched a failure: the router check finds no violation and the worst static
+drop is 1.78%. Those rows are removed at the commit after the run. The clocks check fails: thirteen
+leaves of the register tree beside banks 4 and 5 clock their registers about 85 ps before the port
+registers' mean on the routed wires, and two port registers among them lie 81 to 83 ps from the mean
+against 47.15 ps; five clock pins at the far end of one MBIST leaf reach 82.8 ps of slew at TT
+against 60 (design review, R13, `signoff/pending`). Every other check and every goal passes. The
+record of the run is `runs/run31_returning.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +19.0 ps | run28 |
-| hold at SS and FF, every mode | 8 ps uncertainty | +5.3 ps | run28 |
-| slew | Liberty's 320 ps | no pin over at any corner (electrical passes) | run28 |
-| clock pin slew | 60 ps at TT | 53.8 ps worst | run26 |
-| clock spread at port registers | 5% of the period (47.15 ps) from the mean | 46.7 ps at SS, 39.1 ps at TT, 42.6 ps at FF | run26 |
-| static IR drop | 2.4% at the workload's power | **VDD 2.46% (17.2 mV), fails** (estimate) | run28 |
-| DRC, LVS, routing | clean | DRC and LVS pass; **17 router spacing markers on M2 to M4, fails** | run28 |
-| RTL against the netlist | proved | passed (equiv, 6 of 6 items) | run28 |
-| global-route overflow | none | 0 | run28 |
+| setup at SS, every mode | 0.943 ns, 28 ps uncertainty, 5% OCV, extracted | +16.8 ps | run31 |
+| hold at SS and FF, every mode | 8 ps uncertainty | +2.5 ps at FF, +32.7 ps at SS | run31 |
+| slew | Liberty's 320 ps | no pin over at any corner (worst 313.9 ps at SS) | run31 |
+| clock pin slew | 60 ps at TT | **82.8 ps on 5 pins of one MBIST leaf, fails** | run31 |
+| clock spread at port registers | 5% of the period (47.15 ps) from the mean | **81.0 ps at SS, 83.1 ps at TT, 82.5 ps at FF on 2 of 1,496, fails** | run31 |
+| static IR drop | 2.4% at the workload's power | VSS 1.78% (12.5 mV), VDD 1.54% (10.8 mV) (estimate) | run31 |
+| DRC, LVS, routing | clean | pass; 0 router violations | run31 |
+| RTL against the netlist | proved | passed (equiv, 6 of 6 items) | run31 |
+| global-route overflow | none | 0 | run31 |
 | egress throughput, workload | at least 99% | 100.00% in steady state, every beat on each of four seeds | bench `workload` |
 | throughput, unicast permutation | 100%, no drop | 100%, no drop | bench `permutation` |
 | zero-load cut-through latency | at most 44 cycles | 40 cycles | bench `latency` |
 | MBIST, all eleven macros | under 5,000 core cycles | 2,752 cycles | bench `tap_mbist` |
-| coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | run28 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | run28 |
-| workload power | (input to the IR limit) | 115.34 mW over the last 128 frames of the workload's first steady-state window (146,265 to 148,197 ns) (estimate: typical-only SRAM views) | run28 |
-| utilization at the floorplan | 53% | 53.39% of the fixed core, within the own rule's 53% +- 0.5; 56.1% placed (run28, 8-bit counts: 53.52%, failed) | run29 |
-| outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run28 |
-| scan chains | 16, longest within 2% of shortest | 16 of 629 to 630 flops (0.16%), 2 lockup latches (flow report); netlist shift on run28 not yet read | run28 |
-| SLVT share | at most 35% of cells | 300 of 67,762 cells (0.4%) | run28 |
-| standard cells | about 50,000 planned | 67,762 in the final database; the plan is corrected to about 71,000 | run26 |
-| timing models (the plan, Timing models) | within 5 ps optimistic and 20 ps pessimistic | every model and corner but shift at SS, 69 figures 5.1 ps optimistic; open | run26 |
+| coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | run31 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | run31 |
+| workload power | (input to the IR limit) | 116.0 mW over the last 128 frames of the workload's first steady-state window (146,265 to 148,197 ns) (estimate: typical-only SRAM views) | run31 |
+| utilization at the floorplan | 53% | 53.05% of the fixed core (own floorplan rule), within the own rule's 53% +- 0.5; 57.0% placed after routing | run31 |
+| outline | 3:2, die at most 39,436 um2 | 240.462 x 160.380 um core, 39,435.8 um2 die | run31 |
+| scan chains | 16, longest within 2% of shortest | 16 chains of 639 to 640 flops (0.16%); every chain shifts in the netlist simulation of the routed netlist | run31 |
+| SLVT share | at most 35% of cells | 592 of 67,236 cells (0.9%) | run31 |
+| standard cells | about 50,000 planned | 67,236 placed in run31's final database; the plan is corrected to about 71,000 | run31 |
+| timing models (the plan, Timing models) | within 5 ps optimistic and 20 ps pessimistic | **func at SS: 11 figures at the driver points miss (up to 11.4 ps optimistic, 28.0 ps pessimistic), fails**; the model checks after it did not run | run31 |
+
+On run31 the own checks passed 10 of 10, each with its failing case: the floorplan and scan rules
+(netlist cells and macros 53.05% of the core), SLVT share, clock report, scan shift, MBIST and reset
+simulations on the routed netlist. views-check failed on the func model at SS, 11 figures at the two
+driver points on inputs with long port nets (design review, R6); the netlist, abstract and physical
+checks passed, and the model checks after the failing one did not run. The `--release` run beside
+them had not ended when this was written (every check that it had finished had passed), so its
+verdict is not given here.
 
 The outline (240.462 x 160.380 um of core, a 39,436 um2 die) was fixed at RTL freeze from the
 scan-inserted cell area and is set in `flow/config.tcl`; `doc/plan.rst` (RTL freeze) derives it,
@@ -113,8 +103,8 @@ constraint that matches nothing, an illegal macro or an unconnected supply. It t
 scan chains, applies the floorplan and scan rules and their failing case, and runs
 `signoff run --early` on the stitched database. Once a step of that lane fails, the steps after it
 are not run and count as failed. It ends with a table of step times and a line
-`ci: N passed, N failed`. A run on this machine took 8 min 35 s, beside a 12-thread flow run, against
-the 20 minutes that CI aims at.
+`ci: N passed, N failed`. A run on this machine at `11cceaf` took 17 min 33 s with an empty `HOME`,
+beside a 12-thread flow run, against the 20 minutes that CI aims at.
 
 Other targets:
 
@@ -137,12 +127,13 @@ To rebuild the block, clone the repository beside the folder that holds the lock
 
 ## Earlier releases
 
-Release 1.3 replaces every earlier release. Each of these is rebuilt by cloning the repository at
+Release 1.4 replaces every earlier release. Each of these is rebuilt by cloning the repository at
 its commit beside the folder that holds the locked limits, linking `build/` to an empty folder and
 running `make signoff THREADS=12`.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
+| 1.3 | `d232533` | each output's unicast share of 28 cells; workload throughput 100.00% (run28, flow at `a45468c`) | `SIGNOFF FAIL` 26 (routing, ir) |
 | 1.2 | `c6edf87` | the block from the RTL with the reset-exit repairs; workload throughput 97.68% (run26) | `SIGNOFF OPEN` 27 (goals), `--release` FAIL |
 | 1.1.1 | `4677c4c` | release 1.1's block with timing models for every mode at SS and FF (run24) | `SIGNOFF PASS` 28 (1.0.3), 29 and `--release` 30 (1.1) |
 | 1.1 | `f24e269` | a functional ECO on release 1.0.3's routed database that shares multicast-queue-full drops over the inputs (run21, run22) | `SIGNOFF PASS` 29, `--release` 30 |
