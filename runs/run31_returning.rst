@@ -177,9 +177,12 @@ failing case). views-check passed the abstract, the physical netlist and the
 netlist sessions of every mode, and failed the func model at SS in the same
 11 figures as on the first database (``apb_pwrite`` hold 11.4 ps optimistic,
 setup 28.0 ps pessimistic); the model checks after it did not run.
-The ``--release`` run had not ended when this record was written; the
-checks that it had finished (lock to mutants, DRC, LVS, power, macros)
-passed, and its verdict is not given here.
+The ``--release`` run ended on the same items as the recorded run, and its
+record check compared the 20 recorded figures:
+
+.. code-block:: text
+
+   SIGNOFF FAIL isar_sbuf (not signed off): 26 passed; failed: routing, ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Trials on run28's databases
 ===========================

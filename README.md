@@ -57,8 +57,8 @@ On run31 the own checks passed 10 of 10, each with its failing case: the floorpl
 simulations on the routed netlist. views-check failed on the func model at SS, 11 figures at the two
 driver points on inputs with long port nets (design review, R6); the netlist, abstract and physical
 checks passed, and the model checks after the failing one did not run. The `--release` run beside
-them had not ended when this was written (every check that it had finished had passed), so its
-verdict is not given here.
+them ended `SIGNOFF FAIL isar_sbuf (not signed off): 26 passed; failed: routing, ir, clocks`, on
+the same items as the recorded run, with the record check passing 20 of 20 figures.
 
 The outline (240.462 x 160.380 um of core, a 39,436 um2 die) was fixed at RTL freeze from the
 scan-inserted cell area and is set in `flow/config.tcl`; `doc/plan.rst` (RTL freeze) derives it,
